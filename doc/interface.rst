@@ -1,0 +1,273 @@
+Equalizer slice interface
+=========================
+
+The slice has one clock, ``clk``, and every port is sampled or driven on its
+rising edge. Cycle numbers below count edges. "Sampled at edge x" means the
+value present just before edge x. There is no back-pressure on either stream.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - 1.1 GHz clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - synchronous reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - north, western third
+     - a block symbol or a configuration word
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - north, western third
+     - beat valid
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - north, western third
+     - [0] first beat of a block, [1] first beat of a configuration packet
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - south, eastern third
+     - equalized symbol and decision, zero while ``m_axis_tvalid`` is low
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - south, eastern third
+     - beat valid
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - south, eastern third
+     - first symbol of a block
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - south, eastern third
+     - last symbol of a block
+   * - ``m_status_drop``
+     - out
+     - 1
+     - south, eastern third
+     - one-cycle pulse when a block is discarded
+   * - ``m_status_reject``
+     - out
+     - 1
+     - south, eastern third
+     - one-cycle pulse when a configuration packet is discarded
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - west
+     - scan chain outputs
+
+The input pins follow the front end's order and the output pins the decoder's,
+as the integration notes list them.
+
+Word formats
+------------
+
+.. list-table:: Block symbol (``s_axis_tdata``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [11:0]
+     - I, two's complement
+   * - [23:12]
+     - Q, two's complement
+   * - [31:24]
+     - ignored
+
+.. list-table:: Output beat (``m_axis_tdata``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [11:0]
+     - equalized I
+   * - [23:12]
+     - equalized Q
+   * - [27:24]
+     - decided I level index
+   * - [31:28]
+     - decided Q level index
+
+A block is 288 beats: the 32-symbol unique word, 224 data symbols, and the
+next unique word. The unique word is fixed (``UW_I`` and ``UW_Q`` in the RTL
+package: bit t set means the symbol's I or Q is negative). Each block gives
+224 output beats, the data symbols in time order.
+
+Configuration packet
+--------------------
+
+A packet is exactly 209 beats on consecutive edges, the first one flagged by
+``s_axis_tuser[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - content
+   * - 0
+     - header: [31:24] = 0xA5, [15:0] = 209 (the length in beats), other bits
+       ignored
+   * - 1 to 192
+     - the 256 MMSE weights, four packed into three words (see the
+       specification, frequency-domain stage)
+   * - 193 to 207
+     - the 40 Wiener coefficients, coefficient j in bits [12j+11 : 12j] of the
+       480 bits that the 15 words form, the first word lowest; order a[0..7],
+       bmr[0..7], bmi[0..7], bpr[0..7], bpi[0..7]
+   * - 208
+     - constellation word
+
+.. list-table:: Constellation word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [1:0]
+     - order: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - [6:4]
+     - step exponent s: levels at odd multiples of 2\ :sup:`s`
+   * - [27:16]
+     - reference phase phi_ref, in 1/4096 of a turn
+   * - others
+     - ignored
+
+Normal operation
+----------------
+
+Blocks start on a 512-cycle grid. Let t0 be the edge that samples a block's
+first beat. Its 224 output beats are sampled at edges t0 + 1936 to
+t0 + 2159, with ``m_axis_tuser`` on the first and ``m_axis_tlast`` on the
+last. Blocks leave in the order they started. At one block per 512 cycles the
+output is sustained at the same rate. The latency from the last input beat
+(t0 + 287) to the first output beat is 1,649 cycles.
+
+A block is *open* from its first beat to its 288th and *in flight* from its
+first beat to its last output beat (t0 + 2159), unless it is discarded. A
+packet is open from its header to its 209th beat.
+
+A packet writes the inactive configuration set. On its last beat that set
+becomes valid and active, and every block whose first beat is sampled after
+that edge takes it. A block holds its set through edge t0 + 1935.
+
+Block starts
+------------
+
+A beat with ``s_axis_tvalid`` and ``s_axis_tuser[0]`` high is a block start
+(``s_axis_tuser[1]`` is then ignored). At that edge, first any open block or
+packet is cut short as described below. The start is then discarded when
+
+* the active configuration set is not valid (as after reset), or
+* a block is in flight and the edge is not on the grid, that is
+  (edge - anchor) mod 512 is not zero.
+
+Otherwise the block is accepted. When no block is in flight, it becomes the
+anchor of the grid.
+
+An open block is discarded when, at an edge before its 288th beat,
+``s_axis_tvalid`` is low (a gap) or either ``s_axis_tuser`` bit is high (a new
+start). A discarded block produces no output and leaves flight at once.
+
+Packet starts
+-------------
+
+A beat with ``s_axis_tvalid`` and ``s_axis_tuser[1]`` high and
+``s_axis_tuser[0]`` low is a packet header. Any open block or packet is first
+cut short. The packet is then discarded when its header is not 0xA5 with the
+length 209, or when the inactive set is held, that is some block in flight
+that took it has t0 + 1935 at or after this edge. A discarded packet writes
+nothing. The beats that follow it, up to the next start, are ignored.
+
+An open packet is discarded when, before its 209th beat, ``s_axis_tvalid`` is
+low or either ``s_axis_tuser`` bit is high. Its set is then invalid until a
+later packet completes.
+
+At full load the inactive set is held until t0 + 1935 of the last block that
+took it. A packet that starts at the beginning of the gap after that block
+(t0 + 288) is followed at the least by the next packet four slots later
+(2,048 cycles), at the start of the gap after block n + 4. A packet one slot
+closer is discarded. A packet that fits the free 224 beats between two blocks
+therefore changes the configuration without giving up a block slot.
+
+Beats with ``s_axis_tvalid`` high and both ``s_axis_tuser`` bits low that
+belong to no open block or packet are ignored.
+
+Status pulses
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - high for one cycle, sampled at edge d + 6, when edge d
+   * - ``m_status_drop``
+     - discards one or more blocks
+   * - ``m_status_reject``
+     - discards one or more packets
+
+Edge d is the block start, the gap, or the start that cuts an open block or
+packet. One edge that discards both an open block and the new start gives one
+pulse.
+
+Reset
+-----
+
+``rst_n`` sampled at edge e acts on every unit at edge e + 3.
+
+* A beat sampled at edge x is taken only if ``rst_n`` was high at edge x - 3.
+  The first beat taken after a reset is therefore the one sampled three edges
+  after the first edge that samples ``rst_n`` high.
+* While the reset acts, and afterwards until a new block completes, no output
+  beat or status pulse is given: the outputs sampled from edge e + 4 on are
+  zero.
+* Blocks and packets open or in flight are lost, and both configuration sets
+  become invalid, with A active. A block that starts on the first edge after
+  reset is therefore discarded with ``m_status_drop``, and a packet that
+  starts there is taken.
+
+Shared resources
+----------------
+
+* ``SPEC0..2`` are single-port. A block writes buffer (slot mod 3) from about
+  t0 + 300 and reads it in both passes until t0 + 1599. No other block touches
+  it in that time.
+* ``WGT0..1`` are single-port. A packet writes only a set that no block holds,
+  and a pass reads only the set its block holds, so a weight table is never
+  read and written in one cycle.
+* ``OUT0..1`` are single-port. Pass 2 writes buffer (slot mod 2) before
+  t0 + 1920, and the output reads it from t0 + 1936. The block two slots later
+  writes it from t0 + 2660.
+* ``FWD_DLY`` and ``INV_DLY`` never read and write one address in one cycle.
+
+RTL assertions check that no single-port macro sees a read and a write in one
+cycle and that pass 2 starts exactly 768 cycles after pass 1.

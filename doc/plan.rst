@@ -1,0 +1,425 @@
+Equalizer slice specification
+=============================
+
+The slice equalizes one polarization's alternate blocks of the 1.1 GBd stream
+of a D-band backhaul modem. It takes 288-symbol blocks on an AXI4-Stream input,
+transforms the 256-symbol window to the frequency domain, removes the
+inter-carrier interference that phase noise causes, applies per-bin MMSE
+weights, transforms back and slices. This is done in two passes per block. The
+first pass removes only the common phase of the unique words. Its decisions
+feed a phase estimator whose Wiener-interpolated phase gives the second pass
+its deconvolution taps. The second pass's 224 symbols leave in order with
+their decisions.
+
+The block is hardened flat as ``fde_slice`` on ASAP7 with one clock ``clk`` at
+909 ps (1.1 GHz, half the 2.2 GS/s converter rate). What is seen at the ports
+is specified in the interface description (``doc/interface.rst``). This
+document fixes the function, the number formats, the schedule, the floorplan
+and the clocking. The reference model in ``model/`` follows it bit for bit and
+the RTL is bit-exact to the model.
+
+Units
+-----
+
+Data flows west to east. Every unit is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+     - memories
+   * - input stage
+     - ``u_input``
+     - input register, block framing, unique-word correlation, window stream
+     - none
+   * - configuration decoder
+     - ``u_config``
+     - packet parsing, weight writes, Wiener and constellation words east,
+       configuration set state
+     - none
+   * - scheduler
+     - ``u_sched``
+     - slot grid, in-flight blocks and their tags, pass and output commands,
+       discard decisions
+     - none
+   * - forward transform
+     - ``u_fwd_fft``
+     - 256-point radix-2\ :sup:`2` single-path delay feedback, eight ranks
+     - ``FWD_DLY`` (fakeregfile_128x64)
+   * - spectrum and weight stores
+     - ``u_store``
+     - spectrum buffers and weight tables with their channel registers
+     - ``SPEC0..2``, ``WGT0..1`` (fakeram7_256x32)
+   * - frequency-domain stage
+     - ``u_fdstage``
+     - ``ICI_TAPS``-tap complex deconvolution, then the MMSE weight
+     - none
+   * - inverse transform
+     - ``u_inv_fft``
+     - the forward module with conjugate twiddles, two passes per block
+     - ``INV_DLY`` (fakeregfile_128x64)
+   * - slicer and phase estimator
+     - ``u_phase``
+     - slicer, segment correlators, CORDIC, Wiener interpolation, taps
+     - none
+   * - output buffer
+     - ``u_output``
+     - reorder into time order, output and status registers
+     - ``OUT0..1`` (fakeram7_256x32)
+
+Memories, clock gates and the reset tree sit behind wrappers (``sram_sp``,
+``sram_dly``, ``clock_gate``, ``reset_tree``).
+
+Number formats
+--------------
+
+All values are two's complement. ``rhe(v, k)`` is v / 2\ :sup:`k` rounded to
+the nearest integer, ties to the even one. ``satN(v)`` clamps v to
+[-2\ :sup:`N-1`, 2\ :sup:`N-1`-1]. Every value that is stored into a register
+or memory at a format boundary below is saturated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - scale
+   * - port I and Q
+     - 12
+     - integer
+   * - transform I and Q
+     - 14
+     - the port value, sign-extended
+   * - twiddles, W16 constants, taps c0, c(-1), c(+1)
+     - 12
+     - 2048 is 1.0
+   * - MMSE weights
+     - 12
+     - 1024 is 1.0
+   * - Wiener coefficients
+     - 12
+     - 2048 is 1.0
+   * - phase
+     - 16
+     - 65536 is one turn (2 pi)
+   * - correlation sums
+     - 24
+     - integer
+
+Transform
+---------
+
+Both transforms compute the same decimation-in-frequency flow graph on 256
+samples with eight radix-2 ranks, grouped as the 16 x 16 decomposition of the
+low-area FFT paper (Radix-4\ :sup:`2` with CSD multipliers and common
+sub-expression sharing, section 3). Let ``a[i]``, i = 0..255, hold the frame in
+natural order. Rank r (1 to 8) has span L = 256 / 2\ :sup:`r` and, for every i
+with bit (8-r) of i clear, takes u = a[i] and v = a[i+L]:
+
+* odd r: a[i] = sat14(u + v), a[i+L] = sat14(u - v);
+* even r: a[i] = rhe(u + v, 1), a[i+L] = rhe(u - v, 1).
+
+After the butterflies of a rank, each element is multiplied in place:
+
+* ranks 1, 3, 5, 7: where bits (8-r) and (7-r) of i are both set, by -j
+  (forward: (re, im) becomes (im, sat14(-re))) or +j (inverse: (re, im)
+  becomes (sat14(-im), re));
+* rank 2: by W16\ :sup:`e`, e = ((i >> 4) & 3) x (bit 7 of i + 2 x bit 6 of i);
+* rank 4: by W256\ :sup:`e`, e = (i & 15) x k1, where k1 has bit 0 = bit 7 of
+  i, bit 1 = bit 6, bit 2 = bit 5 and bit 3 = bit 4;
+* rank 6: by W16\ :sup:`e`, e = (i & 3) x (bit 3 of i + 2 x bit 2 of i);
+* rank 8: nothing.
+
+W256\ :sup:`e` is (wr, wi) = (rne(2048 cos(2 pi e / 256)),
+rne(-2048 sin(2 pi e / 256))) in the forward transform and (wr, -wi) in the
+inverse, rne being rounding to nearest with ties to even. W16\ :sup:`e` is
+W256\ :sup:`16e`. The exponents that occur are 0 to 225 for W256 (never 128 or
+192) and 0, 1, 2, 3, 4, 6 and 9 for W16, whose constants are built from 1892,
+784 and 1448. A product of (a, b) with (wr, wi) is
+(sat14(rhe(a wr - b wi, 11)), sat14(rhe(a wi + b wr, 11))), with the sums
+exact. Exponent 0 (the value 2048, 0) passes the sample unchanged, which the
+hardware does by bypass, and -j at rank 4 (exponent 64, the value 0, -2048)
+is an ordinary product.
+
+After rank 8, ``a[i]`` is bin bitrev8(i) of the forward transform (time sample
+bitrev8(i) of the inverse). The transform emits a[0], a[1], ..., a[255] on 256
+consecutive cycles, so its output order is bit-reversed. The forward input is
+the 256-beat window (beats 32 to 287 of the block) with I and Q sign-extended
+to 14 bits. The inverse input is the frequency-domain stage's output Y[k] for
+k = 0 to 255.
+
+The forward transform's gain is 256/16 = 16 on a tone and 1 on the mean
+square of a random block, so a port signal keeps two bits of headroom through
+every rank. Forward and inverse together have unit gain.
+
+The transform is a single-path delay feedback pipeline. Rank r's feedback
+delay holds L words of 28 bits. The 128-word delay is the two-port macro
+(``FWD_DLY`` or ``INV_DLY``, 28 of 64 bits written, the other mask bits low),
+the 64- and 32-word delays are register files with word-gated writes and a
+read multiplexer, and the shorter ones are shift registers. The W16 stages are
+constant multipliers in canonic signed digits with shared sub-expressions. The
+W256 stage is a general 14 x 12 complex multiplier with its twiddle table.
+
+Frequency-domain stage
+----------------------
+
+A pass reads the 256 bins X[k] of one spectrum buffer in the order 255, 0, 1,
+..., 254 and keeps bins 255 and 0 for the wrap, so that it needs exactly 256
+reads. It produces, for k = 0 to 255 in order,
+
+    Z[k] = c0 X[k] + c(+1) X[k-1] + c(-1) X[k+1]     (indices modulo 256)
+
+with each component summed exactly and stored as sat14(rhe(sum, 11)), then
+
+    Y[k] = W[k] Z[k],   stored as sat14(rhe(product, 10)).
+
+``ICI_TAPS`` = 1 keeps c0 only, 2 keeps c0 and c(+1), 3 keeps all three. The
+build uses 3 (see the run records for the choice). In pass 1 and in every idle
+cycle the side-tap multipliers' operands are forced to zero, so their products
+are exactly zero.
+
+Weights arrive packed four to three words and stay packed in ``WGT``: weight k
+is bits [24m+23 : 24m] (I in the low 12 bits, Q in the high 12 bits) of the
+96-bit group formed by words 3g, 3g+1 and 3g+2 (word 3g in the low bits),
+with g = k / 4 and m = k mod 4. The stage unpacks them in bin order.
+
+Slicer and phase estimator
+--------------------------
+
+Every inverse-transform output sample y is first reduced to the port format,
+y12 = sat12(y), for slicing and for the output.
+
+**Slicer.** The block's constellation word gives the order (L = 2, 4, 8 or 16
+levels per axis for QPSK, 16-, 64- and 256-QAM) and the step exponent s (level
+spacing 2\ :sup:`s+1`). For each axis value v the level index is
+``idx = clamp((v >>> (s+1)) + L/2, 0, L-1)``, the arithmetic shift rounding
+down, and the decided level is the odd integer D = 2 idx - (L-1) (the point
+D x 2\ :sup:`s`). The decision byte holds the I index in bits [3:0] and the Q
+index in bits [7:4], the unused high bits of each index zero.
+
+**Unique-word phase.** The input stage correlates the leading unique word
+(beats 0 to 31) and the trailing one (beats 256 to 287) with the fixed word
+u[t] = (uI, uQ), each +1 or -1 (bit t of ``UW_I`` and ``UW_Q`` set means -1):
+
+    C = sum over both words of (rI uI + rQ uQ) + j (rQ uI - rI uQ).
+
+phi_uw = vec(C), the CORDIC angle below.
+
+**Segment correlation.** Pass 1's time samples are split into eight segments
+of 32 (segment s holds t = 32s to 32s+31). For segments 0 to 6 the reference
+is the decision (DI, DQ), for segment 7 the unique word (uI, uQ):
+
+    A_s = sum of (yI dI + yQ dQ) + j (yQ dI - yI dQ),
+
+with y = y12 and d the reference. The residual phase is theta_s = vec(A_s).
+
+**CORDIC, vectoring.** Inputs are 24-bit and the datapath 26-bit. If x < 0,
+x and y are negated and z starts at 32768, else at 0. Then for i = 0 to 15: if
+y >= 0, (x, y, z) becomes (x + (y >>> i), y - (x >>> i), z + T[i]), otherwise
+(x - (y >>> i), y + (x >>> i), z - T[i]). The angle is z modulo 65536 as a
+signed 16-bit value. T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+10, 5, 3, 1, 1, 0 (atan(2\ :sup:`-i`) in 1/65536 of a turn, rounded).
+
+**CORDIC, rotation.** rot(a) gives exp(j a) for a 16-bit angle a. The
+datapath is 16-bit, x starts at 4972, y at 0, z at a. If bits 15 and 14 of z
+differ, x starts at -4972 and z becomes z + 32768 (modulo 65536). Then for
+i = 0 to 15: if z >= 0, (x, y, z) becomes (x - (y >>> i), y + (x >>> i),
+z - T[i]), otherwise (x + (y >>> i), y - (x >>> i), z + T[i]). The result is
+(sat12(rhe(x, 2)), sat12(rhe(y, 2))).
+
+**Wiener interpolation.** The block's 40 coefficients are a[0..7] (mean),
+bmr[0..7] and bmi[0..7] (bin -1), bpr[0..7] and bpi[0..7] (bin +1):
+
+* M = sat16(rhe(sum a[s] theta_s, 11));
+* D(-1) = (sat12(rhe(sum bmr[s] theta_s, 16)), sat12(rhe(sum bmi[s] theta_s, 16)));
+* D(+1) likewise from bpr and bpi.
+
+The configuration writer scales b by 2 pi so that D is in radians x 2048.
+
+**Taps.** phi_ref is the 12-bit reference phase of the constellation word (the
+unique-word correlation phase that the channel alone gives, in 1/4096 of a
+turn), and phi_1 = phi_uw - 16 phi_ref modulo 65536. Pass 1 uses
+c0 = rot(-phi_1) and zero side taps. With phi_2 = phi_1 + M (modulo 65536),
+pass 2 uses c0 = rot(-phi_2) and c(+-1) = -j P(+-1), where
+P = (sat12(rhe(c0r Dr - c0i Di, 11)), sat12(rhe(c0r Di + c0i Dr, 11))) and
+-j (p, q) = (q, sat12(-p)).
+
+Subtracting phi_ref keeps the channel's own phase out of the taps: the MMSE
+weights already remove it, so a rotated channel would otherwise be turned
+back twice.
+
+Configuration
+-------------
+
+There are two configuration sets, A (0) and B (1). Each holds a weight table
+(``WGT0`` or ``WGT1``), 40 Wiener coefficients and a constellation word. A
+packet writes the inactive set. When its last beat is accepted the set becomes
+active and valid, and it serves every block that starts afterwards. A block
+takes the active set at its first beat and holds it through cycle t0 + 1935,
+after its last decision. After reset both sets are invalid and A is active.
+The packet format, the least spacing of packets and the discard rules are in
+the interface description.
+
+Schedule
+--------
+
+Cycle t0 is the edge that samples a block's first beat. The offsets are
+exact, and RTL assertions check the pass spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycles from t0
+   * - leading unique word
+     - 0 to 31
+   * - window into the forward transform (224 data, trailing unique word)
+     - 32 to 287
+   * - forward transform writes ``SPEC[slot mod 3]``, address = bin
+     - about 300 to 560, done before 576
+   * - pass 1 reads the spectrum, weights and taps
+     - 576 to 831
+   * - pass 1 samples leave the inverse transform, bit-reversed
+     - about 870 to 1125
+   * - phase estimate and pass 2 taps ready
+     - before 1300
+   * - pass 2 (exactly 768 cycles after pass 1)
+     - 1344 to 1599
+   * - pass 2 samples sliced and written into ``OUT[slot mod 2]``, address =
+       time index, unique-word samples skipped
+     - about 1640 to 1900, done before 1920
+   * - first output beat, then 224 in order
+     - 1936
+   * - configuration set released
+     - after 1935
+   * - block leaves flight (its last output beat)
+     - 2159
+
+Block starts lie on a 512-cycle grid, which a block start anchors when no
+block is in flight. Pass 1 of block n+1 (1088 to 1343) and pass 2 of block n-1
+(832 to 1087) fill the gaps, so the inverse transform and the
+frequency-domain stage are busy on every cycle at full load. A spectrum buffer
+is written from about 300 and last read at 1599, so three buffers cover one
+block per 512 cycles. ``OUT`` is single-port, so reading starts only after the
+last data write (position 254 of the bit-reversed order, t = 127). The
+latency from the last input beat (287) to the first output is 1936 - 287 =
+1649 cycles, within the 1,700 allowed, and the sustained rate is one block per
+512 cycles.
+
+The unique-word phase of block n is computed by about t0 + 340, so pass 1's
+tap is ready at 576. Its residual phases follow pass 1 (about 1125 to 1300)
+and use the same CORDIC as the unique-word phase of block n+1 (about 850),
+which never overlaps. Each block keeps phi_uw until its pass 2 taps are
+formed.
+
+Reset
+-----
+
+``rst_n`` is registered at the west edge and distributed through a registered
+tree, so every unit is reset exactly three cycles after ``rst_n`` is sampled
+low and leaves reset three cycles after it is sampled high. Datapath registers
+have no reset. A reset discards every block and packet in flight and
+invalidates both configuration sets.
+
+Clocking, gating and power
+--------------------------
+
+There is one clock and no crossing. The clock enters at the west edge at
+mid-height. A buffered trunk runs to the strip's centre and a balanced binary
+tree feeds eight taps along the length in the band that no macro covers. The
+tree builder builds only below the taps. The SRAM clock pins hang on the
+register tree. Targets are 30 ps of local skew and port registers within 30 ps
+of the mean arrival.
+
+Clock gates (the kit's ICG through ``clock_gate``, test enable on
+``scan_en``) cover each rank of both transforms, each pipeline stage of the
+frequency-domain stage, each step of the phase estimator, each configuration
+bank, every macro's channel registers, the reorder and output registers and
+the input correlator and framing. Every enable is registered one cycle ahead
+of its data, because the gate's clock pin sits early in a long tree. About 150
+flops stay clocked: the slot timer, the input's valid and first-beat
+detection, the decoder's state and the reset tree. Operand isolation forces
+the side-tap operands to zero outside pass 2 and holds the slicer,
+correlator and twiddle-multiplier inputs when they carry no sample.
+
+Standard-cell power is measured at TT on the routed netlist with extracted
+parasitics, from three bench runs: ``workload`` (one block per 512 cycles),
+``half_load`` (every other slot empty) and ``idle`` (clock running, no
+blocks). Idle must be at most 15% and half load at most 62% of full load.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip at 54% starting utilization (standard-cell plus
+macro area over the core, on the synthesized netlist with scan flops). The
+front end is north and the FEC decoder south. Macros stand upright with their
+pin edge facing the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from west
+     - contents
+   * - 0 to 4%
+     - clock entry, reset registers, scan ports
+   * - 0 to 33%, north rows
+     - input registers under the input pins, unique-word correlator,
+       configuration decoder
+   * - 4 to 36%
+     - forward transform ranks 1 to 8, ``FWD_DLY`` on the south edge at about 8%
+   * - 34 to 58%
+     - ``SPEC0..2`` and ``WGT0..1`` on the south edge in facing pairs, channel
+       registers between them
+   * - 45 to 65%
+     - frequency-domain stage, north and east of its five memories
+   * - 62 to 85%
+     - inverse transform, ``INV_DLY`` on the north edge at about 64%
+   * - 80 to 94%
+     - slicer and phase estimator
+   * - 88 to 100%
+     - ``OUT0..1`` on the north edge, output registers in the south rows under
+       the output pins
+
+Every bus between units is registered at least every 100 um. Over a macro only
+M5 and up are free, and M5 carries the macro grid, so buses run on M2 and M4
+in the band of about 20 um beside the macros, or on M6 over them. Each macro
+has a 5 um channel on its pin side and a 2 um halo elsewhere.
+
+Power grid
+----------
+
+M1 rails and M2 follow-pins, M5 vertical and M6 horizontal straps, and M7
+vertical straps that are the block's supply pins. M8 and M9 are the top's.
+Macro grids put M5 over each macro onto its M4 supply bars. Static IR drop is
+at most 3% per rail at TT with the full-load power, fed at the crossings of
+the M7 straps with the top's M8 straps. That is the block's own share of the
+drop, and the integration notes state the split. Macros count 1.0 mW
+(single-port) and 1.6 mW (two-port).
+
+Test
+----
+
+Sixteen scan chains of balanced length are swapped to scan flops after the
+floorplan and stitched by location after global placement. They start and
+end at the west edge. Clock gates pass the clock in shift through their test
+enable. Scan shift runs at 200 MHz in mode ``shift``.
+
+The bench has at most twelve runs. Each compares every output beat and status
+pulse, bit for bit and cycle for cycle, with vectors that the model writes
+into ``tests/cases/``.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C, of the 909 ps period 27 ps go to setup uncertainty,
+about 30 ps to local skew, about 38 ps to 5% OCV on data, about 25 ps to OCV
+on the clock below the trunk's common point and about 110 ps to the scan
+flop's clock-to-output and setup. That leaves about 680 ps of logic on a path
+between tap regions and about 700 ps within one. A 14 x 12 multiplier takes
+two stages, and a complex multiply with its sum, rounding and saturation
+takes three. Each SRAM read (218 ps at TT, 10% derate on its typical-only
+view) goes straight into a register, and each SRAM input comes straight from
+a register. Flops and clock buffers are LVT, and SLVT (at most 35% of cells)
+is for repair only.
