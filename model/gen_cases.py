@@ -1,0 +1,538 @@
+import cmath
+import math
+import random
+import time
+from pathlib import Path
+from typing import NamedTuple, Optional
+
+import fde_model as model
+
+CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+
+# CONSTELLATIONS
+QPSK, QAM16, QAM64, QAM256 = range(4)
+STEP = {QPSK: 7, QAM16: 7, QAM64: 7, QAM256: 6}
+
+# The 3-bit step field caps the 16-QAM grid at 384, so a front-end gain of 2 keeps its port values
+# large. QPSK is decided on the sign alone, so its symbols sit at 512 whatever the step.
+UNIT = {QPSK: 512, QAM16: 128, QAM64: 128, QAM256: 64}
+GAIN = {QPSK: 1, QAM16: 2, QAM64: 1, QAM256: 1}
+
+# CHANNELS
+FLAT = (1,)
+ROTATED = (1j,)
+MILD = (1.0, 0.22 * cmath.exp(0.9j), 0.08 * cmath.exp(-2.1j))
+SECOND = (0.9 * cmath.exp(0.5j), -0.25 * cmath.exp(0.3j), 0.12j)
+THIRD = (0.85 * cmath.exp(-1.2j), 0.3 * cmath.exp(2.0j), 0.1, -0.06j)
+
+# SCHEDULE
+RESET_EDGES = 8
+FIRST_PACKET = 16
+FIRST_BLOCK = 256
+
+# The interface timing is restated here and not taken from the model, so that the outcome checks test it.
+SLOT = 512
+FIRST_OUTPUT = 1936
+LAST_OUTPUT = 2159
+HOLD_END = 1935
+STATUS_DELAY = 6
+RESET_DELAY = 3
+
+
+class Link(NamedTuple):
+    order: int
+    channel: tuple
+    snr_db: float
+    phase_step: float                  # degrees rms per symbol
+    carrier: Optional[float] = None    # fixed carrier phase in degrees, else random per block
+    offset: float = 0                  # carrier frequency offset in degrees per symbol
+
+
+# CONFIGURATION CONTENTS
+def impulse_response(link):
+    return [GAIN[link.order] * h for h in link.channel]
+
+
+def mmse_weights(link):
+    noise = GAIN[link.order] ** 2 * 10 ** (-link.snr_db / 10)
+    weights = []
+    for k in range(model.FFT_LEN):
+        h = sum(v * cmath.exp(-2j * math.pi * k * m / model.FFT_LEN) for m, v in enumerate(impulse_response(link)))
+        w = 1024 * h.conjugate() / (abs(h) ** 2 + noise)
+        weights.append((model.sat(round(w.real), 12), model.sat(round(w.imag), 12)))
+    return weights
+
+
+def reference_phase(channel):
+    uw = [complex(*u) for u in model.UW]
+    received = [sum(h * uw[(t - m) % model.UW_LEN] for m, h in enumerate(channel)) for t in range(model.UW_LEN)]
+    correlation = sum(r * u.conjugate() for r, u in zip(received, uw))
+    return round(cmath.phase(correlation) / (2 * math.pi) * 4096) % 4096
+
+
+def wiener_coefficients(mean=(256,) * 8, scale=1.0):
+    plus = []
+    for s in range(model.SEGMENTS):
+        dft = sum(cmath.exp(-2j * math.pi * n / model.FFT_LEN) for n in range(32 * s, 32 * s + 32))
+        plus.append(scale * 2048 * 2 * math.pi * dft / model.FFT_LEN)
+    rounded = [model.sat(round(v), 12) for v in
+               [b.real for b in plus] + [-b.imag for b in plus] + [b.real for b in plus] + [b.imag for b in plus]]
+    return list(mean) + rounded
+
+
+def packet(link, weights=None, wiener=None, step=None, phi_ref=None, length=model.PACKET_BEATS):
+    weights = weights or mmse_weights(link)
+    wiener = wiener or wiener_coefficients()
+    step = STEP[link.order] if step is None else step
+    phi_ref = reference_phase(link.channel) if phi_ref is None else phi_ref
+    return ([model.header_word(length)] + model.pack_weights(weights) + model.pack_wiener(wiener)
+            + [model.constellation_word(link.order, step, phi_ref)])
+
+
+# TRANSMITTER AND CHANNEL
+def word(i, q, junk=0):
+    assert model.sat(i, 12) == i and model.sat(q, 12) == q, f'sample ({i}, {q}) out of range'
+    return junk << 24 | (q & 0xFFF) << 12 | (i & 0xFFF)
+
+
+def transmit(rng, link, junk=False):
+    levels = model.LEVELS[link.order]
+    scale = UNIT[link.order]
+    channel = impulse_response(link)
+    uw_amplitude = scale * math.sqrt((levels ** 2 - 1) / 3)
+
+    indices = [(rng.randrange(levels), rng.randrange(levels)) for _ in range(model.DATA_LEN)]
+    data = [scale * complex(model.level(i, link.order), model.level(q, link.order)) for i, q in indices]
+    uw = [uw_amplitude * complex(*u) for u in model.UW]
+
+    # The symbols ahead of the block come from the neighbouring block and only reach the leading unique word.
+    memory = len(channel) - 1
+    ahead = [scale * complex(model.level(rng.randrange(levels), link.order),
+                             model.level(rng.randrange(levels), link.order)) for _ in range(memory)]
+    symbols = ahead + uw + data + uw
+
+    # carrier and phase noise
+    phase = math.radians(link.carrier) if link.carrier is not None else rng.uniform(-math.pi, math.pi)
+    energy = 2 * (GAIN[link.order] * scale) ** 2 * (levels ** 2 - 1) / 3
+    noise = math.sqrt(energy / 2 * 10 ** (-link.snr_db / 10))
+
+    beats = []
+    for n in range(model.BLOCK_BEATS):
+        phase += math.radians(link.offset + (rng.gauss(0, link.phase_step) if link.phase_step else 0))
+        v = sum(h * symbols[memory + n - m] for m, h in enumerate(channel)) * cmath.exp(1j * phase)
+        v += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+        beats.append(word(round(v.real), round(v.imag), rng.randrange(256) if junk else 0))
+    return beats, indices
+
+
+# RUNS
+class Run:
+    def __init__(self, name, length, junk=False):
+        self.name = name
+        self.rst_n = [1] * length
+        self.tvalid = [0] * length
+        self.tuser = [0] * length
+        filler = random.Random(name)
+        self.tdata = [filler.getrandbits(32) if junk else 0 for _ in range(length)]
+        self.sent = {}
+
+    def reset(self, first, count):
+        self.rst_n[first:first + count] = [0] * count
+
+    def send(self, edge, words, tuser):
+        for i, w in enumerate(words):
+            assert not self.tvalid[edge + i], f'{self.name}: beats overlap at edge {edge + i}'
+            self.tvalid[edge + i] = 1
+            self.tdata[edge + i] = w
+        self.tuser[edge] = tuser
+
+    def block(self, edge, beats, indices=None, tuser=1):
+        self.send(edge, beats, tuser)
+        if indices:
+            self.sent[edge] = indices
+
+    def packet(self, edge, words):
+        self.send(edge, words, 2)
+
+    def stimulus(self):
+        return list(zip(self.rst_n, self.tvalid, self.tuser, self.tdata))
+
+    def finish(self, outputs, drops=(), rejects=()):
+        started = time.time()
+        expect, blocks = model.run(self.stimulus())
+
+        # intended outcome
+        first_beats = [e for e, w in enumerate(expect) if w & model.TUSER]
+        assert first_beats == [t0 + FIRST_OUTPUT for t0 in outputs], f'{self.name}: output blocks differ'
+        seen = [e - STATUS_DELAY for e, w in enumerate(expect) if w & model.DROP]
+        assert seen == list(drops), f'{self.name}: drops at {seen}'
+        seen = [e - STATUS_DELAY for e, w in enumerate(expect) if w & model.REJECT]
+        assert seen == list(rejects), f'{self.name}: rejects at {seen}'
+
+        # files
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        stim = [r << 35 | v << 34 | u << 32 | d for r, v, u, d in self.stimulus()]
+        (folder / 'stim.hex').write_text(''.join(f'{s:09x}\n' for s in stim))
+        (folder / 'expect.hex').write_text(''.join(f'{e:010x}\n' for e in expect))
+        (folder / 'length.hex').write_text(f'{len(stim):x}\n')
+
+        # symbol errors after pass 2, for information
+        errors = symbols = 0
+        for block in blocks:
+            if block.result and block.t0 in self.sent:
+                pairs = zip(block.result['decisions2'], self.sent[block.t0])
+                errors += sum(d != s for d, s in pairs)
+                symbols += model.DATA_LEN
+        print(f'{self.name:14} {len(stim):6} edges {len(outputs):3} blocks {len(drops):2} drops '
+              f'{len(rejects):2} rejects  symbol errors {errors}/{symbols}  {time.time() - started:.1f} s')
+        return blocks
+
+
+def end(last_t0):
+    return last_t0 + LAST_OUTPUT + 16
+
+
+def slot(k):
+    return FIRST_BLOCK + SLOT * k
+
+
+def gap_after(k):
+    return slot(k) + model.BLOCK_BEATS
+
+
+def configured(name, length, link, **options):
+    run = Run(name, length, **options)
+    run.reset(0, RESET_EDGES)
+    run.packet(FIRST_PACKET, packet(link))
+    return run
+
+
+# NORMAL OPERATION
+WORKLOAD = Link(QAM16, MILD, 24, 0.3)
+
+
+def workload():
+    rng = random.Random(1)
+    run = configured('workload', end(slot(11)), WORKLOAD)
+    outputs = [slot(k) for k in range(12)]
+    for t0 in outputs:
+        run.block(t0, *transmit(rng, WORKLOAD))
+    run.finish(outputs)
+
+
+def half_load():
+    rng = random.Random(2)
+    run = configured('half_load', end(slot(11)), WORKLOAD)
+    outputs = [slot(k) for k in range(0, 12, 2)]
+    for t0 in outputs:
+        run.block(t0, *transmit(rng, WORKLOAD))
+    run.finish(outputs)
+
+
+def idle():
+    rng = random.Random(3)
+    t0 = 4096
+    run = configured('idle', end(t0), WORKLOAD)
+    run.block(t0, *transmit(rng, WORKLOAD))
+    run.finish([t0])
+
+
+def config_change():
+    rng = random.Random(4)
+    first = WORKLOAD
+    second = Link(QAM64, SECOND, 30, 0.2)
+    third = Link(QPSK, THIRD, 16, 0.3)
+    refused = Link(QAM256, FLAT, 36, 0.1)
+    run = configured('config_change', end(slot(11)), first)
+    run.block(slot(0), *transmit(rng, first))
+
+    # Every part changes between blocks 0 and 1, the Wiener mean and side scale too.
+    run.packet(gap_after(0), packet(second, wiener=wiener_coefficients((288,) * 7 + (32,), 0.75)))
+    for k in range(1, 5):
+        run.block(slot(k), *transmit(rng, second))
+
+    # Block 0 holds the inactive set through slot(0) + 1935, so three slots on is too close and four is not.
+    run.packet(gap_after(3), packet(refused))
+    run.packet(gap_after(4), packet(third))
+    for k in range(5, 8):
+        run.block(slot(k), *transmit(rng, third))
+
+    # hold boundary of block 4, then a packet cut by block 8
+    boundary = slot(4) + HOLD_END
+    run.packet(boundary, [model.header_word()])
+    run.packet(boundary + 1, packet(second)[:slot(8) - boundary - 1])
+    run.block(slot(8), *transmit(rng, third))
+
+    # a 225-beat packet in the empty slot 9
+    run.packet(gap_after(8), packet(third, length=225) + [0] * 16)
+    for k in (10, 11):
+        run.block(slot(k), *transmit(rng, third))
+
+    run.finish([slot(k) for k in range(12) if k != 9],
+               rejects=[gap_after(3), boundary, slot(8), gap_after(8)])
+
+
+def phase_offset():
+    rng = random.Random(5)
+    flat = Link(QAM16, FLAT, 35, 0, carrier=30)
+    rotated = Link(QAM16, ROTATED, 35, 0, carrier=30)
+    run = configured('phase_offset', end(slot(5)), flat)
+    for k in range(3):
+        run.block(slot(k), *transmit(rng, flat))
+    run.packet(gap_after(2), packet(rotated))
+    for k in range(3, 6):
+        run.block(slot(k), *transmit(rng, rotated))
+    blocks = run.finish([slot(k) for k in range(6)])
+
+    for block in blocks:
+        assert block.result['decisions2'] == run.sent[block.t0], f'phase_offset: wrong decision at {block.t0}'
+
+
+def constellations():
+    rng = random.Random(6)
+    links = [Link(QPSK, MILD, 16, 0.3), Link(QAM16, MILD, 24, 0.3),
+             Link(QAM64, MILD, 30, 0.2), Link(QAM256, MILD, 36, 0.1)]
+    run = Run('constellations', end(slot(9)))
+    run.reset(0, RESET_EDGES)
+
+    # A packet waits until the last block that held its set is past t0 + 1935.
+    plan = [(FIRST_PACKET, (0, 1)), (gap_after(1), (2, 3)), (slot(4) + 416, (6, 7)), (gap_after(7), (8, 9))]
+    outputs = []
+    for link, (edge, slots) in zip(links, plan):
+        run.packet(edge, packet(link))
+        for k in slots:
+            run.block(slot(k), *transmit(rng, link))
+            outputs.append(slot(k))
+    run.finish(outputs)
+
+
+# RESET
+def reset():
+    rng = random.Random(7)
+    run = configured('reset', end(3072 + 3 * SLOT), WORKLOAD)
+    for k in range(4):
+        run.block(slot(k), *transmit(rng, WORKLOAD))
+
+    # Reset during block 4's input and block 0's output. The header just before the first
+    # accepted edge must be ignored, and the block start on it has no valid set.
+    low = slot(4) + 96
+    dropped = low + 4 + RESET_DELAY
+    beats, _ = transmit(rng, WORKLOAD)
+    run.block(slot(4), beats[:dropped - 1 - slot(4)])
+    run.reset(low, 4)
+    run.packet(dropped - 1, [model.header_word()])
+    run.block(dropped, transmit(rng, WORKLOAD)[0])
+
+    # second reset, a stray start just before the first accepted edge and a packet on it
+    low = 2800
+    first_taken = low + 10 + RESET_DELAY
+    run.reset(low, 10)
+    run.block(first_taken - 1, [word(0, 0)])
+    run.packet(first_taken, packet(WORKLOAD))
+    outputs = [3072 + SLOT * k for k in range(4)]
+    for t0 in outputs:
+        run.block(t0, *transmit(rng, WORKLOAD))
+
+    run.finish([slot(0)] + outputs, drops=[dropped])
+
+
+# DISCARDS
+def discards():
+    rng = random.Random(8)
+    run = Run('discards', end(6256), junk=True)
+    run.reset(0, RESET_EDGES)
+
+    def beats():
+        return transmit(rng, WORKLOAD, junk=True)[0]
+
+    # no configuration yet, then stray beats and a start flag without tvalid
+    run.block(20, beats())
+    run.send(320, beats()[:11], 0)
+    run.tuser[335] = 1
+    run.packet(400, packet(WORKLOAD))
+
+    # off-grid start, gap, block cut by a start, block cut by a packet that a gap cuts
+    run.block(1024, beats())
+    run.block(1400, beats()[:50])
+    gapped = beats()
+    run.block(1536, gapped[:100])
+    run.send(1637, gapped[101:], 0)
+    run.block(2048, beats()[:200])
+    run.block(2248, beats()[:100])
+    run.block(2560, beats()[:150])
+    run.packet(2710, packet(WORKLOAD)[:100])
+
+    # packet cut by a block start, wrong tag
+    run.block(3072, beats())
+    run.packet(3480, packet(WORKLOAD)[:104])
+    run.block(3584, beats())
+    run.packet(3872, [model.header_word() ^ 0x01000000] + packet(WORKLOAD)[1:])
+
+    # The last block leaves flight after 5743, so a start there is off grid and the next one anchors.
+    run.block(5743, beats()[:1])
+    run.block(5744, beats())
+    run.block(6144, beats()[:57])
+    run.block(6256, beats(), tuser=3)
+
+    run.finish([1024, 3072, 3584, 5744, 6256], drops=[20, 1400, 1636, 2248, 2710, 5743, 6144],
+               rejects=[2810, 3584, 3872])
+
+
+# CORNERS
+# Every saturation and tie point but two: 12-bit inputs cannot saturate the forward rank 1 sums, and
+# the forward W16 products after rank 2 stay within 5,793.
+POINTS = ['deconvolution', 'weight', 'rotation', 'wiener mean', 'wiener side', 'tap product']
+CORNER_POINTS = sorted((
+    {f'{t} rank {r} {"sat" if r % 2 else "tie"}' for t in ('forward', 'inverse') for r in range(1, 9)}
+    | {f'{t} twiddle {r} {e}' for t in ('forward', 'inverse') for r in (2, 4, 6) for e in ('sat', 'tie')}
+    | {f'{p} {e}' for p in POINTS for e in ('sat', 'tie')}
+    | {'forward j sat', 'inverse j sat', 'output sat', 'tap negation sat'})
+    - {'forward rank 1 sat', 'forward twiddle 2 sat'})
+
+
+def full_scale(rng, pattern):
+    period = [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(16)]
+    values = []
+    for n in range(model.BLOCK_BEATS):
+        if pattern == 'random':
+            values.append((rng.choice((-2048, 2047)), rng.choice((-2048, 2047))))
+        elif pattern == 'tone':
+            v = 2047 * cmath.exp(2j * math.pi * 5 * n / model.FFT_LEN)
+            values.append((round(v.real), round(v.imag)))
+        elif pattern == 'dc':
+            values.append((-2048, -2048))
+        elif pattern == 'square':
+            values.append((-2048, -2048) if n >> 4 & 1 else (2047, 2047))
+        else:
+            values.append(period[n % 16])
+    return [word(i, q, rng.randrange(256)) for i, q in values]
+
+
+def phase_jump(rng, common, data, trail, lead=1):
+    indices = [(rng.randrange(2), rng.randrange(2)) for _ in range(model.DATA_LEN)]
+    symbols = [lead * complex(*u) for u in model.UW] + [complex(2 * i - 1, 2 * q - 1) for i, q in indices]
+    symbols += [complex(*u) * cmath.exp(1j * math.radians(trail)) for u in model.UW]
+    beats = []
+    for n, s in enumerate(symbols):
+        rotation = data if model.UW_LEN <= n < model.UW_LEN + model.DATA_LEN else 0
+        v = UNIT[QPSK] * s * cmath.exp(1j * math.radians(common + rotation))
+        beats.append(word(round(v.real), round(v.imag)))
+    return beats, indices
+
+
+def corners():
+    rng = random.Random(9)
+    run = Run('corners', end(slot(12)))
+    run.reset(0, RESET_EDGES)
+
+    # extreme weights and full-scale inputs, 256-QAM at the finest step
+    extremes = [(2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047), (-2048, 0), (0, 2047)]
+    weights = [rng.choice(extremes) for _ in range(model.FFT_LEN)]
+    saturating = Link(QAM256, MILD, 36, 0)
+    run.packet(FIRST_PACKET, packet(saturating, weights=weights, step=0, phi_ref=2048))
+    for k, pattern in enumerate(['random', 'tone', 'dc', 'square', 'periodic']):
+        run.block(slot(k), full_scale(rng, pattern))
+
+    # The data are turned 43 degrees off the decisions and the trailing unique word 85 degrees off
+    # the mean, so the Wiener sums and the side taps saturate with coefficients at the range edge.
+    jump = Link(QPSK, FLAT, 60, 0)
+    wiener = [2047] * 7 + [-2048] + ([-2048] * 7 + [2047]) * 2 + ([2047] * 7 + [-2048]) * 2
+    run.packet(gap_after(4), packet(jump, wiener=wiener, phi_ref=0))
+    for k, common in zip(range(5, 8), (0, 100, 200)):
+        run.block(slot(k), *phase_jump(rng, common, -42, -170))
+
+    # Weights of 1.5 and single coefficients of 0.25 or -1.0 make ties likely. The vectoring angle
+    # is always even, hence 0.25 for the mean. A leading unique word three times the trailing one,
+    # which is negated, puts segment 7 at half a turn, so D(-1) is (1024, 0) and half of the c0
+    # values give a tie in P(-1). Carrier phases just above zero give the few c0 values that saturate.
+    ties = Link(QPSK, MILD, 16, 2.0)
+    weights = [(1536, 0)] * model.FFT_LEN
+    wiener = [512] + [0] * 7
+    for segment in (7, 0, 2, 4):
+        wiener += [-2048 if s == segment else 0 for s in range(8)]
+    tie_packet = packet(ties, weights=weights, wiener=wiener, phi_ref=0)
+    run.packet(gap_after(8), tie_packet)
+
+    # The other blocks are picked from a pool drawn with a fixed seed, so that every tie point is reached.
+    config = model.parse_config(tie_packet[1:])
+    pool = [phase_jump(rng, common, 0, 180, lead=3) for common in (0.2, 0.4, 0.6, 0.8, 1.0, 20)]
+    pool += [transmit(rng, ties) for _ in range(24)]
+    wanted = {p for p in CORNER_POINTS if p.endswith('tie')} | {'rotation sat'}
+    reached = []
+    for beats, _ in pool:
+        model.coverage.clear()
+        model.process_block(beats, config)
+        reached.append(wanted & set(model.coverage))
+    chosen = []
+    while wanted and len(chosen) < 4:
+        best = max(range(len(pool)), key=lambda i: len(reached[i] & wanted))
+        chosen.append(pool[best])
+        wanted -= reached[best]
+    assert not wanted, f'corners: no block reaches {wanted}'
+    chosen += [candidate for candidate in pool if candidate not in chosen][:4 - len(chosen)]
+    for k, (beats, indices) in zip(range(9, 13), chosen):
+        run.block(slot(k), beats, indices)
+
+    model.coverage.clear()
+    run.finish([slot(k) for k in range(13) if k != 8])
+    missed = [p for p in CORNER_POINTS if not model.coverage[p]]
+    assert not missed, f'corners: not reached {missed}'
+    print(f'{"":14} all {len(CORNER_POINTS)} saturation and tie points reached')
+
+
+# SIDE TAPS
+def side_taps():
+    rng = random.Random(10)
+    drifting = Link(QPSK, MILD, 20, 0.5, offset=0.25)
+    run = configured('side_taps', end(slot(7)), drifting)
+    for k in range(4):
+        run.block(slot(k), *transmit(rng, drifting))
+
+    # A faster offset with side coefficients at the range edge gives side taps of more than half
+    # full scale in every pass 2.
+    faster = Link(QPSK, MILD, 20, 0.5, offset=0.3)
+    wiener = [256] * 8 + [2047, 2047, 2047, 2047, -2048, -2048, -2048, -2048] * 4
+    run.packet(gap_after(3), packet(faster, wiener=wiener))
+    for k in range(4, 8):
+        run.block(slot(k), *transmit(rng, faster))
+    run.finish([slot(k) for k in range(8)])
+
+
+README = '''\
+Bench vectors
+=============
+
+Every file in this folder is written by ``model/gen_cases.py`` and must not be
+edited by hand. Run ``python3 model/gen_cases.py`` from the repository root to
+write them again. Each run has its own folder with three files, in which line x
+belongs to edge x (edge 0 is the first rising clock edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+   * - ``stim.hex``
+     - 9 hex digits: bit 35 ``rst_n``, 34 ``s_axis_tvalid``, 33:32
+       ``s_axis_tuser``, 31:0 ``s_axis_tdata``, sampled at the edge
+   * - ``expect.hex``
+     - 10 hex digits: bit 36 ``m_axis_tvalid``, 35 ``m_axis_tuser``, 34
+       ``m_axis_tlast``, 33 ``m_status_drop``, 32 ``m_status_reject``, 31:0
+       ``m_axis_tdata``, sampled at the edge
+   * - ``length.hex``
+     - the number of edges, in hex
+
+Every run holds ``rst_n`` low on edges 0 to 7. The outputs are not defined
+before the reset acts, so the bench compares them from edge 4 on.
+'''
+
+
+if __name__ == '__main__':
+    started = time.time()
+    CASES.mkdir(parents=True, exist_ok=True)
+    (CASES / 'README.rst').write_text(README)
+    for case in (workload, half_load, idle, config_change, phase_offset, reset, discards,
+                 constellations, corners, side_taps):
+        case()
+    print(f'all runs written in {time.time() - started:.1f} s')

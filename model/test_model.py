@@ -1,0 +1,148 @@
+import cmath
+import math
+import random
+import re
+from pathlib import Path
+
+import fde_model as model
+import gen_cases
+
+
+def random_frame(rng, amplitude=2047):
+    return [(rng.randint(-amplitude - 1, amplitude), rng.randint(-amplitude - 1, amplitude)) for _ in range(256)]
+
+
+# RTL PACKAGE
+def test_package_constants():
+    text = (Path(__file__).resolve().parent.parent / 'rtl' / 'fde_pkg.sv').read_text()
+    package = {}
+    for name, value in re.findall(r"localparam\s[^=;]*?(\w+)\s*=\s*(\d+'h[0-9A-Fa-f_]+|\d+)\s*;", text):
+        package[name] = int(value.split("'h")[1].replace('_', ''), 16) if "'h" in value else int(value)
+    expected = dict(ICI_TAPS=model.ICI_TAPS, BLOCK_BEATS=model.BLOCK_BEATS, UW_LEN=model.UW_LEN,
+                    DATA_LEN=model.DATA_LEN, FFT_LEN=model.FFT_LEN, PKT_BEATS=model.PACKET_BEATS,
+                    PKT_WEIGHT_WORDS=model.WEIGHT_WORDS, PKT_WIENER_WORDS=model.WIENER_WORDS,
+                    PKT_TAG=model.PACKET_TAG, SLOT_CYCLES=model.SLOT_CYCLES, OUT_START=model.OUT_START,
+                    HOLD_END=model.HOLD_END, STATUS_DELAY=model.STATUS_DELAY, RESET_DELAY=model.RESET_DELAY,
+                    UW_I=model.UW_I, UW_Q=model.UW_Q, W16_C1=model.W16_C1, W16_S1=model.W16_S1,
+                    W16_C2=model.W16_C2, CORDIC_GAIN_START=model.CORDIC_START)
+    assert {name: package.get(name) for name in expected} == expected
+
+
+# TRANSFORM
+def test_fft_against_dft():
+    rng = random.Random(11)
+    worst = total = 0
+    for _ in range(8):
+        frame = random_frame(rng, 1200)
+        spectrum = model.natural_order(model.fft(frame))
+        for k in range(256):
+            exact = sum(complex(*x) * cmath.exp(-2j * math.pi * n * k / 256) for n, x in enumerate(frame)) / 16
+            error = abs(complex(*spectrum[k]) - exact)
+            worst = max(worst, error)
+            total += error ** 2
+
+    # Four rounded ranks and three twiddle stages leave about one LSB rms.
+    assert worst < 4.5, worst
+    assert math.sqrt(total / (8 * 256)) < 1.5
+
+
+def test_fft_round_trip():
+    rng = random.Random(12)
+    for _ in range(20):
+        frame = random_frame(rng)
+        spectrum = model.natural_order(model.fft(frame))
+        back = model.natural_order(model.fft(spectrum, inverse=True))
+        worst = max(max(abs(a - c), abs(b - d)) for (a, b), (c, d) in zip(frame, back))
+        assert worst <= 8, worst
+
+
+def test_twiddles():
+    for e, value in model.W16.items():
+        assert model.W256[16 * e] == value
+    assert model.W256[64] == (0, -2048)
+    exponents = {(i & 15) * int(f'{i >> 4:04b}'[::-1], 2) for i in range(256)}
+    assert max(exponents) == 225 and 128 not in exponents and 192 not in exponents
+
+
+# CORDIC
+def test_cordic_vec():
+    rng = random.Random(13)
+
+    # Below 2^14 the truncated shifts cost more than the angle table.
+    for _ in range(5000):
+        magnitude = 2 ** rng.uniform(14, 23)
+        angle = rng.uniform(-math.pi, math.pi)
+        x = model.sat(round(magnitude * math.cos(angle)), 24)
+        y = model.sat(round(magnitude * math.sin(angle)), 24)
+        exact = math.atan2(y, x) * 65536 / (2 * math.pi)
+        error = (model.cordic_vec(x, y) - exact + 32768) % 65536 - 32768
+        assert abs(error) < 4, (x, y, error)
+
+
+def test_cordic_rot():
+    gain = model.CORDIC_START / 4 * math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
+    for angle in range(-32768, 32768, 5):
+        c, s = model.cordic_rot(angle)
+        radians = 2 * math.pi * angle / 65536
+        assert abs(c - gain * math.cos(radians)) < 3 and abs(s - gain * math.sin(radians)) < 3, angle
+
+
+# SLICER
+def test_slicer():
+    for order, levels in enumerate((2, 4, 8, 16)):
+        for step in range(8):
+            centres = [(2 * index - levels + 1) << step for index in range(levels)]
+
+            # nearest level, a value on a boundary going to the upper one
+            for value in range(-2048, 2048):
+                nearest = min(range(levels), key=lambda i: (abs(value - centres[i]), -i))
+                assert model.slicer(value, order, step) == nearest, (order, step, value)
+
+
+# PACKING
+def test_packing():
+    rng = random.Random(14)
+    weights = random_frame(rng)
+    assert model.unpack_weights(model.pack_weights(weights)) == weights
+    coefs = [rng.randint(-2048, 2047) for _ in range(40)]
+    assert model.unpack_wiener(model.pack_wiener(coefs)) == coefs
+
+
+# BLOCK
+def test_phase_offset():
+    rng = random.Random(15)
+    for channel, phi_ref in ((gen_cases.FLAT, 0), (gen_cases.ROTATED, 1024)):
+        link = gen_cases.Link(gen_cases.QAM16, channel, 35, 0, carrier=30)
+        words = gen_cases.packet(link)
+        config = model.parse_config(words[1:])
+        assert config.phi_ref == phi_ref
+        for _ in range(3):
+            beats, sent = gen_cases.transmit(rng, link)
+            assert model.process_block(beats, config)['decisions2'] == sent
+
+
+# PORTS
+def test_ports():
+    config = gen_cases.packet(gen_cases.WORKLOAD)
+    beats, _ = gen_cases.transmit(random.Random(16), gen_cases.WORKLOAD)
+    run = gen_cases.Run('ports', 3000)
+    run.reset(0, 8)
+    run.block(10, beats[:1])
+    run.block(11, beats)
+    run.packet(300, config)
+    run.block(600, beats)
+    run.block(900, beats[:1])
+    expect, _ = model.run(run.stimulus())
+
+    # Edge 10 is still in reset, 11 has no valid set, 900 is off the grid of 600.
+    assert [e for e, w in enumerate(expect) if w & model.DROP] == [17, 906]
+    valid = [e for e, w in enumerate(expect) if w & model.TVALID]
+    assert valid == list(range(600 + 1936, 600 + 2160))
+    assert expect[600 + 1936] & model.TUSER and expect[600 + 2159] & model.TLAST
+
+
+if __name__ == '__main__':
+    for name, test in list(globals().items()):
+        if name.startswith('test_'):
+            test()
+            print(f'{name} passed')
