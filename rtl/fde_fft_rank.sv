@@ -1,0 +1,154 @@
+// Radix-2 butterfly rank of the transform with its feedback delay.
+module fde_fft_rank #(
+  parameter int SPAN = 128,           // butterfly distance, also the feedback delay in words
+  parameter bit HALVE = 1'b0,         // even ranks halve with rounding instead of saturating
+  parameter bit ROTATE = 1'b0,        // odd ranks turn the marked differences by a quarter
+  parameter bit INVERSE = 1'b0
+) (
+  input  logic               clk,           // rank clock, gated
+  input  logic               control_clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               butterfly,     // second half of each block of 2 x SPAN samples
+  input  logic               rotate,
+  input  logic               write,         // delay macro only
+  input  logic               read,          // delay macro only
+  input  logic signed [13:0] in_re,
+  input  logic signed [13:0] in_im,
+  output logic signed [13:0] out_re,
+  output logic signed [13:0] out_im
+);
+
+  logic signed [13:0] held_re, held_im;     // sample or difference from SPAN cycles ago
+  logic signed [14:0] sum_re, sum_im;
+  logic signed [14:0] difference_re, difference_im;
+  logic signed [13:0] top_re, top_im;
+  logic signed [13:0] bottom_re, bottom_im;
+  logic signed [13:0] turned_re, turned_im;
+  logic [27:0] feed;
+  logic [27:0] held;
+
+  // NUMBER FORMAT
+  function automatic logic signed [13:0] clamp(input logic signed [14:0] value);
+    if (value > 15'sd8191)
+      return 14'sd8191;
+    if (value < -15'sd8192)
+      return -14'sd8192;
+    return value[13:0];
+  endfunction
+
+  // Half the value, ties to even. Only 16383 leaves the range, as 8192.
+  function automatic logic signed [13:0] halve(input logic signed [14:0] value);
+    logic signed [14:0] floor_half;
+    logic signed [14:0] rounded;
+    floor_half = value >>> 1;
+    rounded = floor_half + $signed({14'd0, value[1] & value[0]});
+    return clamp(rounded);
+  endfunction
+
+  function automatic logic signed [13:0] negate(input logic signed [13:0] value);
+    logic signed [14:0] wide;
+    wide = 15'(value);
+    return clamp(-wide);
+  endfunction
+
+  // BUTTERFLY
+  assign sum_re = held_re + in_re;
+  assign sum_im = held_im + in_im;
+  assign difference_re = held_re - in_re;
+  assign difference_im = held_im - in_im;
+
+  assign top_re = HALVE ? halve(sum_re) : clamp(sum_re);
+  assign top_im = HALVE ? halve(sum_im) : clamp(sum_im);
+  assign bottom_re = HALVE ? halve(difference_re) : clamp(difference_re);
+  assign bottom_im = HALVE ? halve(difference_im) : clamp(difference_im);
+
+  // QUARTER TURN
+  // The forward transform turns by -j and the inverse by +j.
+  assign turned_re = INVERSE ? negate(held_im) : held_im;
+  assign turned_im = INVERSE ? held_re : negate(held_re);
+
+  // OUTPUT
+  // The first half of a block goes into the delay while the differences of the block before
+  // leave it. The second half meets its partner from the delay.
+  always_ff @(posedge clk)
+    if (butterfly) begin
+      out_re <= top_re;
+      out_im <= top_im;
+    end else if (ROTATE && rotate) begin
+      out_re <= turned_re;
+      out_im <= turned_im;
+    end else begin
+      out_re <= held_re;
+      out_im <= held_im;
+    end
+
+  assign feed = butterfly ? {bottom_im, bottom_re} : {in_im, in_re};
+  assign {held_im, held_re} = held;
+
+  // FEEDBACK DELAY
+  // From held through the butterfly and back to held is exactly SPAN cycles. The macro and the
+  // register file each count their write and read registers in it.
+  if (SPAN == 128) begin : g_macro
+    logic [27:0] feed_q;
+    logic [27:0] read_word;
+    logic [6:0] write_address;
+    logic [6:0] read_address;
+
+    always_ff @(posedge clk)
+      feed_q <= feed;
+
+    // A word is read 125 cycles after its write, three addresses ahead of the write pointer.
+    always_ff @(posedge control_clk)
+      if (!rst_n) begin
+        write_address <= 7'd0;
+        read_address <= 7'd3;
+      end else begin
+        write_address <= write_address + 7'd1;
+        read_address <= read_address + 7'd1;
+      end
+
+    sram_dly u_dly128 (
+      .clk   (clk),
+      .wen   (write),
+      .waddr (write_address),
+      .wdata (feed_q),
+      .ren   (read),
+      .raddr (read_address),
+      .rdata (read_word)
+    );
+
+    always_ff @(posedge clk)
+      held <= read_word;
+
+  end else if (SPAN >= 32) begin : g_regfile
+    logic [27:0] feed_q;
+
+    always_ff @(posedge clk)
+      feed_q <= feed;
+
+    fde_fft_regdelay #(
+      .DEPTH (SPAN - 2),
+      .WIDTH (28)
+    ) u_delay (
+      .clk         (clk),
+      .control_clk (control_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .write_word  (feed_q),
+      .read_word   (held)
+    );
+
+  end else begin : g_shift
+    logic [27:0] line [SPAN];
+
+    always_ff @(posedge clk) begin
+      line[0] <= feed;
+      for (int k = 1; k < SPAN; k++)
+        line[k] <= line[k-1];
+    end
+
+    assign held = line[SPAN-1];
+  end
+
+endmodule

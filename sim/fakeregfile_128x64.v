@@ -1,0 +1,33 @@
+// Behavioural model of the 128 x 64 two-port register file macro.
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  end
+
+  // READ PORT
+  // A read of the word being written in the same cycle returns unknown data.
+  always @(posedge rclk) begin
+    if (ren_in && wen_in && raddr_in == waddr_in)
+      rdata_out <= 64'bx;
+    else if (ren_in)
+      rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= 64'bx;
+  end
+
+endmodule
