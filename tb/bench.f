@@ -1,0 +1,1 @@
+tb/fde_slice_tb.sv
