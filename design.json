@@ -10,6 +10,7 @@
   "rtl/fde_config.sv",
   "rtl/fde_sched.sv",
   "rtl/fde_fft_regdelay.sv",
+  "rtl/fde_fft_csa.sv",
   "rtl/fde_fft_w16.sv",
   "rtl/fde_fft_w256.sv",
   "rtl/fde_fft_rank.sv",

@@ -119,7 +119,8 @@ natural order. Rank r (1 to 8) has span L = 256 / 2\ :sup:`r` and, for every i
 with bit (8-r) of i clear, takes u = a[i] and v = a[i+L]:
 
 * odd r: a[i] = sat14(u + v), a[i+L] = sat14(u - v);
-* even r: a[i] = rhe(u + v, 1), a[i+L] = rhe(u - v, 1).
+* even r: a[i] = sat14(rhe(u + v, 1)), a[i+L] = sat14(rhe(u - v, 1)), since
+  a difference of 16383 rounds to 8192.
 
 After the butterflies of a rank, each element is multiplied in place:
 
@@ -139,8 +140,8 @@ W256\ :sup:`16e`. The exponents that occur are 0 to 225 for W256 (never 128 or
 192) and 0, 1, 2, 3, 4, 6 and 9 for W16, whose constants are built from 1892,
 784 and 1448. A product of (a, b) with (wr, wi) is
 (sat14(rhe(a wr - b wi, 11)), sat14(rhe(a wi + b wr, 11))), with the sums
-exact. Exponent 0 (the value 2048, 0) passes the sample unchanged, which the
-hardware does by bypass, and -j at rank 4 (exponent 64, the value 0, -2048)
+exact. Exponent 0 (the value 2048, 0) passes the sample unchanged, and -j at
+rank 4 (exponent 64, the value 0, -2048)
 is an ordinary product.
 
 After rank 8, ``a[i]`` is bin bitrev8(i) of the forward transform (time sample

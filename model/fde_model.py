@@ -125,8 +125,8 @@ def fft(frame, inverse=False):
                 re[i], im[i] = sat(sum_re, 14, point), sat(sum_im, 14, point)
                 re[j], im[j] = sat(diff_re, 14, point), sat(diff_im, 14, point)
             else:
-                re[i], im[i] = rhe(sum_re, 1, point), rhe(sum_im, 1, point)
-                re[j], im[j] = rhe(diff_re, 1, point), rhe(diff_im, 1, point)
+                re[i], im[i] = sat(rhe(sum_re, 1, point), 14, point), sat(rhe(sum_im, 1, point), 14, point)
+                re[j], im[j] = sat(rhe(diff_re, 1, point), 14, point), sat(rhe(diff_im, 1, point), 14, point)
 
         # trivial rotations
         if rank % 2:

@@ -268,7 +268,7 @@ module fde_fdstage
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && !$past(load) |-> plus_sample == '0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) && !$past(load) |-> plus_sample == '0)
       else $error("fde_fdstage: c(+1) operand not zero outside pass 2");
 
     assign tap_data_re[1] = plus_sample[13:0];
@@ -294,7 +294,7 @@ module fde_fdstage
         minus_sample <= load ? bin_next : '0;
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && !$past(load) |-> minus_sample == '0)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) && !$past(load) |-> minus_sample == '0)
         else $error("fde_fdstage: c(-1) operand not zero outside pass 2");
 
       assign tap_data_re[2] = minus_sample[13:0];
@@ -421,7 +421,7 @@ module fde_fdstage
 
   // CHECKS
   // A new pass may start only on the edge that issues the previous pass's last read.
-  assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !read_pending || read_last)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_start |-> !read_pending || read_last)
     else $error("fde_fdstage: pass_start while a pass is still reading");
 
 endmodule

@@ -20,9 +20,7 @@ module fde_fft #(
   output logic signed [13:0] out_im
 );
 
-  // SEGMENTS
-  // Ranks and twiddle multipliers in stream order, each behind its own clock gate. The output
-  // segment has control registers only.
+  // SEGMENTS, IN STREAM ORDER
   localparam int RANK1 = 0;
   localparam int RANK2 = 1;
   localparam int TWIDDLE2 = 2;
@@ -38,14 +36,14 @@ module fde_fft #(
   localparam int SEGMENTS = 12;
 
   localparam int W16_STAGES = 2;
-  localparam int W256_STAGES = 3;
+  localparam int W256_STAGES = 2;
 
-  // A rank delays by its span and its output register.
+  // Rank latency is its span plus the output register.
   localparam int LATENCY [OUTPUT] = '{
     128 + 1, 64 + 1, W16_STAGES, 32 + 1, 16 + 1, W256_STAGES, 8 + 1, 4 + 1, W16_STAGES, 2 + 1, 1 + 1
   };
 
-  // Cycles from the input register to a segment's first sample
+  // Input register to a segment's first sample
   function automatic int first_cycle(input int segment);
     int cycles;
     cycles = 0;
@@ -54,8 +52,7 @@ module fde_fft #(
     return cycles;
   endfunction
 
-  // in_first to out_first, with one cycle for the input register
-  localparam int FFT_LATENCY = 1 + first_cycle(OUTPUT);
+  localparam int FFT_LATENCY = 1 + first_cycle(OUTPUT);   // in_first to out_first, 270
 
   logic start;
   logic input_clk;
@@ -98,7 +95,7 @@ module fde_fft #(
   assign start = in_valid && in_first;
 
   // INPUT REGISTER
-  // The source drives in_valid from a register, so it can serve as this gate's enable.
+  // The source drives in_valid straight from a register, so it serves as this gate's enable.
   clock_gate u_input_gate (
     .clk     (clk),
     .enable  (in_valid),
@@ -114,8 +111,8 @@ module fde_fft #(
   end
 
   // FREE-RUNNING CONTROL
-  // A frame may start from idle, so these three registers see every edge. The control gate is
-  // open in reset so that the registers behind it are cleared.
+  // A frame may start from idle, so these three registers see every edge. The control gate
+  // stays open in reset, or the registers behind it would keep their power-up state.
   always_ff @(posedge clk)
     if (!rst_n) begin
       first_q <= 1'b0;
@@ -135,8 +132,8 @@ module fde_fft #(
   );
 
   // SAMPLE COUNT
-  // Frames in flight share one 256-cycle grid. A first sample restarts the count before the
-  // control gate has opened, so the first rank reads it through first_q.
+  // All frames in flight share one 256-cycle grid. A first sample from idle arrives before the
+  // control gate opens, so first_q forces the count that the first rank sees.
   assign count_now = first_q ? 8'd0 : count;
   assign count_next = count_now + 8'd1;
 
@@ -152,7 +149,7 @@ module fde_fft #(
   end
 
   // FRAME WINDOWS
-  // A segment's window follows the window before it at the segment's sample 0.
+  // Each window takes over the one before it at the segment's sample 0.
   assign window = {window_q, first_q || input_window_q};
 
   always_comb begin
@@ -171,13 +168,16 @@ module fde_fft #(
     end
 
   // CLOCK ENABLES
-  // A segment runs from its first sample until the next segment has taken the whole frame, which
-  // covers the emptying of its delay and pipeline. The general multiplier reads its twiddle
-  // table one cycle ahead, so it opens one cycle early.
+  // A segment runs until the next one has taken the whole frame, which covers the emptying of
+  // its delay. The multipliers open one or two cycles early for their twiddle registers.
   always_comb begin
     enable_next = window_next[OUTPUT-1:0] | window_next[OUTPUT:1];
-    if (position_next[TWIDDLE4] == 8'd255 && window_next[RANK4])
+    if (position_next[TWIDDLE2] == 8'd255 && window_next[RANK2])
+      enable_next[TWIDDLE2] = 1'b1;
+    if (position_next[TWIDDLE4] >= 8'd254 && window_next[RANK4])
       enable_next[TWIDDLE4] = 1'b1;
+    if (position_next[TWIDDLE6] == 8'd255 && window_next[RANK6])
+      enable_next[TWIDDLE6] = 1'b1;
   end
 
   always_ff @(posedge control_clk)
@@ -198,8 +198,7 @@ module fde_fft #(
   end
 
   // RANK CONTROL
-  // Rank r pairs samples 2^(8-r) apart and turns the last quarter of each block after an odd
-  // rank. The first rank may start from idle, so it decodes the count directly.
+  // The first rank may start from idle, so it decodes count_now directly.
   always_ff @(posedge control_clk) begin
     butterfly_q[2] <= position_next[RANK2][6];
     butterfly_q[3] <= position_next[RANK3][5];
@@ -216,7 +215,7 @@ module fde_fft #(
   assign butterfly = {butterfly_q, count_now[7]};
   assign rotate = {1'b0, rotate7_q, 1'b0, rotate5_q, 1'b0, rotate3_q, 1'b0, !count_now[7] && count_now[6]};
 
-  // The macro writes the words that the first rank takes in during a window.
+  // Macro write enable
   always_ff @(posedge control_clk)
     if (!rst_n)
       rank1_write <= 1'b0;
@@ -224,15 +223,23 @@ module fde_fft #(
       rank1_write <= window[RANK1];
 
   // TWIDDLE CONTROL
-  // Exponents n x k: after rank 2, n = i[5:4] and k = {i[6], i[7]}; after rank 6, n = i[1:0]
-  // and k = {i[2], i[3]}; after rank 4, n = i[3:0] and k = bit-reversed i[7:4]. The rank 4
-  // exponent leads its sample by a cycle for the table register.
-  logic [7:0] twiddle4_position;
-  assign twiddle4_position = position_next[TWIDDLE4] + 8'd1;
+  // Exponents lead their samples by one cycle, two after rank 4. They are taken from the count
+  // register, which is off only in the cycle of a first sample from idle, when no frame is near
+  // a multiplier.
+  logic [7:0] twiddle2_position, twiddle4_position, twiddle6_position;
+
+  assign twiddle2_position = count + 8'(2 - first_cycle(TWIDDLE2));
+  assign twiddle6_position = count + 8'(2 - first_cycle(TWIDDLE6));
 
   always_ff @(posedge control_clk) begin
-    exponent2 <= 4'(position_next[TWIDDLE2][5:4]) * 4'({position_next[TWIDDLE2][6], position_next[TWIDDLE2][7]});
-    exponent6 <= 4'(position_next[TWIDDLE6][1:0]) * 4'({position_next[TWIDDLE6][2], position_next[TWIDDLE6][3]});
+    // i[5:4] x {i[6], i[7]}
+    exponent2 <= 4'(twiddle2_position[5:4]) * 4'({twiddle2_position[6], twiddle2_position[7]});
+
+    // i[1:0] x {i[2], i[3]}
+    exponent6 <= 4'(twiddle6_position[1:0]) * 4'({twiddle6_position[2], twiddle6_position[3]});
+
+    // i[3:0] x i[7:4] bit-reversed
+    twiddle4_position <= count + 8'(4 - first_cycle(TWIDDLE4));
     exponent4 <= 8'(twiddle4_position[3:0])
                * 8'({twiddle4_position[4], twiddle4_position[5], twiddle4_position[6], twiddle4_position[7]});
   end
@@ -414,11 +421,11 @@ module fde_fft #(
   assign out_im = rank_im[8];
 
   // CHECKS
-  // Frames in flight share the 256-cycle grid, and a frame's samples come on consecutive cycles.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Frames in flight share the 256-cycle grid, and their samples come on consecutive cycles.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start && !flush && (input_window_q || first_q || |window_q) |-> count_now == 8'd255);
 
-  assert property (@(posedge clk) disable iff (!rst_n || flush)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     window[RANK1] && position_next[RANK1] != 8'd0 |-> in_valid && !in_first);
 
 endmodule

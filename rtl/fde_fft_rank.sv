@@ -20,8 +20,6 @@ module fde_fft_rank #(
 );
 
   logic signed [13:0] held_re, held_im;     // sample or difference from SPAN cycles ago
-  logic signed [14:0] sum_re, sum_im;
-  logic signed [14:0] difference_re, difference_im;
   logic signed [13:0] top_re, top_im;
   logic signed [13:0] bottom_re, bottom_im;
   logic signed [13:0] turned_re, turned_im;
@@ -37,13 +35,31 @@ module fde_fft_rank #(
     return value[13:0];
   endfunction
 
-  // Half the value, ties to even. Only 16383 leaves the range, as 8192.
-  function automatic logic signed [13:0] halve(input logic signed [14:0] value);
-    logic signed [14:0] floor_half;
-    logic signed [14:0] rounded;
-    floor_half = value >>> 1;
-    rounded = floor_half + $signed({14'd0, value[1] & value[0]});
-    return clamp(rounded);
+  // Half with ties to even is (u +- v + r) / 2, where r is set when u +- v ends in binary 11.
+  // r comes from the operands' two low bits so that one adder does the rounding. Only 16383
+  // leaves the range and saturates.
+  function automatic logic signed [13:0] halve_sum(input logic signed [13:0] u, input logic signed [13:0] v);
+    logic round_up;
+    logic signed [15:0] total;
+    round_up = (u[0] ^ v[0]) & (u[1] ^ v[1] ^ (u[0] & v[0]));
+    total = 16'(u) + 16'(v) + $signed({15'd0, round_up});
+    return clamp(15'(total >>> 1));
+  endfunction
+
+  function automatic logic signed [13:0] halve_difference(input logic signed [13:0] u, input logic signed [13:0] v);
+    logic round_up;
+    logic signed [15:0] total;
+    round_up = (u[0] ^ v[0]) & (u[1] ^ v[1] ^ (!u[0] & v[0]));
+    total = 16'(u) - 16'(v) + $signed({15'd0, round_up});
+    return clamp(15'(total >>> 1));
+  endfunction
+
+  function automatic logic signed [13:0] saturate_sum(input logic signed [13:0] u, input logic signed [13:0] v);
+    return clamp(15'(u) + 15'(v));
+  endfunction
+
+  function automatic logic signed [13:0] saturate_difference(input logic signed [13:0] u, input logic signed [13:0] v);
+    return clamp(15'(u) - 15'(v));
   endfunction
 
   function automatic logic signed [13:0] negate(input logic signed [13:0] value);
@@ -53,24 +69,17 @@ module fde_fft_rank #(
   endfunction
 
   // BUTTERFLY
-  assign sum_re = held_re + in_re;
-  assign sum_im = held_im + in_im;
-  assign difference_re = held_re - in_re;
-  assign difference_im = held_im - in_im;
+  assign top_re = HALVE ? halve_sum(held_re, in_re) : saturate_sum(held_re, in_re);
+  assign top_im = HALVE ? halve_sum(held_im, in_im) : saturate_sum(held_im, in_im);
+  assign bottom_re = HALVE ? halve_difference(held_re, in_re) : saturate_difference(held_re, in_re);
+  assign bottom_im = HALVE ? halve_difference(held_im, in_im) : saturate_difference(held_im, in_im);
 
-  assign top_re = HALVE ? halve(sum_re) : clamp(sum_re);
-  assign top_im = HALVE ? halve(sum_im) : clamp(sum_im);
-  assign bottom_re = HALVE ? halve(difference_re) : clamp(difference_re);
-  assign bottom_im = HALVE ? halve(difference_im) : clamp(difference_im);
-
-  // QUARTER TURN
-  // The forward transform turns by -j and the inverse by +j.
+  // QUARTER TURN, -j FORWARD AND +j INVERSE
   assign turned_re = INVERSE ? negate(held_im) : held_im;
   assign turned_im = INVERSE ? held_re : negate(held_re);
 
   // OUTPUT
-  // The first half of a block goes into the delay while the differences of the block before
-  // leave it. The second half meets its partner from the delay.
+  // The first half of a block goes into the delay while the block before leaves it.
   always_ff @(posedge clk)
     if (butterfly) begin
       out_re <= top_re;
@@ -87,8 +96,8 @@ module fde_fft_rank #(
   assign {held_im, held_re} = held;
 
   // FEEDBACK DELAY
-  // From held through the butterfly and back to held is exactly SPAN cycles. The macro and the
-  // register file each count their write and read registers in it.
+  // The loop from held through the butterfly back to held is exactly SPAN cycles, counting the
+  // write and read registers of the macro and of the register file.
   if (SPAN == 128) begin : g_macro
     logic [27:0] feed_q;
     logic [27:0] read_word;

@@ -11,27 +11,19 @@ module fde_fft_regdelay #(
   output logic [WIDTH-1:0] read_word      // DEPTH + 1 cycles after write_word
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
-
-  logic [POINTER_W-1:0] pointer;
-  logic [POINTER_W-1:0] pointer_next;
-  logic [DEPTH-1:0] word_enable;          // one-hot copy of the pointer
+  logic [DEPTH-1:0] word_enable;          // one-hot pointer
   logic [DEPTH-1:0] word_clk;
   logic [WIDTH-1:0] words [DEPTH];
+  logic [WIDTH-1:0] selected;
 
   // POINTER
-  // The word under the pointer is read and rewritten in the same cycle. The pointer runs with
+  // The word under the pointer is read and rewritten in the same cycle. The pointer turns with
   // the control clock, which is open whenever the rank is, so the delay stays exact.
-  assign pointer_next = (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
-
   always_ff @(posedge control_clk)
-    if (!rst_n) begin
-      pointer <= '0;
+    if (!rst_n)
       word_enable <= DEPTH'(1);
-    end else begin
-      pointer <= pointer_next;
-      word_enable <= DEPTH'(1) << pointer_next;
-    end
+    else
+      word_enable <= {word_enable[DEPTH-2:0], word_enable[DEPTH-1]};
 
   // WORDS
   for (genvar w = 0; w < DEPTH; w++) begin : g_word
@@ -51,7 +43,13 @@ module fde_fft_regdelay #(
   end
 
   // READ
+  always_comb begin
+    selected = '0;
+    for (int w = 0; w < DEPTH; w++)
+      selected = selected | (words[w] & {WIDTH{word_enable[w]}});
+  end
+
   always_ff @(posedge clk)
-    read_word <= words[pointer];
+    read_word <= selected;
 
 endmodule

@@ -3,31 +3,40 @@ module fde_fft_w256 #(
   parameter bit INVERSE = 1'b0
 ) (
   input  logic               clk,
-  input  logic [7:0]         exponent,      // for the sample that arrives in the next cycle
+  input  logic [7:0]         exponent,      // for the sample that arrives two cycles later
   input  logic signed [13:0] in_re,
   input  logic signed [13:0] in_im,
   output logic signed [13:0] out_re,
   output logic signed [13:0] out_im
 );
 
-  logic [1:0] quadrant;
-  logic [5:0] remainder;
-  logic upper;
+  // Radix-4 digits, each -2 to 2
+  typedef struct packed {
+    logic [6:0] one;
+    logic [6:0] two;
+    logic [6:0] negative;
+  } digits_t;
+
   logic [5:0] step;
-  logic [11:0] sine, cosine;
   logic swap;
-  logic [11:0] real_magnitude, imag_magnitude;
   logic real_negative, imag_negative;
 
-  logic signed [11:0] twiddle_re, twiddle_im;   // forward (wr, wi)
-  logic bypass;
+  logic [5:0] step_q;
+  logic swap_q;
+  logic real_negative_q, imag_negative_q;
+  logic [11:0] sine, cosine;
+  logic [11:0] real_magnitude, imag_magnitude;
 
-  logic signed [19:0] re_wr_high, re_wr_low;
-  logic signed [19:0] re_wi_high, re_wi_low;
-  logic signed [19:0] im_wr_high, im_wr_low;
-  logic signed [19:0] im_wi_high, im_wi_low;
-  logic signed [25:0] re_wr, re_wi, im_wr, im_wi;
-  logic signed [25:0] real_sum, imag_sum;
+  digits_t wr_digits;                       // wr
+  digits_t wi_digits;                       // -wi forward, wi inverse
+  logic [13:0] real_correction, imag_correction;
+
+  logic [25:0] real_terms [15];
+  logic [25:0] imag_terms [15];
+  logic [25:0] real_sum, real_carry;
+  logic [25:0] imag_sum, imag_carry;
+  logic [25:0] real_sum_q, real_carry_q;
+  logic [25:0] imag_sum_q, imag_carry_q;
 
   // {sin, cos} x 2048 over one octant, steps of 2 pi / 256
   function automatic logic [23:0] octant(input logic [5:0] index);
@@ -69,6 +78,43 @@ module fde_fft_w256 #(
     endcase
   endfunction
 
+  // Booth recoding of a magnitude up to 2048
+  function automatic digits_t recode(input logic [11:0] magnitude, input logic negate);
+    logic [14:0] bits;
+    bits = {2'b00, magnitude, 1'b0};
+    for (int k = 0; k < 7; k++) begin
+      recode.one[k] = bits[2*k+1] ^ bits[2*k];
+      recode.two[k] = (bits[2*k+2] & !bits[2*k+1] & !bits[2*k]) | (!bits[2*k+2] & bits[2*k+1] & bits[2*k]);
+      recode.negative[k] = bits[2*k+2] ^ negate;
+    end
+  endfunction
+
+  // A negative digit takes the complement of its multiple, and its +1 goes into the constant word.
+  function automatic logic [13:0] ones(input digits_t digits);
+    logic [13:0] word;
+    word = '0;
+    for (int k = 0; k < 7; k++)
+      word[2*k] = digits.negative[k];
+    return word;
+  endfunction
+
+  function automatic digits_t opposite(input digits_t digits);
+    opposite = digits;
+    opposite.negative = ~digits.negative;
+  endfunction
+
+  function automatic logic [6:0][25:0] partials(input logic signed [13:0] value, input digits_t digits);
+    logic [25:0] single;
+    logic [25:0] double;
+    logic [25:0] multiple;
+    single = 26'(value);
+    double = single << 1;
+    for (int k = 0; k < 7; k++) begin
+      multiple = (single & {26{digits.one[k]}}) | (double & {26{digits.two[k]}});
+      partials[k] = (multiple ^ {26{digits.negative[k]}}) << (2 * k);
+    end
+  endfunction
+
   // Drops 11 bits of a sum that already holds the half, ties to even, then saturates.
   function automatic logic signed [13:0] round_sum(input logic signed [25:0] biased);
     logic signed [14:0] quotient;
@@ -83,61 +129,78 @@ module fde_fft_w256 #(
   endfunction
 
   // TWIDDLE TABLE
-  // The octant is mirrored into its quadrant and the quadrant sets the signs. Only exponent 0
-  // would need +2048, and it is bypassed, so the twiddles fit 12 bits.
+  // Octant fold, lookup and recoding take the two cycles before the sample. Magnitudes go up to
+  // 2048, so exponent 0 multiplies by 2048 and passes the sample unchanged.
   always_comb begin
-    quadrant = exponent[7:6];
-    remainder = exponent[5:0];
-    upper = remainder > 6'd32;
-    step = upper ? 6'(7'd64 - 7'(remainder)) : remainder;
-    {sine, cosine} = octant(step);
-    swap = quadrant[0] ^ upper;
-    real_magnitude = swap ? sine : cosine;
-    imag_magnitude = swap ? cosine : sine;
-    real_negative = quadrant[1] ^ quadrant[0];
-    imag_negative = !quadrant[1];
+    step = exponent[5:0] > 6'd32 ? 6'(7'd64 - 7'(exponent[5:0])) : exponent[5:0];
+    swap = exponent[6] ^ (exponent[5:0] > 6'd32);
+    real_negative = exponent[7] ^ exponent[6];
+    imag_negative = !exponent[7];
   end
 
   always_ff @(posedge clk) begin
-    twiddle_re <= real_negative ? -real_magnitude : real_magnitude;
-    twiddle_im <= imag_negative ? -imag_magnitude : imag_magnitude;
-    bypass <= exponent == 8'd0;
+    step_q <= step;
+    swap_q <= swap;
+    real_negative_q <= real_negative;
+    imag_negative_q <= imag_negative;
   end
 
-  // STAGE 1
-  // Each 14 x 12 product is split at bit 6 of the twiddle. Bypass feeds the sample times 2048
-  // through the high part, whose table value is zero in the low bits and wi.
+  always_comb begin
+    {sine, cosine} = octant(step_q);
+    real_magnitude = swap_q ? sine : cosine;
+    imag_magnitude = swap_q ? cosine : sine;
+  end
+
+  // re wr - im wi and re wi + im wr forward, re wr + im wi and im wr - re wi inverse
   always_ff @(posedge clk) begin
-    re_wr_high <= bypass ? 20'(in_re) <<< 5 : in_re * $signed(twiddle_re[11:6]);
-    re_wr_low <= in_re * $signed({1'b0, twiddle_re[5:0]});
-    re_wi_high <= in_re * $signed(twiddle_im[11:6]);
-    re_wi_low <= in_re * $signed({1'b0, twiddle_im[5:0]});
-    im_wr_high <= bypass ? 20'(in_im) <<< 5 : in_im * $signed(twiddle_re[11:6]);
-    im_wr_low <= in_im * $signed({1'b0, twiddle_re[5:0]});
-    im_wi_high <= in_im * $signed(twiddle_im[11:6]);
-    im_wi_low <= in_im * $signed({1'b0, twiddle_im[5:0]});
+    wr_digits <= recode(real_magnitude, real_negative_q);
+    wi_digits <= recode(imag_magnitude, imag_negative_q == INVERSE);
+    real_correction <= 14'd1024 + ones(recode(real_magnitude, real_negative_q))
+                     + ones(recode(imag_magnitude, imag_negative_q == INVERSE));
+    imag_correction <= 14'd1024 + ones(recode(imag_magnitude, imag_negative_q != INVERSE))
+                     + ones(recode(real_magnitude, real_negative_q));
   end
 
-  // STAGE 2
-  // The inverse turns the other way, (wr, -wi), with the same table.
-  assign re_wr = (26'(re_wr_high) <<< 6) + 26'(re_wr_low);
-  assign re_wi = (26'(re_wi_high) <<< 6) + 26'(re_wi_low);
-  assign im_wr = (26'(im_wr_high) <<< 6) + 26'(im_wr_low);
-  assign im_wi = (26'(im_wi_high) <<< 6) + 26'(im_wi_low);
-
-  always_ff @(posedge clk)
-    if (INVERSE) begin
-      real_sum <= re_wr + im_wi + 26'sd1024;
-      imag_sum <= im_wr - re_wi + 26'sd1024;
-    end else begin
-      real_sum <= re_wr - im_wi + 26'sd1024;
-      imag_sum <= im_wr + re_wi + 26'sd1024;
+  // STAGE 1, CARRY-SAVE PRODUCTS
+  always_comb begin
+    logic [6:0][25:0] a, b, c, d;
+    a = partials(in_re, wr_digits);
+    b = partials(in_im, wi_digits);
+    c = partials(in_re, opposite(wi_digits));
+    d = partials(in_im, wr_digits);
+    for (int k = 0; k < 7; k++) begin
+      real_terms[k] = a[k];
+      real_terms[7+k] = b[k];
+      imag_terms[k] = c[k];
+      imag_terms[7+k] = d[k];
     end
+    real_terms[14] = 26'(real_correction);
+    imag_terms[14] = 26'(imag_correction);
+  end
 
-  // STAGE 3
+  fde_fft_csa #(.TERMS(15), .WIDTH(26)) u_real_tree (
+    .terms (real_terms),
+    .sum   (real_sum),
+    .carry (real_carry)
+  );
+
+  fde_fft_csa #(.TERMS(15), .WIDTH(26)) u_imag_tree (
+    .terms (imag_terms),
+    .sum   (imag_sum),
+    .carry (imag_carry)
+  );
+
   always_ff @(posedge clk) begin
-    out_re <= round_sum(real_sum);
-    out_im <= round_sum(imag_sum);
+    real_sum_q <= real_sum;
+    real_carry_q <= real_carry;
+    imag_sum_q <= imag_sum;
+    imag_carry_q <= imag_carry;
+  end
+
+  // STAGE 2, ADD AND ROUND
+  always_ff @(posedge clk) begin
+    out_re <= round_sum($signed(real_sum_q + real_carry_q));
+    out_im <= round_sum($signed(imag_sum_q + imag_carry_q));
   end
 
 endmodule

@@ -39,7 +39,7 @@ module fde_input
 
   localparam int COUNT_W   = 9;
   localparam int TERM_W    = PORT_W + 2;
-  localparam int UW_STAGES = 3;               // about 250 um to the phase estimator
+  localparam int SUM_W     = TERM_W + $clog2(2 * UW_LEN);   // 64 terms of at most 4096 in magnitude
 
   localparam logic [COUNT_W-1:0] WINDOW_FIRST = COUNT_W'(UW_LEN);
   localparam logic [COUNT_W-1:0] TRAIL_FIRST  = COUNT_W'(UW_LEN + DATA_LEN);
@@ -137,7 +137,8 @@ module fde_input
       framing_enable <= start_next | next_active;
       stream_enable <= (block_open_next & (beat_count_next >= WINDOW_FIRST)) | zero_fill_next;
       term_enable <= start_next
-                   | (block_open_next & ((beat_count_next < WINDOW_FIRST) | (beat_count_next >= TRAIL_FIRST)));
+                   | (block_open_next & (beat_count_next < WINDOW_FIRST))
+                   | (block_open_next & (beat_count_next >= TRAIL_FIRST));
     end
   end
 
@@ -182,35 +183,49 @@ module fde_input
   // The tag is sampled with fwd_first, and the block tags hold until the next accepted start.
   assign fwd_tag = {1'b1, block_spec_buf};
 
+  // UNIQUE-WORD SIGNS
+  // The reference symbols are +1 or -1, so every product is the received value or its complement.
+  // The signs are registered a beat ahead, and the lookup runs beside the accept decision, which only
+  // picks the result, so that neither sits in the term path.
+  logic [4:0] following_symbol;
+  logic       sign_i;
+  logic       sign_q;
+
+  assign following_symbol = beat_count[4:0] + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (start_next) begin
+      sign_i <= UW_I[0];
+      sign_q <= UW_Q[0];
+    end else if (start_accept) begin
+      sign_i <= UW_I[1];
+      sign_q <= UW_Q[1];
+    end else begin
+      sign_i <= UW_I[following_symbol];
+      sign_q <= UW_Q[following_symbol];
+    end
+  end
+
   // UNIQUE-WORD TERMS
-  // The reference symbols are +1 or -1, so each term is a sum of the received I and Q with signs.
+  // Each term is a pair of operands, negated ones being inverted with their +1 added into the sums
+  // later: re = rI uI + rQ uQ and im = rQ uI - rI uQ.
   logic                    uw_beat;
-  logic [4:0]              uw_symbol;
-  logic                    uw_negate_i;
-  logic                    uw_negate_q;
   logic signed [PORT_W:0]  received_i;
   logic signed [PORT_W:0]  received_q;
-  logic signed [PORT_W:0]  signed_ii;
-  logic signed [PORT_W:0]  signed_qq;
-  logic signed [PORT_W:0]  signed_qi;
-  logic signed [PORT_W:0]  signed_iq;
 
   assign uw_beat = start_accept | (beat_taken & ((beat_count < WINDOW_FIRST) | trail_beat));
-  assign uw_symbol = start_accept ? 5'd0 : beat_count[4:0];
-  assign uw_negate_i = UW_I[uw_symbol];
-  assign uw_negate_q = UW_Q[uw_symbol];
   assign received_i = (PORT_W+1)'(signed'(port_data[11:0]));
   assign received_q = (PORT_W+1)'(signed'(port_data[23:12]));
-  assign signed_ii = uw_negate_i ? -received_i : received_i;
-  assign signed_qq = uw_negate_q ? -received_q : received_q;
-  assign signed_qi = uw_negate_i ? -received_q : received_q;
-  assign signed_iq = uw_negate_q ? received_i : -received_i;
 
-  logic                     term_valid;
-  logic                     term_first;
-  logic                     term_last;
-  logic signed [TERM_W-1:0] term_re;
-  logic signed [TERM_W-1:0] term_im;
+  logic                   term_valid;
+  logic                   term_first;
+  logic                   term_last;
+  logic signed [PORT_W:0] term_re_i;
+  logic signed [PORT_W:0] term_re_q;
+  logic signed [PORT_W:0] term_im_q;
+  logic signed [PORT_W:0] term_im_i;
+  logic                   term_flip_i;
+  logic                   term_flip_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,21 +240,54 @@ module fde_input
   end
 
   always_ff @(posedge term_clk) begin
-    term_re <= TERM_W'(signed_ii) + TERM_W'(signed_qq);
-    term_im <= TERM_W'(signed_qi) + TERM_W'(signed_iq);
+    term_re_i <= sign_i ? ~received_i : received_i;
+    term_re_q <= sign_q ? ~received_q : received_q;
+    term_im_q <= sign_i ? ~received_q : received_q;
+    term_im_i <= sign_q ? received_i : ~received_i;
+    term_flip_i <= sign_i;
+    term_flip_q <= sign_q;
   end
 
   // CORRELATION SUMS
-  logic                     sum_clk;
-  logic                     sum_done;
-  logic signed [CORR_W-1:0] sum_re;
-  logic signed [CORR_W-1:0] sum_im;
+  // Carry-save accumulation, so that no carry runs the width of the sum in one cycle. The +1 of an
+  // inverted operand goes into the free low bit of a carry vector. The imaginary part always
+  // inverts one of its operands.
+  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] x, input logic [SUM_W-1:0] y,
+                                                  input logic [SUM_W-1:0] z, input logic carry_in);
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] majority;
+    sum = x ^ y ^ z;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[SUM_W-2:0], carry_in, sum};
+  endfunction
+
+  logic                    sum_clk;
+  logic                    sum_done;
+  logic [SUM_W-1:0]        save_re;
+  logic [SUM_W-1:0]        carry_re;
+  logic [SUM_W-1:0]        save_im;
+  logic [SUM_W-1:0]        carry_im;
+  logic [2*SUM_W-1:0]      partial_re;
+  logic [2*SUM_W-1:0]      partial_im;
+  logic [2*SUM_W-1:0]      next_re;
+  logic [2*SUM_W-1:0]      next_im;
 
   clock_gate u_sum_gate (.clk(clk), .enable(term_valid), .scan_en(scan_en), .gclk(sum_clk));
 
+  assign partial_re = compress(term_first ? '0 : save_re, term_first ? '0 : carry_re,
+                               SUM_W'(term_re_i), term_flip_i);
+  assign next_re = compress(partial_re[SUM_W-1:0], partial_re[2*SUM_W-1:SUM_W],
+                            SUM_W'(term_re_q), term_flip_q);
+  assign partial_im = compress(term_first ? '0 : save_im, term_first ? '0 : carry_im,
+                               SUM_W'(term_im_q), term_flip_i);
+  assign next_im = compress(partial_im[SUM_W-1:0], partial_im[2*SUM_W-1:SUM_W],
+                            SUM_W'(term_im_i), ~term_flip_q);
+
   always_ff @(posedge sum_clk) begin
-    sum_re <= (term_first ? '0 : sum_re) + CORR_W'(term_re);
-    sum_im <= (term_first ? '0 : sum_im) + CORR_W'(term_im);
+    save_re <= next_re[SUM_W-1:0];
+    carry_re <= next_re[2*SUM_W-1:SUM_W];
+    save_im <= next_im[SUM_W-1:0];
+    carry_im <= next_im[2*SUM_W-1:SUM_W];
   end
 
   always_ff @(posedge clk) begin
@@ -250,66 +298,80 @@ module fde_input
   end
 
   // RESULT PIPELINE TO THE PHASE ESTIMATOR
-  logic                     stage_valid  [UW_STAGES];
-  logic                     stage_parity [UW_STAGES];
-  logic                     stage_set    [UW_STAGES];
-  logic signed [CORR_W-1:0] stage_re     [UW_STAGES];
-  logic signed [CORR_W-1:0] stage_im     [UW_STAGES];
+  // The two halves of the final addition take one stage each on the way east.
+  localparam int LOW_W  = SUM_W / 2;
+  localparam int HIGH_W = SUM_W - LOW_W;
 
-  for (genvar s = 0; s < UW_STAGES; s++) begin : g_uw_stage
-    logic                     valid_in;
-    logic                     parity_in;
-    logic                     set_in;
-    logic signed [CORR_W-1:0] re_in;
-    logic signed [CORR_W-1:0] im_in;
-    logic                     stage_clk;
-    logic                     valid_q;
-    logic                     parity_q;
-    logic                     set_q;
-    logic signed [CORR_W-1:0] re_q;
-    logic signed [CORR_W-1:0] im_q;
+  logic                     low_valid;
+  logic                     low_clk;
+  logic                     low_parity;
+  logic                     low_set;
+  logic [LOW_W:0]           low_re;
+  logic [LOW_W:0]           low_im;
+  logic [HIGH_W-1:0]        high_save_re;
+  logic [HIGH_W-1:0]        high_carry_re;
+  logic [HIGH_W-1:0]        high_save_im;
+  logic [HIGH_W-1:0]        high_carry_im;
 
-    if (s == 0) begin : g_first
-      assign valid_in = sum_done;
-      assign parity_in = block_parity;
-      assign set_in = block_set;
-      assign re_in = sum_re;
-      assign im_in = sum_im;
-    end else begin : g_next
-      assign valid_in = stage_valid[s-1];
-      assign parity_in = stage_parity[s-1];
-      assign set_in = stage_set[s-1];
-      assign re_in = stage_re[s-1];
-      assign im_in = stage_im[s-1];
-    end
+  clock_gate u_low_gate (.clk(clk), .enable(sum_done), .scan_en(scan_en), .gclk(low_clk));
 
-    clock_gate u_gate (.clk(clk), .enable(valid_in), .scan_en(scan_en), .gclk(stage_clk));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        valid_q <= 1'b0;
-      else
-        valid_q <= valid_in;
-    end
-
-    always_ff @(posedge stage_clk) begin
-      parity_q <= parity_in;
-      set_q <= set_in;
-      re_q <= re_in;
-      im_q <= im_in;
-    end
-
-    assign stage_valid[s] = valid_q;
-    assign stage_parity[s] = parity_q;
-    assign stage_set[s] = set_q;
-    assign stage_re[s] = re_q;
-    assign stage_im[s] = im_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      low_valid <= 1'b0;
+    else
+      low_valid <= sum_done;
   end
 
-  assign uw_valid = stage_valid[UW_STAGES-1];
-  assign uw_parity = stage_parity[UW_STAGES-1];
-  assign uw_set = stage_set[UW_STAGES-1];
-  assign uw_re = stage_re[UW_STAGES-1];
-  assign uw_im = stage_im[UW_STAGES-1];
+  always_ff @(posedge low_clk) begin
+    low_parity <= block_parity;
+    low_set <= block_set;
+    low_re <= (LOW_W+1)'(save_re[LOW_W-1:0]) + (LOW_W+1)'(carry_re[LOW_W-1:0]);
+    low_im <= (LOW_W+1)'(save_im[LOW_W-1:0]) + (LOW_W+1)'(carry_im[LOW_W-1:0]);
+    high_save_re <= save_re[SUM_W-1:LOW_W];
+    high_carry_re <= carry_re[SUM_W-1:LOW_W];
+    high_save_im <= save_im[SUM_W-1:LOW_W];
+    high_carry_im <= carry_im[SUM_W-1:LOW_W];
+  end
+
+  logic                    full_valid;
+  logic                    full_clk;
+  logic                    full_parity;
+  logic                    full_set;
+  logic signed [SUM_W-1:0] full_re;
+  logic signed [SUM_W-1:0] full_im;
+
+  clock_gate u_full_gate (.clk(clk), .enable(low_valid), .scan_en(scan_en), .gclk(full_clk));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      full_valid <= 1'b0;
+    else
+      full_valid <= low_valid;
+  end
+
+  always_ff @(posedge full_clk) begin
+    full_parity <= low_parity;
+    full_set <= low_set;
+    full_re <= {high_save_re + high_carry_re + HIGH_W'(low_re[LOW_W]), low_re[LOW_W-1:0]};
+    full_im <= {high_save_im + high_carry_im + HIGH_W'(low_im[LOW_W]), low_im[LOW_W-1:0]};
+  end
+
+  logic output_clk;
+
+  clock_gate u_output_gate (.clk(clk), .enable(full_valid), .scan_en(scan_en), .gclk(output_clk));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      uw_valid <= 1'b0;
+    else
+      uw_valid <= full_valid;
+  end
+
+  always_ff @(posedge output_clk) begin
+    uw_parity <= full_parity;
+    uw_set <= full_set;
+    uw_re <= CORR_W'(full_re);
+    uw_im <= CORR_W'(full_im);
+  end
 
 endmodule

@@ -44,6 +44,8 @@ module fde_output
     logic stage_clk;
     logic stage_valid_in;
     logic stage_buf_in;
+    logic valid_q;
+    logic buf_q;
 
     if (s == 0) begin : g_first
       assign stage_valid_in = out_start;
@@ -54,9 +56,6 @@ module fde_output
     end
 
     clock_gate u_gate (.clk(clk), .enable(stage_valid_in), .scan_en(scan_en), .gclk(stage_clk));
-
-    logic valid_q;
-    logic buf_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -96,7 +95,8 @@ module fde_output
     end
   end
 
-  clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable), .scan_en(scan_en), .gclk(sequencer_clk));
+  clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable), .scan_en(scan_en),
+                               .gclk(sequencer_clk));
 
   always_ff @(posedge sequencer_clk) begin
     read_count <= command_arrives ? 8'd0 : read_count + 8'd1;
@@ -162,7 +162,8 @@ module fde_output
       end
     end
 
-    clock_gate u_channel_gate (.clk(clk), .enable(channel_enable[b]), .scan_en(scan_en), .gclk(channel_clk[b]));
+    clock_gate u_channel_gate (.clk(clk), .enable(channel_enable[b]), .scan_en(scan_en),
+                               .gclk(channel_clk[b]));
 
     logic [7:0]  addr_q;
     logic [31:0] wdata_q;

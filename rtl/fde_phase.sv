@@ -1,4 +1,4 @@
-// Slicer and phase estimator: decisions, segment correlation, CORDIC phases and the pass taps.
+// Slicer and phase estimator of the equalizer slice.
 module fde_phase
   import fde_pkg::*;
 (
@@ -6,20 +6,20 @@ module fde_phase
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic ifft_valid,
+  input  logic ifft_valid,                    // straight from a register, gates a clock
   input  logic ifft_first,
   input  logic [7:0] ifft_index,
   input  logic [2:0] ifft_tag,                // {pass2, cfg_set, parity}
   input  logic signed [FFT_W-1:0] ifft_re,
   input  logic signed [FFT_W-1:0] ifft_im,
 
-  input  logic uw_valid,
+  input  logic uw_valid,                      // straight from a register, gates a clock
   input  logic uw_parity,
   input  logic uw_set,
   input  logic signed [CORR_W-1:0] uw_re,
   input  logic signed [CORR_W-1:0] uw_im,
 
-  input  logic cfg_valid,
+  input  logic cfg_valid,                     // straight from a register, gates a clock
   input  logic cfg_set,
   input  logic [3:0] cfg_index,
   input  logic [31:0] cfg_data,
@@ -301,13 +301,13 @@ module fde_phase
   );
 
   // ASSERTIONS
-  no_cordic_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  no_cordic_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({uw_request, p1_request, theta_request, p2_request}));
 
-  no_lost_unique_word: assert property (@(posedge clk) disable iff (!rst_n)
+  no_lost_unique_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     uw_valid |-> !uw_request);
 
-  no_early_frame_end: assert property (@(posedge clk) disable iff (!rst_n)
+  no_early_frame_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sums_ready |-> !theta_request);
 
 endmodule

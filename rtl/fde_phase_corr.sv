@@ -84,7 +84,7 @@ module fde_phase_corr
 
   // ACCUMULATORS
   // One adder serves all eight sums. The read port is shared with the readout, which
-  // comes only after the frame's last sample.
+  // comes only after the frame's last sample. A sum stays below 2^21, so none saturates.
   logic [7:0][CORR_W-1:0] sums_re;
   logic [7:0][CORR_W-1:0] sums_im;
   logic [7:0] selected;

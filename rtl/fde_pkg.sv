@@ -21,6 +21,9 @@ package fde_pkg;
   localparam int PKT_WIENER_WORDS = 15;
   localparam logic [7:0] PKT_TAG = 8'hA5;
 
+  // PIPELINE
+  localparam int FFT_LATENCY = 270;     // transform, first input to first output
+
   // SCHEDULE, in cycles from the edge that samples a block's first beat
   localparam int SLOT_CYCLES  = 512;
   localparam int PASS1_START  = 576;

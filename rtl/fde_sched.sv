@@ -41,9 +41,9 @@ module fde_sched
   localparam int PHASE_W = $clog2(SLOT_CYCLES);
   localparam int ENTRIES = IN_FLIGHT_END / SLOT_CYCLES + 1;
 
-  // Commands are decided this many cycles before they reach the unit that takes them.
-  localparam int PASS_STAGES = 2;             // about 150 um to the frequency-domain stage
-  localparam int OUTPUT_LEAD = 10;            // command register to the first output beat, in the output buffer
+  // COMMAND TIMING
+  localparam int PASS_STAGES  = 2;            // about 150 um to the frequency-domain stage
+  localparam int OUTPUT_LEAD  = 10;           // command to first output beat through the output buffer
   localparam int FLUSH_STAGES = 2;            // about 200 um more to the inverse transform
 
   localparam int PASS1_DUE = PASS1_START - 1 - PASS_STAGES;
@@ -66,7 +66,8 @@ module fde_sched
   logic               entry_parity   [ENTRIES];
   logic               entry_set      [ENTRIES];
 
-  function automatic logic at_age(input logic [ENTRIES-1:0] valid, input logic [PHASE_W-1:0] phase, input int age);
+  function automatic logic at_age(input logic [ENTRIES-1:0] valid, input logic [PHASE_W-1:0] phase,
+                                  input int age);
     return valid[age / SLOT_CYCLES] && phase == PHASE_W'(age % SLOT_CYCLES);
   endfunction
 

@@ -356,12 +356,12 @@ module fde_store (
 
   // CHECKS
   for (genvar b = 0; b < SPEC_BUFFERS; b++) begin : spec_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(spec_write_request[b] && spec_read_request[b]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spec_write_request[b] && spec_read_request[b]))
       else $error("fde_store: SPEC%0d read and written in one cycle", b);
   end
 
   for (genvar s = 0; s < WEIGHT_SETS; s++) begin : weight_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(weight_write_request[s] && weight_read_request[s]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(weight_write_request[s] && weight_read_request[s]))
       else $error("fde_store: WGT%0d read and written in one cycle", s);
   end
 

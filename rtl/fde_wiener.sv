@@ -124,7 +124,8 @@ module fde_wiener
   end
 
   // OPERANDS
-  logic [1:0][WIENER_STEPS-1:0][COEF_W-1:0] coefficients;
+  logic [1:0][4:0][7:0][COEF_W-1:0] coefficients;   // a, bmr, bmi, bpr, bpi by segment
+  logic [7:0][COEF_W-1:0] group;
 
   assign coefficients = wiener;
 
@@ -147,6 +148,16 @@ module fde_wiener
   assign term = issue_step[5:3];
   assign side_tap = term == 3'd5;
 
+  always_comb begin
+    case (term)
+      3'd0: group = coefficients[est_set][0];
+      3'd1: group = coefficients[est_set][1];
+      3'd2: group = coefficients[est_set][2];
+      3'd3: group = coefficients[est_set][3];
+      default: group = coefficients[est_set][4];
+    endcase
+  end
+
   clock_gate u_gate_operand (.clk, .enable(issue_valid), .scan_en, .gclk(operand_clock));
 
   // A side tap takes c0r Dr - c0i Di, then c0r Di + c0i Dr, first for D(-1), then for D(+1).
@@ -166,7 +177,7 @@ module fde_wiener
       endcase
     end else begin
       operand_a <= thetas[segment];
-      operand_b <= coefficients[est_set][issue_step];
+      operand_b <= group[segment];
       operand_start <= segment == 3'd0;
       operand_last <= segment == 3'd7;
       operand_subtract <= 1'b0;
@@ -323,7 +334,7 @@ module fde_wiener
   end
 
   // ASSERTIONS
-  no_overlapping_estimates: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overlapping_estimates: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     theta_load[7] |-> !issue_valid && !waiting);
 
 endmodule
