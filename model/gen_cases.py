@@ -310,7 +310,7 @@ def constellations():
 # RESET
 def reset():
     rng = random.Random(7)
-    run = configured('reset', end(3072 + 3 * SLOT), WORKLOAD)
+    run = configured('reset', end(6333), WORKLOAD)
     for k in range(4):
         run.block(slot(k), *transmit(rng, WORKLOAD))
 
@@ -330,11 +330,25 @@ def reset():
     run.reset(low, 10)
     run.block(first_taken - 1, [word(0, 0)])
     run.packet(first_taken, packet(WORKLOAD))
-    outputs = [3072 + SLOT * k for k in range(4)]
-    for t0 in outputs:
+    starts = [3072 + SLOT * k for k in range(5)]
+    for t0 in starts:
         run.block(t0, *transmit(rng, WORKLOAD))
 
-    run.finish([slot(0)] + outputs, drops=[dropped])
+    # A reset of a single edge while a packet writes its Wiener words, one block is read out and
+    # three more are in flight. Set A is then active and invalid, so the packet on the first
+    # accepted edge writes set B, and a block on the edge after its last beat takes it.
+    other = Link(QAM64, SECOND, 30, 0.2)
+    opened = starts[-1] + model.BLOCK_BEATS
+    low = opened + 200
+    first_taken = low + 1 + RESET_DELAY
+    run.packet(opened, packet(other)[:first_taken - opened])
+    run.reset(low, 1)
+    run.packet(first_taken, packet(other))
+    last = [first_taken + model.PACKET_BEATS + SLOT * k for k in range(2)]
+    for t0 in last:
+        run.block(t0, *transmit(rng, other))
+
+    run.finish([slot(0)] + starts[:2] + last, drops=[dropped])
 
 
 # DISCARDS
@@ -421,6 +435,13 @@ def phase_jump(rng, common, data, trail, lead=1):
     return beats, indices
 
 
+def shows_mean_limit(beats, config, limit):
+    result = model.process_block(beats, config)
+    near = [model.taps_pass2(result['phi_1'], limit + step, result['minus'], result['plus'])[1][0]
+            for step in (-1, 1)]
+    return result['mean'] == limit and result['taps2'][0] not in near
+
+
 def corners():
     rng = random.Random(9)
     run = Run('corners', end(slot(12)))
@@ -438,9 +459,34 @@ def corners():
     # the mean, so the Wiener sums and the side taps saturate with coefficients at the range edge.
     jump = Link(QPSK, FLAT, 60, 0)
     wiener = [2047] * 7 + [-2048] + ([-2048] * 7 + [2047]) * 2 + ([2047] * 7 + [-2048]) * 2
-    run.packet(gap_after(4), packet(jump, wiener=wiener, phi_ref=0))
-    for k, common in zip(range(5, 8), (0, 100, 200)):
+    jump_packet = packet(jump, wiener=wiener, phi_ref=0)
+    run.packet(gap_after(4), jump_packet)
+    config = model.parse_config(jump_packet[1:])
+    for k, common in zip(range(5, 7), (0, 100)):
         run.block(slot(k), *phase_jump(rng, common, -42, -170))
+
+    # Both limits of the mean are half a turn, so the third block's carrier is moved until a limit
+    # one step off gives another c0. Every carrier draws the same symbols.
+    drawn = rng.getstate()
+    for common in range(200, 320):
+        rng.setstate(drawn)
+        beats, indices = phase_jump(rng, common, -42, -170)
+        if shows_mean_limit(beats, config, 32767):
+            break
+    else:
+        raise AssertionError('corners: no carrier shows the positive limit of the mean')
+    run.block(slot(7), beats, indices)
+
+    # The same turns mirrored reach the negative limit. This block has its own seed so that the
+    # blocks drawn below stay as they were.
+    mirror = random.Random(90)
+    for common in range(-60, 60):
+        beats, indices = phase_jump(mirror, common, 42, 170)
+        if shows_mean_limit(beats, config, -32768):
+            break
+    else:
+        raise AssertionError('corners: no carrier shows the negative limit of the mean')
+    run.block(slot(8), beats, indices)
 
     # Weights of 1.5 and single coefficients of 0.25 or -1.0 make ties likely. The vectoring angle
     # is always even, hence 0.25 for the mean. A leading unique word three times the trailing one,
@@ -475,9 +521,14 @@ def corners():
         run.block(slot(k), beats, indices)
 
     model.coverage.clear()
-    run.finish([slot(k) for k in range(13) if k != 8])
+    blocks = run.finish([slot(k) for k in range(13)])
     missed = [p for p in CORNER_POINTS if not model.coverage[p]]
     assert not missed, f'corners: not reached {missed}'
+
+    # The model counts saturation without its sign, so both ends of the mean are checked here.
+    means = [model.rhe(sum(a * theta for a, theta in zip(b.config.wiener[:8], b.result['thetas'])), 11)
+             for b in blocks if b.result]
+    assert max(means) > 32767 and min(means) < -32768, f'corners: mean sums {min(means)} to {max(means)}'
     print(f'{"":14} all {len(CORNER_POINTS)} saturation and tie points reached')
 
 
