@@ -1,0 +1,101 @@
+# OWN CHECKS
+OWN_DIR := build/own
+OWN_THREADS := 3
+OWN_TIMEOUT := 1800
+
+# The latest layout stage with a database, unless OWN_STAGE is given.
+OWN_STAGE ?= $(firstword $(foreach stage,route cts place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
+OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
+
+SIMULATE ?= bash tools/simulate.sh
+export SIM_THREADS := $(OWN_THREADS)
+
+.PHONY: own-scan own-xsim own-power own-figures own-checks
+
+own-figures: THREADS := $(OWN_THREADS)
+
+# SIMULATION MODELS
+# The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so
+# they get renamed copies.
+OWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+OWN_CELL_MODELS := $(OWN_DIR)/models/asap7_cells.v sim/fakeram7_256x32.v sim/fakeregfile_128x64.v
+
+$(OWN_DIR)/models/asap7_cells.v: $(OWN_KIT_MODELS)
+	mkdir -p $(@D)
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(OWN_KIT_MODELS); done > $@
+
+# SCAN SHIFT
+own-scan: $(OWN_CELL_MODELS)
+	@SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)" bash signoff/own/scan_shift.sh \
+	  $(OWN_STAGE_DIR)/$(DESIGN).v $(PLACE_DIR)/scan_chains.rpt $(OWN_DIR)/scan/$(OWN_STAGE)
+
+# UNKNOWNS AFTER RESET
+OWN_XSIM_STIMULUS := tests/cases/reset/stim.hex
+
+own-xsim: $(OWN_CELL_MODELS)
+	@export SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)"; status=0; \
+	bash signoff/own/reset_x.sh rtl $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) $(RTL_FILES) || status=1; \
+	bash signoff/own/reset_x.sh synth $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(SYNTH_DIR)/$(DESIGN).v || status=1; \
+	bash signoff/own/reset_x.sh $(OWN_STAGE) $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(OWN_STAGE_DIR)/$(DESIGN).v \
+	  || status=1; \
+	exit $$status
+
+# POWER RATIOS
+# Each run's activity is simulated on the stage's netlist over a window of its steady part.
+OWN_POWER_RUNS := workload half_load idle
+OWN_POWER_WINDOWS := $(OWN_DIR)/power/windows
+OWN_POWER_DIR := $(OWN_DIR)/power/$(OWN_STAGE)
+OWN_POWER_REPORTS := $(OWN_POWER_RUNS:%=$(OWN_POWER_DIR)/%.power)
+
+.SECONDARY: $(OWN_POWER_RUNS:%=$(OWN_POWER_WINDOWS)/%.txt) $(OWN_POWER_RUNS:%=$(OWN_POWER_DIR)/%.vcd)
+
+$(OWN_POWER_WINDOWS)/%.txt: tests/cases/%/stim.hex tests/cases/%/expect.hex signoff/own/power_window.py
+	mkdir -p $(@D)
+	python3 signoff/own/power_window.py tests/cases/$* $(if $(filter idle,$*),idle,loaded) > $@
+
+$(OWN_POWER_DIR)/%.vcd: $(OWN_POWER_WINDOWS)/%.txt $(OWN_STAGE_DIR)/$(DESIGN).v $(OWN_CELL_MODELS) signoff/own/activity_tb.sv
+	mkdir -p $(@D)
+	timeout $(OWN_TIMEOUT) $(SIMULATE) --netlist activity_tb $(OWN_CELL_MODELS) $(OWN_STAGE_DIR)/$(DESIGN).v \
+	  signoff/own/activity_tb.sv +case=tests/cases/$* +vcd=$@ $$(cat $<) > $(OWN_POWER_DIR)/$*_sim.log 2>&1
+	grep -q '^ACTIVITY PASS' $(OWN_POWER_DIR)/$*_sim.log || { tail -5 $(OWN_POWER_DIR)/$*_sim.log; rm -f $@; exit 1; }
+
+$(OWN_POWER_DIR)/%.power: $(OWN_POWER_DIR)/%.vcd $(OWN_STAGE_DIR)/$(DESIGN).odb $(SDC_FUNC) signoff/own/power.tcl
+	OWN_DB=$(OWN_STAGE_DIR)/$(DESIGN).odb OWN_STAGE=$(OWN_STAGE) OWN_VCD=$< OWN_REPORT=$@ \
+	  timeout $(OWN_TIMEOUT) $(call run_pnr,signoff/own/power.tcl,$(OWN_POWER_DIR)/$*_power.log)
+
+own-power:
+	@mkdir -p $(OWN_POWER_DIR)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory THREADS=$(OWN_THREADS) OWN_STAGE=$(OWN_STAGE) \
+	  $(OWN_POWER_REPORTS) > $(OWN_POWER_DIR)/make.log 2>&1 || { \
+	  tail -20 $(OWN_POWER_DIR)/make.log; \
+	  for run in idle half_load; do \
+	    echo "FAIL power_$${run}_ratio not measured on the $(OWN_STAGE) netlist, see $(OWN_POWER_DIR)/make.log"; \
+	  done; \
+	  exit 1; }
+	@python3 signoff/own/power_ratio.py $(OWN_POWER_WINDOWS) $(OWN_POWER_REPORTS)
+
+# PLACEMENT AND CLOCK FIGURES
+OWN_FIGURES_DIR := $(OWN_DIR)/figures/$(OWN_STAGE)
+
+own-figures:
+	@rm -rf $(OWN_FIGURES_DIR) && mkdir -p $(OWN_FIGURES_DIR)
+	@status=0; \
+	( OWN_DB=$(FLOORPLAN_DIR)/$(DESIGN).odb OWN_REPORT=$(OWN_FIGURES_DIR)/utilization.rpt \
+	  timeout $(OWN_TIMEOUT) $(call run_pnr,signoff/own/utilization.tcl,$(OWN_FIGURES_DIR)/utilization.log) ) > /dev/null \
+	  || status=1; \
+	( OWN_DB=$(OWN_STAGE_DIR)/$(DESIGN).odb OWN_STAGE=$(OWN_STAGE) OWN_REPORT=$(OWN_FIGURES_DIR)/figures.rpt \
+	  timeout $(OWN_TIMEOUT) $(call run_pnr,signoff/own/figures.tcl,$(OWN_FIGURES_DIR)/figures.log) ) > /dev/null \
+	  || status=1; \
+	cat $(OWN_FIGURES_DIR)/utilization.rpt $(OWN_FIGURES_DIR)/figures.rpt 2>/dev/null; \
+	if [ $$status -ne 0 ] && ! grep -qs '^FAIL' $(OWN_FIGURES_DIR)/*.rpt; then \
+	  echo "FAIL figures a layout session stopped: $$(grep -hs '^Error' $(OWN_FIGURES_DIR)/*.log | head -1)"; \
+	fi; \
+	exit $$status
+
+# ALL
+own-checks:
+	@status=0; \
+	for check in scan xsim power figures; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory OWN_STAGE=$(OWN_STAGE) own-$$check || status=1; \
+	done; \
+	exit $$status

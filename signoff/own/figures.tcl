@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] layout.tcl]
+
+set slvt_limit_pct 35.0
+set skew_limit_ps 30.0
+set offset_limit_ps 30.0
+set stage $::env(OWN_STAGE)
+
+set report [open $::env(OWN_REPORT) w]
+set failures 0
+set conditions ""
+
+proc verdict {pass key text} {
+  global report failures stage
+  puts $report "[expr {$pass ? "PASS" : "FAIL"}] $key $text ($stage database$::conditions)"
+  if {!$pass} {
+    incr failures
+  }
+}
+
+if {![file readable $::env(OWN_DB)]} {
+  foreach key {slvt_share clock_skew port_register_offset} {
+    verdict 0 $key "not measured: cannot read $::env(OWN_DB)"
+  }
+  close $report
+  error "figures: no database"
+}
+read_physical
+read_corners
+read_db $::env(OWN_DB)
+set block [ord::get_db_block]
+
+# SLVT SHARE
+# Logic and clock cells count; taps, fillers and decaps do not.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / max(1, $cells)}]
+verdict [expr {$cells > 0 && $share <= $slvt_limit_pct}] slvt_share \
+  [format "%.1f%% of %d cells are SLVT (limit %.0f%%)" $share $cells $slvt_limit_pct]
+
+# CLOCK TREE
+set direct [sinks_on_clock_port]
+if {$direct > 0} {
+  verdict 0 clock_skew "not measured: no clock tree, the clock port drives $direct registers and clock gates"
+  verdict 0 port_register_offset "not measured: no clock tree"
+  close $report
+  error "figures: $failures failed"
+}
+
+# Skew and latency are taken in functional mode without uncertainty or derates, at both corners.
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+set conditions ", [load_parasitics [file rootname $::env(OWN_REPORT)].spef]"
+set corners {slow fast}
+
+# REGISTER ARRIVALS
+# Macros and clock gates are no sinks of the tree, as for the port budgets' mean arrival.
+set sinks {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(fakeram|fakeregfile|ICG)} $master]} {
+    continue
+  }
+  lappend sinks $pin
+}
+foreach corner $corners {
+  set sum 0.0
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $sinks {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "figures: no rising arrival at [get_full_name $pin] in: $text"
+    }
+    set time [expr {($early + $late) / 2}]
+    set arrival($corner,[get_full_name $pin]) $time
+    set sum [expr {$sum + $time}]
+    set earliest [expr {min($earliest, $time)}]
+    set latest [expr {max($latest, $time)}]
+  }
+  set mean($corner) [expr {$sum / max(1, [llength $sinks])}]
+  puts $report [format "FIGURE clock_insertion_delay %s: mean %.1f ps, %.1f to %.1f ps over %d registers (%s database%s)" \
+    $corner $mean($corner) $earliest $latest [llength $sinks] $stage $conditions]
+}
+
+# SKEW
+# Clock gates sit early in the tree on purpose, so their enable checks are left out; the skew is
+# between registers joined by a path, memories included.
+set_disable_timing -from CLK -to ENA [get_cells -filter "ref_name =~ ICG*"]
+set worst_skew 0.0
+foreach corner $corners {
+  with_output_to_variable text [list report_clock_skew -setup -scenes $corner -digits 3]
+  if {![regexp {([-0-9.]+) setup skew} $text -> skew]} {
+    error "figures: no setup skew at $corner in: $text"
+  }
+  set worst_skew [expr {max($worst_skew, abs($skew))}]
+  append skews [format " %s %.1f ps," $corner $skew]
+}
+verdict [expr {$worst_skew < $skew_limit_ps}] clock_skew \
+  [format "%.1f ps worst (%s limit %.0f ps)" $worst_skew [string trimleft $skews] $skew_limit_ps]
+
+# PORT REGISTERS
+set inputs [get_ports {s_axis_* rst_n}]
+set outputs [get_ports {m_axis_* m_status_*}]
+set port_cells {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+  lappend port_cells [get_full_name $cell]
+}
+set port_cells [lsort -unique $port_cells]
+set worst_offset 0.0
+set worst_register ""
+set outside 0
+set port_registers 0
+foreach pin $sinks {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $port_cells} {
+    continue
+  }
+  incr port_registers
+  set offset 0.0
+  foreach corner $corners {
+    set offset [expr {max($offset, abs($arrival($corner,[get_full_name $pin]) - $mean($corner)))}]
+  }
+  if {$offset > $offset_limit_ps} {
+    incr outside
+  }
+  if {$offset > $worst_offset} {
+    set worst_offset $offset
+    set worst_register [get_full_name $pin]
+  }
+}
+verdict [expr {$port_registers > 0 && $outside == 0}] port_register_offset \
+  [format "%.1f ps worst from the mean arrival at %s, %d of %d port registers beyond %.0f ps" \
+    $worst_offset $worst_register $outside $port_registers $offset_limit_ps]
+
+close $report
+if {$failures} {
+  error "figures: $failures failed"
+}

@@ -1,0 +1,57 @@
+import sys
+from pathlib import Path
+
+FULL_LOAD = "workload"
+LIMITS = {"idle": 15.0, "half_load": 62.0}     # percent of full-load standard-cell power
+MIN_ANNOTATED_PCT = 95.0
+
+
+def read_report(path):
+    fields = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        fields[key] = value
+    return fields
+
+
+window_dir = Path(sys.argv[1])
+reports = {}
+problems = []
+for name in sys.argv[2:]:
+    path = Path(name)
+    try:
+        reports[path.stem] = read_report(path)
+        window = (window_dir / f"{path.stem}.txt").read_text().split()
+        reports[path.stem]["window"] = "-".join(word.split("=")[1] for word in window)
+        reports[path.stem]["cells_mw"] = float(reports[path.stem]["cells_mw"])
+        annotated = float(reports[path.stem]["annotated_pct"])
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        problems.append(f"{path.stem}: {type(error).__name__} {error}")
+        continue
+    if annotated < MIN_ANNOTATED_PCT:
+        problems.append(f"{path.stem}: the activity covers {annotated:.1f}% of the pins")
+
+for run in [FULL_LOAD, *LIMITS]:
+    if run not in reports:
+        problems.append(f"no power report of the {run} run")
+if not problems and reports[FULL_LOAD]["cells_mw"] <= 0:
+    problems.append("full load gives no power")
+
+if problems:
+    for key in LIMITS:
+        print(f"FAIL power_{key}_ratio not measured: {'; '.join(problems)}")
+    sys.exit(1)
+
+# RATIOS
+full = reports[FULL_LOAD]
+conditions = f"{full['netlist']} netlist, TT, {full['conditions']}"
+figures = ", ".join(f"{run} {fields['cells_mw']:.2f} mW over edges {fields['window']}"
+                    for run, fields in reports.items())
+print(f"FIGURE power_cells {figures} ({conditions}, macros excluded)")
+failed = 0
+for run, limit in LIMITS.items():
+    ratio = 100 * reports[run]["cells_mw"] / full["cells_mw"]
+    verdict = "PASS" if ratio <= limit else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"{verdict} power_{run}_ratio {ratio:.1f}% of full load (limit {limit:.0f}%; {conditions})")
+sys.exit(1 if failed else 0)

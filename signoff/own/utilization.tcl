@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] .. .. flow setup.tcl]
+
+set target_pct 54.0
+set tolerance_pct 0.5
+
+set report [open $::env(OWN_REPORT) w]
+if {![file readable $::env(OWN_DB)]} {
+  puts $report "FAIL start_utilization not measured: cannot read $::env(OWN_DB)"
+  close $report
+  error "start utilization: no database"
+}
+read_physical
+read_db $::env(OWN_DB)
+set block [ord::get_db_block]
+
+# AREAS
+# Taps are left out: they come with the rows, not with the netlist.
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFF* [$master getName]]} {
+    incr plain_flops
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# VERDICT
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; target %.0f%%)" \
+  $utilization $cell_area $macro_area $core_area $target_pct]
+if {$plain_flops > 0} {
+  puts $report "FAIL start_utilization $figure, but $plain_flops flops have no scan yet"
+} elseif {abs($utilization - $target_pct) > $tolerance_pct} {
+  puts $report "FAIL start_utilization $figure"
+} else {
+  puts $report "PASS start_utilization $figure"
+}
+close $report
+if {$plain_flops > 0 || abs($utilization - $target_pct) > $tolerance_pct} {
+  error "start utilization missed"
+}
