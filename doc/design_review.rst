@@ -55,7 +55,9 @@ failing case, its severity, the fix and the test or run that covers it.
        of block n+1's pass 1, and after reset made the first block unknown.
      - medium
      - The side-tap operands are forced to zero in pass 1 and in idle cycles.
-     - ``side_taps`` run; four-state reset simulation.
+     - ``side_taps`` run; four-state reset simulation. The build has one
+       tap, so the side-tap multipliers are not built and the isolation is
+       exercised only by the unit tests of the two- and three-tap builds.
    * - R6
      - A block at 20 mV passes 3% of 0.7 V, and the drop in the top's M8 and
        M9 adds to it.

@@ -177,7 +177,10 @@ with each component summed exactly and stored as sat14(rhe(sum, 11)), then
     Y[k] = W[k] Z[k],   stored as sat14(rhe(product, 10)).
 
 ``ICI_TAPS`` = 1 keeps c0 only, 2 keeps c0 and c(+1), 3 keeps all three. The
-build uses 3 (see the run records for the choice). In pass 1 and in every idle
+build uses 1, the count nearest the planned size (see the run records). The
+phase estimator then forms only the mean M, and the sets keep only the
+Wiener words that the build reads. Coefficients of side taps that are not
+built are accepted and dropped. In pass 1 and in every idle
 cycle the side-tap multipliers' operands are forced to zero, so their products
 are exactly zero.
 

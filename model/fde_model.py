@@ -5,7 +5,7 @@ from pathlib import Path
 from typing import NamedTuple
 
 # SIZES
-ICI_TAPS = 3
+ICI_TAPS = 1
 FFT_LEN = 256
 BLOCK_BEATS = 288
 UW_LEN = 32
@@ -346,6 +346,8 @@ def process_block(beats, config, ici_taps=ICI_TAPS):
 
     # pass 2
     phi_2, taps2 = taps_pass2(phi_1, mean, minus, plus)
+    c0, plus_tap, minus_tap = taps2
+    taps2 = (c0, plus_tap if ici_taps >= 2 else (0, 0), minus_tap if ici_taps >= 3 else (0, 0))
     fd2 = fdstage(spectrum, taps2, config.weights, ici_taps)
     inverse2 = fft(fd2, inverse=True)
     y2 = port_format(inverse2)

@@ -39,6 +39,12 @@ module fde_phase_cfg
   end
 
   // BANKS
+  // Each Wiener sum takes three whole words (a in words 0 to 2, bpr and bpi in 9 to 14). The
+  // words of sums that are not formed are accepted and dropped, and read as zero.
+  function automatic bit word_used(input int word);
+    return word < 3 || ICI_TAPS == 3 || (ICI_TAPS == 2 && word >= 9);
+  endfunction
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic bank_clock;
     logic [PKT_WIENER_WORDS-1:0][31:0] words;
@@ -48,10 +54,21 @@ module fde_phase_cfg
 
     clock_gate u_gate (.clk, .enable(bank_write[b]), .scan_en, .gclk(bank_clock));
 
+    for (genvar w = 0; w < PKT_WIENER_WORDS; w++) begin : g_word
+      if (word_used(w)) begin : g_kept
+        logic [31:0] value;
+
+        always_ff @(posedge bank_clock)
+          if (write_index == 4'(w))
+            value <= write_data;
+
+        assign words[w] = value;
+      end else begin : g_dropped
+        assign words[w] = '0;
+      end
+    end
+
     always_ff @(posedge bank_clock) begin
-      for (int w = 0; w < PKT_WIENER_WORDS; w++)
-        if (write_index == 4'(w))
-          words[w] <= write_data;
       if (write_index == 4'd15) begin
         bank_order <= write_data[1:0];
         bank_step <= write_data[6:4];

@@ -2,7 +2,7 @@
 package fde_pkg;
 
   // SIZES
-  localparam int ICI_TAPS    = 3;       // deconvolution taps, 1 to 3
+  localparam int ICI_TAPS    = 1;       // deconvolution taps, 1 to 3
   localparam int PORT_W      = 12;      // I and Q at the ports
   localparam int FFT_W       = 14;      // I and Q inside both transforms
   localparam int COEF_W      = 12;      // twiddles, weights, taps, Wiener coefficients

@@ -25,8 +25,11 @@ module fde_wiener
 
   localparam int PRODUCT_W = ANGLE_W + COEF_W;
   localparam int SUM_W = PRODUCT_W + 3;       // eight products
-  localparam int WIENER_STEPS = 40;
-  localparam int LAST_STEP = WIENER_STEPS + 7;
+  localparam int SUMS = 2 * ICI_TAPS - 1;     // M, then Dr and Di of each side tap
+  localparam int WIENER_STEPS = 8 * SUMS;
+  localparam int SIDE_STEPS = 4 * (ICI_TAPS - 1);
+  localparam int LAST_STEP = WIENER_STEPS + SIDE_STEPS - 1;
+  localparam int STEP_W = $clog2(LAST_STEP + 1);
 
   // Rounding of a finished sum
   typedef enum logic [1:0] {
@@ -48,6 +51,20 @@ module fde_wiener
   } dest_t;
 
   localparam int DESTS = 9;
+
+  // Coefficient group of a Wiener sum (a, bmr, bmi, bpr, bpi). Two taps use only bin +1.
+  function automatic logic [2:0] group_of(input logic [2:0] sum_index);
+    return (ICI_TAPS == 2 && sum_index != 3'd0) ? sum_index + 3'd2 : sum_index;
+  endfunction
+
+  function automatic bit dest_used(input int dest);
+    if (dest == int'(DEST_PHI2))
+      return 1'b1;
+    if (dest == int'(DEST_DMR) || dest == int'(DEST_DMI) ||
+        dest == int'(DEST_CM_RE) || dest == int'(DEST_CM_IM))
+      return ICI_TAPS == 3;
+    return ICI_TAPS >= 2;
+  endfunction
 
   // THETA STORE
   logic [7:0][ANGLE_W-1:0] thetas;
@@ -72,33 +89,42 @@ module fde_wiener
   always_ff @(posedge c0_clock)
     p2_c0 <= {c0_im, c0_re};
 
-  logic signed [COEF_W-1:0] c0_tap_re;
-  logic signed [COEF_W-1:0] c0_tap_im;
-
-  assign c0_tap_re = p2_c0[COEF_W-1:0];
-  assign c0_tap_im = p2_c0[2*COEF_W-1:COEF_W];
-
   // SEQUENCER
-  // Steps 0 to 39 take the 40 Wiener sums in the order of the coefficients, steps 40 to 47
-  // the two side taps once D(-1), D(+1) and c0 are known.
+  // The Wiener sums take eight steps each in the order of the coefficients, and the side taps
+  // four steps each once D and c0 are known.
   logic issue_valid;
-  logic [5:0] issue_step;
-  logic waiting;
-  logic c0_ready;
-  logic d_ready;
+  logic [STEP_W-1:0] issue_step;
+  logic waiting;                              // for D and c0 before the side taps
+  logic side_start;
   logic [DESTS-1:0] dest_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_step <= '0;
-      waiting <= 1'b0;
-      c0_ready <= 1'b0;
-      d_ready <= 1'b0;
-    end else begin
-      if (theta_load[7]) begin
-        issue_valid <= 1'b1;
-        issue_step <= '0;
+    end else if (theta_load[7]) begin
+      issue_valid <= 1'b1;
+      issue_step <= '0;
+    end else if (issue_valid) begin
+      issue_step <= issue_step + 1'b1;
+      if (issue_step == STEP_W'(WIENER_STEPS - 1) || issue_step == STEP_W'(LAST_STEP))
+        issue_valid <= 1'b0;
+    end else if (side_start) begin
+      issue_valid <= 1'b1;
+    end
+  end
+
+  // SIDE-TAP WAIT
+  if (ICI_TAPS > 1) begin : g_side_wait
+    logic c0_ready;
+    logic d_ready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= 1'b0;
+        c0_ready <= 1'b0;
+        d_ready <= 1'b0;
+      end else if (theta_load[7]) begin
         waiting <= 1'b0;
         c0_ready <= 1'b0;
         d_ready <= 1'b0;
@@ -108,26 +134,66 @@ module fde_wiener
         if (dest_load[DEST_DPI])
           d_ready <= 1'b1;
         if (issue_valid) begin
-          issue_step <= issue_step + 6'd1;
-          if (issue_step == 6'(WIENER_STEPS - 1)) begin
-            issue_valid <= 1'b0;
+          if (issue_step == STEP_W'(WIENER_STEPS - 1))
             waiting <= 1'b1;
-          end
-          if (issue_step == 6'(LAST_STEP))
-            issue_valid <= 1'b0;
-        end else if (waiting && c0_ready && d_ready) begin
-          issue_valid <= 1'b1;
+        end else if (side_start) begin
           waiting <= 1'b0;
         end
       end
     end
+
+    assign side_start = waiting && c0_ready && d_ready;
+  end else begin : g_no_side_wait
+    assign waiting = 1'b0;
+    assign side_start = 1'b0;
   end
 
   // OPERANDS
   logic [1:0][4:0][7:0][COEF_W-1:0] coefficients;   // a, bmr, bmi, bpr, bpi by segment
+  logic [SUMS-1:0][7:0][COEF_W-1:0] groups;         // of the sums in use, for the block's set
   logic [7:0][COEF_W-1:0] group;
+  logic [2:0] segment;
+  logic [2:0] term;
 
   assign coefficients = wiener;
+  assign segment = issue_step[2:0];
+  assign term = 3'(issue_step >> 3);
+
+  for (genvar k = 0; k < SUMS; k++) begin : g_group
+    assign groups[k] = coefficients[est_set][group_of(3'(k))];
+  end
+
+  always_comb begin
+    group = groups[SUMS-1];
+    for (int k = 0; k < SUMS - 1; k++)
+      if (term == 3'(k))
+        group = groups[k];
+  end
+
+  logic side_tap;
+  logic side;                                 // 1 for D(+1)
+  logic signed [ANGLE_W-1:0] side_a;
+  logic signed [COEF_W-1:0] side_b;
+  logic [1:0][COEF_W-1:0] d_re;              // D(-1), D(+1)
+  logic [1:0][COEF_W-1:0] d_im;
+
+  // A side tap takes c0r Dr - c0i Di, then c0r Di + c0i Dr, first for D(-1), then for D(+1).
+  if (ICI_TAPS > 1) begin : g_side_operands
+    logic signed [COEF_W-1:0] c0_tap_re;
+    logic signed [COEF_W-1:0] c0_tap_im;
+
+    assign side_tap = term == 3'(SUMS);
+    assign side = ICI_TAPS == 3 ? segment[2] : 1'b1;
+    assign c0_tap_re = p2_c0[COEF_W-1:0];
+    assign c0_tap_im = p2_c0[2*COEF_W-1:COEF_W];
+    assign side_a = ANGLE_W'(segment[0] ? c0_tap_im : c0_tap_re);
+    assign side_b = (segment[0] ^ segment[1]) ? d_im[side] : d_re[side];
+  end else begin : g_no_side_operands
+    assign side_tap = 1'b0;
+    assign side = 1'b0;
+    assign side_a = '0;
+    assign side_b = '0;
+  end
 
   logic operand_clock;
   logic operand_valid;
@@ -135,54 +201,20 @@ module fde_wiener
   logic signed [COEF_W-1:0] operand_b;
   logic operand_start;
   logic operand_last;
-  logic operand_subtract;
-  round_t operand_round;
-  dest_t operand_dest;
-  logic [2:0] segment;
-  logic [2:0] term;
-  logic side_tap;
-  logic [1:0][COEF_W-1:0] d_re;              // D(-1), D(+1)
-  logic [1:0][COEF_W-1:0] d_im;
-
-  assign segment = issue_step[2:0];
-  assign term = issue_step[5:3];
-  assign side_tap = term == 3'd5;
-
-  always_comb begin
-    case (term)
-      3'd0: group = coefficients[est_set][0];
-      3'd1: group = coefficients[est_set][1];
-      3'd2: group = coefficients[est_set][2];
-      3'd3: group = coefficients[est_set][3];
-      default: group = coefficients[est_set][4];
-    endcase
-  end
 
   clock_gate u_gate_operand (.clk, .enable(issue_valid), .scan_en, .gclk(operand_clock));
 
-  // A side tap takes c0r Dr - c0i Di, then c0r Di + c0i Dr, first for D(-1), then for D(+1).
   always_ff @(posedge operand_clock) begin
     if (side_tap) begin
-      operand_a <= ANGLE_W'(segment[0] ? c0_tap_im : c0_tap_re);
-      operand_b <= (segment[0] ^ segment[1]) ? d_im[segment[2]] : d_re[segment[2]];
+      operand_a <= side_a;
+      operand_b <= side_b;
       operand_start <= !segment[0];
       operand_last <= segment[0];
-      operand_subtract <= segment[0] && !segment[1];
-      operand_round <= ROUND_TAP;
-      case (segment[2:1])
-        2'd0: operand_dest <= DEST_CM_IM;
-        2'd1: operand_dest <= DEST_CM_RE;
-        2'd2: operand_dest <= DEST_CP_IM;
-        default: operand_dest <= DEST_CP_RE;
-      endcase
     end else begin
       operand_a <= thetas[segment];
       operand_b <= group[segment];
       operand_start <= segment == 3'd0;
       operand_last <= segment == 3'd7;
-      operand_subtract <= 1'b0;
-      operand_round <= term == 3'd0 ? ROUND_MEAN : ROUND_DFT;
-      operand_dest <= dest_t'(term);
     end
   end
 
@@ -202,8 +234,6 @@ module fde_wiener
   logic product_start;
   logic product_last;
   logic product_subtract;
-  round_t product_round;
-  dest_t product_dest;
 
   clock_gate u_gate_product (.clk, .enable(operand_valid), .scan_en, .gclk(product_clock));
 
@@ -212,9 +242,6 @@ module fde_wiener
     product_high <= operand_a * $signed(operand_b[COEF_W-1:6]);
     product_start <= operand_start;
     product_last <= operand_last;
-    product_subtract <= operand_subtract;
-    product_round <= operand_round;
-    product_dest <= operand_dest;
   end
 
   always_ff @(posedge clk) begin
@@ -238,17 +265,57 @@ module fde_wiener
 
   clock_gate u_gate_sum (.clk, .enable(product_valid), .scan_en, .gclk(sum_clock));
 
-  always_ff @(posedge sum_clock) begin
+  always_ff @(posedge sum_clock)
     sum <= product_subtract ? sum_base - product : sum_base + product;
-    sum_round <= product_round;
-    sum_dest <= product_dest;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum_last <= 1'b0;
     else
       sum_last <= product_valid && product_last;
+  end
+
+  // SUM KIND
+  // With the mean alone every sum is added, rounded and loaded the same way, so nothing about
+  // it travels down the pipeline.
+  if (ICI_TAPS > 1) begin : g_kind
+    logic operand_subtract;
+    round_t operand_round;
+    dest_t operand_dest;
+    round_t product_round;
+    dest_t product_dest;
+
+    always_ff @(posedge operand_clock) begin
+      if (side_tap) begin
+        operand_subtract <= segment[0] && !segment[1];
+        operand_round <= ROUND_TAP;
+        case ({side, segment[1]})
+          2'd0: operand_dest <= DEST_CM_IM;
+          2'd1: operand_dest <= DEST_CM_RE;
+          2'd2: operand_dest <= DEST_CP_IM;
+          default: operand_dest <= DEST_CP_RE;
+        endcase
+      end else begin
+        operand_subtract <= 1'b0;
+        operand_round <= term == 3'd0 ? ROUND_MEAN : ROUND_DFT;
+        operand_dest <= dest_t'(group_of(term));
+      end
+    end
+
+    always_ff @(posedge product_clock) begin
+      product_subtract <= operand_subtract;
+      product_round <= operand_round;
+      product_dest <= operand_dest;
+    end
+
+    always_ff @(posedge sum_clock) begin
+      sum_round <= product_round;
+      sum_dest <= product_dest;
+    end
+  end else begin : g_mean_kind
+    assign product_subtract = 1'b0;
+    assign sum_round = ROUND_MEAN;
+    assign sum_dest = DEST_PHI2;
   end
 
   // ROUNDING
@@ -284,39 +351,60 @@ module fde_wiener
   always_ff @(posedge result_clock)
     result <= limited;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      dest_load <= '0;
-    else
-      for (int d = 0; d < DESTS; d++)
-        dest_load[d] <= sum_last && sum_dest == dest_t'(d);
+  for (genvar d = 0; d < DESTS; d++) begin : g_dest_load
+    if (dest_used(d)) begin : g_used
+      logic load;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          load <= 1'b0;
+        else
+          load <= sum_last && sum_dest == dest_t'(d);
+      end
+
+      assign dest_load[d] = load;
+    end else begin : g_unused
+      assign dest_load[d] = 1'b0;
+    end
   end
 
   // DESTINATIONS
   logic phase_clock;
-  logic signed [COEF_W-1:0] tap;
-  logic signed [COEF_W-1:0] tap_negated;
-  logic [DESTS-1:1][COEF_W-1:0] destination;
 
   clock_gate u_gate_phase (.clk, .enable(dest_load[DEST_PHI2]), .scan_en, .gclk(phase_clock));
 
   always_ff @(posedge phase_clock)
     phi_2 <= phi_1 + result;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rotate_request <= 1'b0;
+    else
+      rotate_request <= dest_load[DEST_PHI2];
+  end
+
+  logic signed [COEF_W-1:0] tap;
+  logic signed [COEF_W-1:0] tap_negated;
+  logic [DESTS-1:1][COEF_W-1:0] destination;
+
   // -j P swaps the parts and negates the real part, which can saturate.
   assign tap = result[COEF_W-1:0];
   assign tap_negated = tap == -12'sd2048 ? 12'sd2047 : -tap;
 
   for (genvar d = int'(DEST_DMR); d < DESTS; d++) begin : g_dest
-    logic dest_clock;
-    logic signed [COEF_W-1:0] value;
+    if (dest_used(d)) begin : g_used
+      logic dest_clock;
+      logic signed [COEF_W-1:0] value;
 
-    clock_gate u_gate (.clk, .enable(dest_load[d]), .scan_en, .gclk(dest_clock));
+      clock_gate u_gate (.clk, .enable(dest_load[d]), .scan_en, .gclk(dest_clock));
 
-    always_ff @(posedge dest_clock)
-      value <= (d == int'(DEST_CM_IM) || d == int'(DEST_CP_IM)) ? tap_negated : tap;
+      always_ff @(posedge dest_clock)
+        value <= (d == int'(DEST_CM_IM) || d == int'(DEST_CP_IM)) ? tap_negated : tap;
 
-    assign destination[d] = value;
+      assign destination[d] = value;
+    end else begin : g_unused
+      assign destination[d] = '0;
+    end
   end
 
   assign d_re[0] = destination[DEST_DMR];
@@ -325,13 +413,6 @@ module fde_wiener
   assign d_im[1] = destination[DEST_DPI];
   assign p2_cm = {destination[DEST_CM_IM], destination[DEST_CM_RE]};
   assign p2_cp = {destination[DEST_CP_IM], destination[DEST_CP_RE]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      rotate_request <= 1'b0;
-    else
-      rotate_request <= dest_load[DEST_PHI2];
-  end
 
   // ASSERTIONS
   no_overlapping_estimates: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
