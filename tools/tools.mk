@@ -1,0 +1,17 @@
+# SYNTHESIS: gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+export SYNTH_EFFORT ?= 2
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_SETTINGS := $(SYNTH_VERSION) $(SYNTH_EFFORT)
+RUN_SYNTH = gatesyn $(SYNTH_SCRIPT)
+
+# LAYOUT: laypnr, which runs OpenROAD scripts
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR_SETTINGS := $(PNR_VERSION)
+run_pnr = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null \
+  || { tail -30 $(2); exit 1; }
+
+# EQUIVALENCE: eqcheck
+RUN_EQUIV = bash tools/equiv.sh $(PLACE_DIR)/$(DESIGN_NAME).v
+
+TOOL_COMMANDS := gatesyn laypnr eqcheck
