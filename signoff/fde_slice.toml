@@ -7,6 +7,19 @@ synth = "build/fde_slice/synth/fde_slice.v"
 def = "build/fde_slice/final/fde_slice.def"
 gds = "build/fde_slice/final/fde_slice.gds"
 
+# Scan ports keep the functional budgets in func; in shift every port takes the tester's 1 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,164 @@
+DESIGN := fde_slice
+BUILD := build/$(DESIGN)
+
+export DESIGN_NAME := $(DESIGN)
+export THREADS := 6
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+
+corner_libs = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export SLOW_LIB_FILES := $(strip $(call corner_libs,SS))
+export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
+export MACRO_LIB_FILES := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Sequential cells stay LVT. The x1p and xp sizes are barred as in the platform, to ease routing.
+# DFFHQx4 has no scan twin and the negative-edge, latch and asynchronous flops are not used.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+export SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
+
+# DESIGN
+export RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+export SDC_FUNC := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# Units are kept apart in synthesis so that every cell carries its unit in its name.
+export UNIT_INSTANCES := u_reset u_input u_config u_sched u_fwd_fft u_store u_fdstage u_inv_fft u_phase u_output
+
+# STAGES
+# Each stage writes a stamp named by the content key of its inputs, the key of the stage before it
+# and its settings, so a stage runs again only when one of these changes, whatever the file dates.
+key = $(firstword $(shell { printf '%s\n' '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum))
+
+export SYNTH_DIR := $(BUILD)/synth
+export FLOORPLAN_DIR := $(BUILD)/floorplan
+export PLACE_DIR := $(BUILD)/place
+export CTS_DIR := $(BUILD)/cts
+export ROUTE_DIR := $(BUILD)/route
+export FINAL_DIR := $(BUILD)/final
+export CHECK_DIR := $(BUILD)/check
+export EQUIV_DIR := $(BUILD)/equiv
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
+  $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
+FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl,$(SYNTH_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
+PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/report_timing.tcl,$(FLOORPLAN_KEY))
+CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl,$(PLACE_KEY))
+ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(CTS_KEY))
+FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ROUTE_KEY))
+
+SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
+FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/.key-$(FLOORPLAN_KEY)
+PLACE_STAMP = $(PLACE_DIR)/.key-$(PLACE_KEY)
+CTS_STAMP = $(CTS_DIR)/.key-$(CTS_KEY)
+ROUTE_STAMP = $(ROUTE_DIR)/.key-$(ROUTE_KEY)
+FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
+
+.PHONY: synth floorplan place cts route final check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
+
+tools:
+	@for command in $(TOOL_COMMANDS) signoff python3; do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+$(SYNTH_DIR)/.key-%:
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call run_pnr,flow/report_units.tcl,$(SYNTH_DIR)/units.log)
+	cat $(SYNTH_DIR)/units.rpt
+	touch $@
+
+$(FLOORPLAN_DIR)/.key-%: | $(SYNTH_STAMP)
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	$(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+	touch $@
+
+$(PLACE_DIR)/.key-%: | $(FLOORPLAN_STAMP)
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	$(call run_pnr,flow/place.tcl,$(PLACE_DIR)/place.log)
+	touch $@
+
+$(CTS_DIR)/.key-%: | $(PLACE_STAMP)
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	touch $@
+
+$(ROUTE_DIR)/.key-%: | $(CTS_STAMP)
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	touch $@
+
+$(FINAL_DIR)/.key-%: | $(ROUTE_STAMP)
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	$(call run_pnr,flow/final.tcl,$(FINAL_DIR)/final.log)
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$(FINAL_DIR)/$(DESIGN).gds \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	touch $@
+
+# CHECKS
+check-flow: place
+	mkdir -p $(CHECK_DIR)
+	CHECK_SDC=$(SDC_FUNC) $(call run_pnr,flow/check_flow.tcl,$(CHECK_DIR)/check_flow_func.log)
+	CHECK_SDC=$(SDC_SHIFT) $(call run_pnr,flow/check_flow.tcl,$(CHECK_DIR)/check_flow_shift.log)
+
+check-floorplan: place
+	mkdir -p $(CHECK_DIR)
+	$(call run_pnr,signoff/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log)
+
+checks: check-flow check-floorplan
+
+equiv: place
+	$(RUN_EQUIV)
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def
+
+# The model holds itself to first principles, and the committed vectors must be what it writes.
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff
+
+ci: tools model-check ci-signoff place checks equiv early
+
+clean:
+	rm -rf $(BUILD)
+
+include signoff/own.mk

@@ -1,0 +1,269 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+
+set out $::env(CTS_DIR)
+load_stage $::env(PLACE_DIR)/$::env(DESIGN_NAME).odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_width [um [$core dx]]
+
+# MACRO CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well ahead of their
+# registers. Their clock pins come off the clock net here and join the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend macro_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TRUNK GEOMETRY
+# Trunk buffers and taps stand in the band that no macro covers at their x: above a south macro,
+# below a north one, and at mid-height elsewhere.
+proc band_centre {x} {
+  global block core_bottom core_top macro_halo
+  set low $core_bottom
+  set high $core_top
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [um [$box xMin]] - $macro_halo || $x > [um [$box xMax]] + $macro_halo} {
+      continue
+    }
+    if {[um [$box yMin]] - $core_bottom < $core_top - [um [$box yMax]]} {
+      set low [expr {max($low, [um [$box yMax]] + $macro_halo)}]
+    } else {
+      set high [expr {min($high, [um [$box yMin]] - $macro_halo)}]
+    }
+  }
+  expr {($low + $high) / 2}
+}
+
+proc add_clock_buffer {name x input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu [band_centre $x]]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# TRUNK
+# A buffered wire runs from the pin at mid-height to the centre of the strip, then a binary tree
+# of equal horizontal spans feeds eight taps, one in the middle of each eighth of the length.
+set net $clock_net
+set steps $::env(CTS_TRUNK_STAGES)
+for {set step 1} {$step <= $steps} {incr step} {
+  set net [add_clock_buffer clock_trunk_$step [expr {$core_left + 0.5 * $core_width * $step / $steps}] $net]
+}
+set level_nets [list $net]
+set level_centres [list 0.5]
+foreach level {1 2 3} {
+  set span [expr {0.5 / (1 << $level)}]
+  set next_nets {}
+  set next_centres {}
+  foreach parent $level_nets centre $level_centres {
+    foreach side {-1 1} {
+      set share [expr {$centre + $side * $span}]
+      set name [expr {$level == 3 ? "clock_tap_[llength $next_nets]" : "clock_branch_${level}_[llength $next_nets]"}]
+      lappend next_nets [add_clock_buffer $name [expr {$core_left + $share * $core_width}] $parent]
+      lappend next_centres $share
+    }
+  }
+  set level_nets $next_nets
+  set level_centres $next_centres
+}
+set tap_nets $level_nets
+
+# SINKS TO TAPS
+# Every register and clock gate on the pin's net moves to the tap of its eighth of the length.
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set index [expr {min(7, max(0, int(([um $x] - $core_left) / ($core_width / 8))))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $index]
+}
+
+# TREES BELOW THE TAPS
+# Gated clocks get their trees first. The taps' trees are built next and balanced against the
+# latency that then stands behind each clock gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+detailed_placement
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW)]
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
+
+# MACROS ONTO THE REGISTER TREE
+# Each memory's clock pin gets a buffer of its own, a twin of the nearest leaf buffer of the
+# ungated tree and fed from the same net, so that the memory is clocked with the registers in
+# its channel without loading their leaf. A leaf is ungated when the buffers above it lead back to
+# a tap without passing a clock gate.
+proc ungated {net} {
+  while 1 {
+    if {[string match clock_tap_* [$net getName]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && [ungated $net]} {
+    lappend leaves $inst
+  }
+}
+set index 0
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$d < $distance} {
+      set nearest $leaf
+      set distance $d
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_$index]
+  set net [odb::dbNet_create $block macro_clock_${index}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean arrival at the registers once the tree stands, so the
+# constraints are read again.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+free_scan_enable
+estimate_parasitics -placement
+report_clock_latency $out cts_built
+
+# TAP BALANCE
+# The trees below the taps are balanced one by one, so their mean arrivals differ. Each tap but
+# the latest gets a chain of delay buffers ahead of it that makes up the difference.
+proc tap_of {net} {
+  while {![string match clock_tap_* [$net getName]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return [$net getName]
+}
+
+dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set tap [tap_of [$iterm getNet]]
+  if {$tap ne ""} {
+    lappend tap_times($tap) $time
+  }
+}
+set latest 0.0
+foreach tap [array names tap_times] {
+  set tap_mean($tap) [expr {[tcl::mathop::+ {*}$tap_times($tap)] / [llength $tap_times($tap)]}]
+  set latest [expr {max($latest, $tap_mean($tap))}]
+}
+foreach tap [lsort [array names tap_mean]] {
+  set stages [expr {round(($latest - $tap_mean($tap)) / $::env(CTS_DELAY_STEP))}]
+  set buffer [$block findInst [string map {_clk ""} $tap]]
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] "[$buffer getName]_delay_$stage"]
+    set net [odb::dbNet_create $block "[$buffer getName]_delay_${stage}_clk"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+  }
+  puts [format "tap balance: %s mean %.1f ps, %d delay buffers" $tap $tap_mean($tap) $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $out/clock_skew.rpt
+report_stage_timing $out cts_built
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew > $out/clock_skew_repaired.rpt
+report_stage_timing $out cts_repaired
+report_clock_latency $out cts_repaired
+report_stage_cells $out cts_repaired
+
+save_stage $out $::env(DESIGN_NAME)

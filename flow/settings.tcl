@@ -1,0 +1,87 @@
+# GENERAL
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+
+# FLOORPLAN
+set ::env(CORE_UTILIZATION) 0.54
+set ::env(CORE_ASPECT_RATIO) 0.2              ;# height over width
+# The margin is a common multiple of the row height and the M4 pitch, so that macros flush with the
+# south core edge have their M4 pins on tracks.
+set ::env(CORE_MARGIN) 2.16
+
+# Macros by name, master, instance pattern and the side that their pins face. Each row of macros
+# is flush with the south or north core edge, centred at a share of the core width and kept inside
+# the core. Pin edges that face each other stand two channels apart, other edges two halos apart.
+set macro_channel 5.0
+set macro_halo 2.0
+set macros {
+  FWD_DLY fakeregfile_128x64 *u_fwd_fft*u_dly128*  west
+  SPEC0   fakeram7_256x32    *u_store*u_spec0*     east
+  SPEC1   fakeram7_256x32    *u_store*u_spec1*     west
+  SPEC2   fakeram7_256x32    *u_store*u_spec2*     east
+  WGT0    fakeram7_256x32    *u_store*u_wgt0*      west
+  WGT1    fakeram7_256x32    *u_store*u_wgt1*      east
+  INV_DLY fakeregfile_128x64 *u_inv_fft*u_dly128*  west
+  OUT0    fakeram7_256x32    *u_output*u_out0*     east
+  OUT1    fakeram7_256x32    *u_output*u_out1*     west
+}
+set macro_rows {
+  south 0.08 {FWD_DLY}
+  south 0.46 {SPEC0 SPEC1 SPEC2 WGT0 WGT1}
+  north 0.64 {INV_DLY}
+  north 1.00 {OUT0 OUT1}
+}
+
+# Pins by edge, as shares of the core: inputs on the north edge's western third and outputs on
+# the south edge's eastern third, both west to east in the neighbours' bit order.
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set input_pin_span {0.05 0.29}
+set output_pin_span {0.71 0.95}
+set west_pin_span {0.10 0.90}
+
+# POWER GRID
+set ::env(PDN_M5_PITCH) 10.8
+set ::env(PDN_M6_PITCH) 5.4
+set ::env(PDN_M7_PITCH) 10.8
+
+# PLACEMENT
+# The placer finds the transforms and the frequency-domain stage near their memories by itself.
+# Inclusive regions, which must not overlap, hold the input stage and the decoder to the
+# north-west and the phase estimator and output buffer to the east, as shares of the core width
+# and height. The east span is wider than the plan's 80 to 94%, which holds the estimator at its
+# synthesized size only above the placement density.
+set unit_regions {
+  north_west {u_input u_config} 0.00 0.33 0.50 1.00
+  east       {u_phase u_output} 0.78 1.00 0.00 1.00
+}
+set region_free_cells {*g_cfg_stage*}          ;# the configuration bus stages, which span the strip
+set ::env(TAP_DISTANCE) 25
+set ::env(PLACE_DENSITY) 0.66
+set ::env(SCAN_CHAINS) 16
+set ::env(HOLD_SLACK_MARGIN) 5.0                 ;# ps, for the step from estimated to extracted wires
+set ::env(SETUP_SLACK_MARGIN) 0.0                ;# ps
+
+# CLOCK TREE
+set ::env(CTS_TRUNK_BUFFER) BUFx16f_ASAP7_75t_L
+set ::env(CTS_TRUNK_STAGES) 4                 ;# buffers from the pin to the centre
+set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_L
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 40
+set ::env(CTS_MAX_SKEW) 25                    ;# ps, under the 30 ps local skew target
+set ::env(CTS_DELAY_BUFFER) BUFx2_ASAP7_75t_L
+set ::env(CTS_DELAY_STEP) 18                  ;# ps, one delay buffer at the slow corner
+
+# ROUTING
+set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
+# Each flavour has its own implant, so every gap is filled with a cell of its neighbours' flavour.
+set ::env(FILL_CELLS) {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$flavour
+  }
+}
