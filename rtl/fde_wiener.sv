@@ -52,19 +52,8 @@ module fde_wiener
 
   localparam int DESTS = 9;
 
-  // Coefficient group of a Wiener sum (a, bmr, bmi, bpr, bpi). Two taps use only bin +1.
-  function automatic logic [2:0] group_of(input logic [2:0] sum_index);
-    return (ICI_TAPS == 2 && sum_index != 3'd0) ? sum_index + 3'd2 : sum_index;
-  endfunction
-
-  function automatic bit dest_used(input int dest);
-    if (dest == int'(DEST_PHI2))
-      return 1'b1;
-    if (dest == int'(DEST_DMR) || dest == int'(DEST_DMI) ||
-        dest == int'(DEST_CM_RE) || dest == int'(DEST_CM_IM))
-      return ICI_TAPS == 3;
-    return ICI_TAPS >= 2;
-  endfunction
+  // Destinations that the tap count uses, by dest_t. Two taps use only bin +1.
+  localparam logic [DESTS-1:0] DEST_USED = ICI_TAPS == 3 ? 9'h1FF : ICI_TAPS == 2 ? 9'h199 : 9'h001;
 
   // THETA STORE
   logic [7:0][ANGLE_W-1:0] thetas;
@@ -159,8 +148,11 @@ module fde_wiener
   assign segment = issue_step[2:0];
   assign term = 3'(issue_step >> 3);
 
+  // Coefficient group of each sum (a, bmr, bmi, bpr, bpi).
   for (genvar k = 0; k < SUMS; k++) begin : g_group
-    assign groups[k] = coefficients[est_set][group_of(3'(k))];
+    localparam int GROUP = (ICI_TAPS == 2 && k != 0) ? k + 2 : k;
+
+    assign groups[k] = coefficients[est_set][GROUP];
   end
 
   always_comb begin
@@ -298,7 +290,7 @@ module fde_wiener
       end else begin
         operand_subtract <= 1'b0;
         operand_round <= term == 3'd0 ? ROUND_MEAN : ROUND_DFT;
-        operand_dest <= dest_t'(group_of(term));
+        operand_dest <= dest_t'((ICI_TAPS == 2 && term != 3'd0) ? term + 3'd2 : term);
       end
     end
 
@@ -352,7 +344,7 @@ module fde_wiener
     result <= limited;
 
   for (genvar d = 0; d < DESTS; d++) begin : g_dest_load
-    if (dest_used(d)) begin : g_used
+    if (DEST_USED[d]) begin : g_used
       logic load;
 
       always_ff @(posedge clk) begin
@@ -392,7 +384,7 @@ module fde_wiener
   assign tap_negated = tap == -12'sd2048 ? 12'sd2047 : -tap;
 
   for (genvar d = int'(DEST_DMR); d < DESTS; d++) begin : g_dest
-    if (dest_used(d)) begin : g_used
+    if (DEST_USED[d]) begin : g_used
       logic dest_clock;
       logic signed [COEF_W-1:0] value;
 
