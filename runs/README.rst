@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Setup
+is at SS and hold at FF, in ps. Cells count placed standard cells without
+fill and decap. The record of each run is in the file named in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area um2
+     - cells
+   * - ``size-trial``
+     - 1fcd6a4
+     - synthesis, 1 to 3 taps
+     -
+     -
+     -
+     -
+     -
+     - 11,274 to 11,915
+     - 49,560 to 54,002
+   * - ``placement-and-first-route``, three taps
+     - 1fcd6a4
+     - clock tree
+     - +17.7
+     - 0
+     - +0.1
+     -
+     -
+     - 14,584
+     - 65,348
+   * - ``placement-and-first-route``, one tap
+     - 3f77096
+     - routed
+     - +22.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 13,246
+     - 57,308
+   * - ``signoff-first-whole-run``
+     - 401dfb7
+     - whole sign-off
+     - +27.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,147
+     - 57,308
+
+Areas are cell and macro area. The three-tap clock-tree row counts the tap
+cells too.
