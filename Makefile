@@ -57,7 +57,9 @@ export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
+export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
+export VIEWS_DIR := $(BUILD)/views
 export CHECK_DIR := $(BUILD)/check
 export EQUIV_DIR := $(BUILD)/equiv
 
@@ -68,20 +70,25 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl,$(SYNTH_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
-PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/report_timing.tcl,$(FLOORPLAN_KEY))
-CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl,$(PLACE_KEY))
+  flow/supply_pins.tcl flow/scan_swap.tcl,$(SYNTH_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
+PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+  flow/report_timing.tcl,$(FLOORPLAN_KEY))
+CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(CTS_KEY))
-FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ROUTE_KEY))
+ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(ROUTE_KEY))
+FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
+VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(FINAL_KEY) $(TYPICAL_LIB_FILES))
 
 SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/.key-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(PLACE_DIR)/.key-$(PLACE_KEY)
 CTS_STAMP = $(CTS_DIR)/.key-$(CTS_KEY)
 ROUTE_STAMP = $(ROUTE_DIR)/.key-$(ROUTE_KEY)
+ECO_STAMP = $(ECO_DIR)/.key-$(ECO_KEY)
 FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
+VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
 
-.PHONY: synth floorplan place cts route final check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
+.PHONY: synth floorplan place cts route eco final views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -93,7 +100,9 @@ floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
+views: $(VIEWS_STAMP)
 
 $(SYNTH_DIR)/.key-%:
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -122,12 +131,61 @@ $(ROUTE_DIR)/.key-%: | $(CTS_STAMP)
 	$(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log)
 	touch $@
 
-$(FINAL_DIR)/.key-%: | $(ROUTE_STAMP)
+# The ECO repairs only what the routed design misses on extracted wires, and passes it on unchanged
+# otherwise.
+$(ECO_DIR)/.key-%: | $(ROUTE_STAMP)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call run_pnr,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	touch $@
+
+$(FINAL_DIR)/.key-%: | $(ECO_STAMP)
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	$(call run_pnr,flow/final.tcl,$(FINAL_DIR)/final.log)
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$(FINAL_DIR)/$(DESIGN).gds \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	touch $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, and the slow session also writes
+# the abstract.
+view_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
+run_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SDC=$(VIEWS_DIR)/model.sdc $(2) \
+  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log)
+
+$(VIEWS_DIR)/.key-%: | $(FINAL_STAMP)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/model.sdc
+	$(call run_view,SS,VIEW_ABSTRACT=1)
+	$(call run_view,TT)
+	$(call run_view,FF)
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	touch $@
+
+# PICTURE
+# The final placement, coloured by unit.
+PICTURE_WIDTH := 1200
+
+picture: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_STAMP) flow/picture.py
+	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# SIGN-OFF
+# The configuration names the files of build/fde_slice. Another build is signed off through a copy
+# beside it that names its own files.
+SIGNOFF_CONFIG := $(if $(filter build/$(DESIGN),$(BUILD)),signoff/$(DESIGN).toml,$(dir $(BUILD))signoff/$(DESIGN).toml)
+SIGNOFF_OUT := $(dir $(BUILD))signoff/$(DESIGN)
+
+$(dir $(BUILD))signoff/$(DESIGN).toml: signoff/$(DESIGN).toml
+	mkdir -p $(@D)
+	sed 's|build/$(DESIGN)/|$(BUILD)/|' $< > $@
+
+# The own checks run whatever the verdict, which is kept for the end.
+signoff: final views $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(dir $(BUILD))own own-checks
+	exit $$(cat $(SIGNOFF_OUT).status)
 
 # CHECKS
 check-flow: place
@@ -145,7 +203,7 @@ equiv: place
 	$(RUN_EQUIV)
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
 
 # The model holds itself to first principles, and the committed vectors must be what it writes.
 model-check:
@@ -154,7 +212,7 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
 ci: tools model-check ci-signoff place checks equiv early
 

@@ -71,17 +71,19 @@ give (about 450 ps at SS and 280 ps at FF on the first routed layout).
 Power
 -----
 
-The block's supply pins are its M7 straps (0.544 um wide, 10.8 um pitch for
-each net). M8 and M9 belong to the top. The top's M8 straps cross the M7
-pins and feed the block there.
+The block's supply grid ends in vertical M7 straps (0.544 um wide, 10.8 um
+pitch for each net). M8 and M9 belong to the top. The block assumes that the
+top's M8 straps run east to west, 1.6 um wide, with VDD and VSS alternating
+and each net every 10.8 um: VDD centred 5.4 um above the die's south edge
+plus multiples of 10.8 um, and VSS at multiples of 10.8 um. The block's
+supply pins are the M7 shapes under those crossings, the only places where
+the top can feed it. A wider M8 pitch leaves fewer feed points and raises the
+block's drop.
 
 The specification allows 3% static IR drop per rail. We read this as the
-block's own share: it is measured from the crossings of the M7 straps with
-the top's M8 straps, and the drop in the top's M8 and M9 grid and bumps adds
-to it. The top must budget its own share separately, so that the two together
-stay within its chip-level limit. The block assumes that the top's M8 straps
-for each net run east to west at a 10.8 um pitch. A wider pitch leaves fewer
-feed points and raises the block's drop.
+block's own share: it is measured from those crossings, and the drop in the
+top's M8 and M9 grid and bumps adds to it. The top must budget its own share
+separately, so that the two together stay within its chip-level limit.
 
 For the drop analysis each single-port memory counts 1.0 mW and each
 two-port memory 1.6 mW, on top of the standard cells' power at full load.

@@ -107,8 +107,7 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TREES BELOW THE TAPS
-# Gated clocks get their trees first. The taps' trees are built next and balanced against the
-# latency that then stands behind each clock gate.
+# Gated clocks get their trees first, then the taps' trees are built over the gates and registers.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -202,54 +201,71 @@ free_scan_enable
 estimate_parasitics -placement
 report_clock_latency $out cts_built
 
-# TAP BALANCE
-# The trees below the taps are balanced one by one, so their mean arrivals differ. Each tap but
-# the latest gets a chain of delay buffers ahead of it that makes up the difference.
-proc tap_of {net} {
-  while {![string match clock_tap_* [$net getName]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
-  }
-  return [$net getName]
-}
+# ARRIVAL BALANCE
+# The tree builder balances each tree on its own, so registers one or two clock gates deep arrive
+# up to 45 ps after their ungated neighbours, and the taps' trees differ as much. Every register
+# and memory is brought up to the latest arrival by chains of delay buffers, each chain as high in
+# the tree as all the sinks below it allow. A chain changes the load on the net above it, so the
+# arrivals are measured again after each round and the chains corrected.
+source [file join [file dirname [info script]] clock_balance.tcl]
 
-dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set tap [tap_of [$iterm getNet]]
-  if {$tap ne ""} {
-    lappend tap_times($tap) $time
+# Registers on a leaf beside clock gates move to a twin of the leaf buffer, fed from the same
+# net, so that they can be delayed apart from the gates' trees.
+foreach inst [$block getInsts] {
+  set net [clock_output $inst]
+  if {$net eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
   }
-}
-set latest 0.0
-foreach tap [array names tap_times] {
-  set tap_mean($tap) [expr {[tcl::mathop::+ {*}$tap_times($tap)] / [llength $tap_times($tap)]}]
-  set latest [expr {max($latest, $tap_mean($tap))}]
-}
-foreach tap [lsort [array names tap_mean]] {
-  set stages [expr {round(($latest - $tap_mean($tap)) / $::env(CTS_DELAY_STEP))}]
-  set buffer [$block findInst [string map {_clk ""} $tap]]
-  set input [$buffer findITerm A]
-  lassign [$buffer getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] "[$buffer getName]_delay_$stage"]
-    set net [odb::dbNet_create $block "[$buffer getName]_delay_${stage}_clk"]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect [$input getNet]
-    [$delay findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+  set registers {}
+  set gates 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers $iterm
+    } elseif {[string match ICG* $master] && ![$iterm isOutputSignal]} {
+      incr gates
+    }
   }
-  puts [format "tap balance: %s mean %.1f ps, %d delay buffers" $tap $tap_mean($tap) $stages]
+  if {$gates == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_registers]
+  set twin_net [odb::dbNet_create $block [$inst getName]_registers_clk]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+}
+detailed_placement
+
+measure_arrivals {estimate_parasitics -placement}
+set target 0.0
+set delay_index 0
+foreach pass {1 2} {
+  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set target [expr {max($target, [latest_undelayed])}]
+    set added 0
+    set removed 0
+    balance_below $clock_net 0.0 0
+    detailed_placement
+    measure_arrivals {estimate_parasitics -placement}
+    report_balance [format "pass %d round %d to %.1f ps, %d delay buffers added, %d removed" $pass $round $target $added $removed]
+    if {$added + $removed == 0} {
+      break
+    }
+  }
+  foreach round {1 2 3} {
+    set trimmed 0
+    balance_below $clock_net 0.0 1
+    measure_arrivals {}
+    report_balance "pass $pass trim $round, $trimmed chains changed"
+  }
 }
 detailed_placement
 estimate_parasitics -placement

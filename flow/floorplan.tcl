@@ -76,5 +76,6 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] supply_pins.tcl]
 
 save_stage $out $::env(DESIGN_NAME)

@@ -16,6 +16,9 @@ global_placement -density $::env(PLACE_DENSITY)
 # SCAN STITCH
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN ENABLE TREE
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 # GLOBAL PLACEMENT
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

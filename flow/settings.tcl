@@ -48,6 +48,12 @@ set ::env(PDN_M5_PITCH) 10.8
 set ::env(PDN_M6_PITCH) 5.4
 set ::env(PDN_M7_PITCH) 10.8
 
+# The top's M8 straps run east to west and feed the block where they cross its M7 straps. VDD and
+# VSS alternate, each net every 10.8 um, centred at these heights above the die's south edge.
+set top_strap_pitch 10.8
+set top_strap_width 1.6
+set top_strap_offsets {VDD 5.4 VSS 10.8}
+
 # PLACEMENT
 # The placer finds the transforms and the frequency-domain stage near their memories by itself.
 # Inclusive regions, which must not overlap, hold the input stage and the decoder to the
@@ -62,6 +68,8 @@ set region_free_cells {*g_cfg_stage*}          ;# the configuration bus stages, 
 set ::env(TAP_DISTANCE) 25
 set ::env(PLACE_DENSITY) 0.66
 set ::env(SCAN_CHAINS) 16
+set ::env(SCAN_ENABLE_BUFFER) BUFx4_ASAP7_75t_L
+set ::env(SCAN_ENABLE_FANOUT) 32
 set ::env(HOLD_SLACK_MARGIN) 5.0                 ;# ps, for the step from estimated to extracted wires
 set ::env(SETUP_SLACK_MARGIN) 0.0                ;# ps
 
@@ -75,6 +83,9 @@ set ::env(CTS_CLUSTER_DIAMETER) 40
 set ::env(CTS_MAX_SKEW) 25                    ;# ps, under the 30 ps local skew target
 set ::env(CTS_DELAY_BUFFER) BUFx2_ASAP7_75t_L
 set ::env(CTS_DELAY_STEP) 18                  ;# ps, one delay buffer at the slow corner
+set ::env(CTS_BALANCE_ROUNDS) 10
+# Each trim flavour of the delay buffer with the ps it adds to a stage at the slow corner.
+set ::env(CTS_DELAY_TRIM) {BUFx2_ASAP7_75t_R 6.0 BUFx2_ASAP7_75t_SL -3.5}
 
 # ROUTING
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
@@ -85,3 +96,9 @@ foreach flavour {L R SL} {
     lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ECO
+# Slack that the routed design must have on extracted wires, or the ECO repairs it. Sign-off read
+# hold up to 3 ps worse than this flow on the same layout, so hold keeps 5 ps.
+set ::env(ECO_SETUP_MARGIN) 0.0                  ;# ps
+set ::env(ECO_HOLD_MARGIN) 5.0                   ;# ps
