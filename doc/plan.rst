@@ -334,8 +334,13 @@ There is one clock and no crossing. The clock enters at the west edge at
 mid-height. A buffered trunk runs to the strip's centre and a balanced binary
 tree feeds eight taps along the length in the band that no macro covers. The
 tree builder builds only below the taps. The SRAM clock pins hang on the
-register tree. Targets are 30 ps of local skew and port registers within 30 ps
-of the mean arrival.
+register tree. Registers that share a leaf with clock gates move to a copy of
+that leaf buffer, and every sink is brought up to the latest arrival by
+chains of delay buffers placed as high in the tree as its sinks allow. The
+chains are trimmed with the RVT and SLVT versions of the same buffer, which
+step the delay finer than one LVT buffer; every other clock buffer is LVT.
+Targets are 30 ps of local skew and port registers within 30 ps of the mean
+arrival.
 
 Clock gates (the kit's ICG through ``clock_gate``, test enable on
 ``scan_en``) cover each rank of both transforms, each pipeline stage of the

@@ -56,12 +56,14 @@ set top_strap_offsets {VDD 5.4 VSS 10.8}
 
 # PLACEMENT
 # The placer finds the transforms and the frequency-domain stage near their memories by itself.
-# Inclusive regions, which must not overlap, hold the input stage and the decoder to the
-# north-west and the phase estimator and output buffer to the east, as shares of the core width
-# and height. The east span is wider than the plan's 80 to 94%, which holds the estimator at its
-# synthesized size only above the placement density.
+# Inclusive regions, which must not overlap, hold the input stage and the decoder in the north rows
+# under the input pins and the phase estimator and output buffer to the east, as shares of the core
+# width and height. The placer keeps other cells out of a region, so the north-west one is only as
+# large as its units need; at half the core's height it left a fifth of the west third empty. The
+# east span is wider than the plan's 80 to 94%, which holds the estimator at its synthesized size
+# only above the placement density.
 set unit_regions {
-  north_west {u_input u_config} 0.00 0.33 0.50 1.00
+  north_west {u_input u_config} 0.04 0.30 0.84 1.00
   east       {u_phase u_output} 0.78 1.00 0.00 1.00
 }
 set region_free_cells {*g_cfg_stage*}          ;# the configuration bus stages, which span the strip
