@@ -66,7 +66,7 @@ strip's centre and a balanced tree feeds eight taps along the length, in the
 band that no macro covers. The local trees hang below the taps, and the
 memories' clock pins are on the register tree. The top should treat the
 block's clock pin as a sink with the insertion delay that the Liberty views
-give (about 450 ps at SS and 280 ps at FF on the first routed layout).
+give (461 ps at SS on the layout of commit 5e84862).
 
 Power
 -----

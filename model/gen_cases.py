@@ -254,7 +254,8 @@ def config_change():
 
     # Block 0 holds the inactive set through slot(0) + 1935, so three slots on is too close and four is not.
     run.packet(gap_after(3), packet(refused))
-    run.packet(gap_after(4), packet(third))
+    # Uneven mean weights, so that every bit of the kept Wiener words of set B is seen.
+    run.packet(gap_after(4), packet(third, wiener=wiener_coefficients((271, 245, 263, 249, 259, 253, 267, 241))))
     for k in range(5, 8):
         run.block(slot(k), *transmit(rng, third))
 

@@ -59,6 +59,26 @@ column.
      - 0
      - 13,147
      - 57,308
+   * - ``clock-balance-and-supply-pins``
+     - 4edc171
+     - whole sign-off
+     - +12.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 13,492
+     - 60,275
+   * - ``signoff-region-layout``
+     - 5e84862
+     - whole sign-off, SIGNOFF PASS
+     - +23.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 13,286
+     - 59,101
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.
