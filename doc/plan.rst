@@ -13,7 +13,7 @@ their decisions.
 
 The block is hardened flat as ``fde_slice`` on ASAP7 with one clock ``clk`` at
 909 ps (1.1 GHz, half the 2.2 GS/s converter rate). What is seen at the ports
-is specified in the interface description (``doc/interface.rst``). This
+is specified in the interface description (Equalizer slice interface). This
 document fixes the function, the number formats, the schedule, the floorplan
 and the clocking. The reference model in ``model/`` follows it bit for bit and
 the RTL is bit-exact to the model.
