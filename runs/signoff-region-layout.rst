@@ -74,3 +74,14 @@ The region change was judged on a trial build in a separate folder first
 the whole run above repeats it from an empty build folder. The power and IR
 figures rest on the memories' typical-only views and the allowances of 1.0 and
 1.6 mW per memory, so they are estimates.
+
+The run was repeated with ``make signoff`` at commit f4fe2c8, after the
+``config_change`` vectors gained uneven mean weights. Its stages were up to
+date, so it signed off the same layout, and its figures agreed with the
+record::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks gave the same figures as above, and ``make signoff`` exits
+non-zero on the clock skew miss.
