@@ -8,6 +8,8 @@ RUN_SYNTH = gatesyn $(SYNTH_SCRIPT)
 # LAYOUT: laypnr, which runs OpenROAD scripts
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR_SETTINGS := $(PNR_VERSION)
+# The layout scripts source this hook where they set their wire values.
+export PNR_ESTIMATES := tools/estimates.tcl
 run_pnr = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); exit 1; }
 
