@@ -55,3 +55,7 @@ max = 512                            # one block per 512 cycles, sustained
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1700                           # last input symbol to first output
+
+[[goal]]
+figure = "die_area_um2"
+max = 23654                          # 334.368 x 70.740 um outline, 54% starting utilization at RTL freeze
