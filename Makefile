@@ -57,6 +57,7 @@ export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
+export TRIM_DIR := $(BUILD)/trim
 export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
 export VIEWS_DIR := $(BUILD)/views
@@ -65,7 +66,7 @@ export EQUIV_DIR := $(BUILD)/equiv
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
@@ -75,7 +76,8 @@ PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan
   flow/report_timing.tcl,$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(CTS_KEY))
-ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(ROUTE_KEY))
+TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(ROUTE_KEY))
+ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
 FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
 VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(FINAL_KEY) $(TYPICAL_LIB_FILES))
 
@@ -84,11 +86,12 @@ FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/.key-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(PLACE_DIR)/.key-$(PLACE_KEY)
 CTS_STAMP = $(CTS_DIR)/.key-$(CTS_KEY)
 ROUTE_STAMP = $(ROUTE_DIR)/.key-$(ROUTE_KEY)
+TRIM_STAMP = $(TRIM_DIR)/.key-$(TRIM_KEY)
 ECO_STAMP = $(ECO_DIR)/.key-$(ECO_KEY)
 FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
 
-.PHONY: synth floorplan place cts route eco final views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
+.PHONY: synth floorplan place cts route trim eco final views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -100,6 +103,7 @@ floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+trim: $(TRIM_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 views: $(VIEWS_STAMP)
@@ -131,9 +135,15 @@ $(ROUTE_DIR)/.key-%: | $(CTS_STAMP)
 	$(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log)
 	touch $@
 
+# The trim mends the worst local skew on the routed wires by flavour swaps, which route nothing.
+$(TRIM_DIR)/.key-%: | $(ROUTE_STAMP)
+	rm -rf $(TRIM_DIR) && mkdir -p $(TRIM_DIR)
+	$(call run_pnr,flow/clock_trim.tcl,$(TRIM_DIR)/trim.log)
+	touch $@
+
 # The ECO repairs only what the routed design misses on extracted wires, and passes it on unchanged
 # otherwise.
-$(ECO_DIR)/.key-%: | $(ROUTE_STAMP)
+$(ECO_DIR)/.key-%: | $(TRIM_STAMP)
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	$(call run_pnr,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	touch $@

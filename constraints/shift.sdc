@@ -1,3 +1,4 @@
+# Test mode: scan shift and capture at the tester's 200 MHz clock.
 # Units are ps and fF, as in the ASAP7 libraries.
 
 # CLOCK
@@ -18,8 +19,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROL
-# Scan enable is high for the whole shift: flops load SI and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable comes from the tester like the scan inputs and is timed, not held: high, flops load SI
+# and every clock gate passes the clock; low, they capture D at the test clock. So the scan-enable
+# tree meets setup and hold against every register and clock gate in each shift and capture cycle,
+# and the mode has no exception.
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

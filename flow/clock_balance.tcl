@@ -18,11 +18,12 @@ proc clock_driver {net} {
 }
 
 # ARRIVALS
-# Taken at the slow corner, midway between early and late, on the parasitics that the given
-# command annotates.
+# Taken at both corners, midway between early and late, on the parasitics that the given command
+# annotates. The chains balance the slow arrivals; the leaf trim weighs both.
 proc measure_arrivals {parasitics} {
-  global arrival block
+  global arrival arrival_fast block
   array unset arrival
+  array unset arrival_fast
   {*}$parasitics
   set pins [all_registers -rise_clock clk -edge_triggered -clock_pins]
   foreach inst [$block getInsts] {
@@ -42,6 +43,10 @@ proc measure_arrivals {parasitics} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       set arrival([sta::sta_to_db_pin $pin]) [expr {($early + $late) / 2}]
+    }
+    with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set arrival_fast([sta::sta_to_db_pin $pin]) [expr {($early + $late) / 2}]
     }
   }
 }
@@ -213,8 +218,143 @@ proc latest_undelayed {} {
 }
 
 proc report_balance {text} {
-  global arrival
+  global arrival arrival_fast
   set times [lmap {iterm time} [array get arrival] {set time}]
-  puts [format "arrival balance: %s, sinks at %.1f to %.1f ps" $text [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set fast [lmap {iterm time} [array get arrival_fast] {set time}]
+  puts [format "arrival balance: %s, sinks at %.1f to %.1f ps slow, %.1f to %.1f ps fast" $text \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
+
+# GUARDED ROUNDS
+# A trim changes only threshold flavours, so a round that widens the spread of arrivals is taken back
+# by restoring the masters that it changed.
+proc clock_buffer_masters {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [clock_output $inst] ne ""} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc restore_masters {masters} {
+  global block
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
+proc arrival_spread {} {
+  global arrival
+  set times [lmap {iterm time} [array get arrival] {set time}]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+# LEAF TRIM
+# Each buffer that clocks sinks directly is moved toward the median arrival by its own flavour: RVT
+# is slower and SLVT faster than LVT. Wires and flavours scale differently from the slow corner to
+# the fast one, so a leaf is judged at both. The early and late clock paths differ by about 6% of
+# the depth at the slow corner and 5% at the fast one, so a pair of registers has less skew to spare
+# at the slow corner: a fast deviation counts only beyond an allowance. The worse of the two decides
+# the direction, and a buffer keeps its new flavour only if that figure came down.
+proc flavour_of {master} {
+  regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour
+  return $flavour
+}
+
+proc leaf_buffers {} {
+  global block arrival
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [clock_output $inst]
+    if {$net eq ""} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[info exists arrival($iterm)]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks]} {
+      dict set leaves [$inst getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+proc leaf_mean {table sinks} {
+  upvar #0 $table times
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + $times($iterm)}]
+  }
+  expr {$sum / [llength $sinks]}
+}
+
+proc median_arrival {table} {
+  upvar #0 $table times
+  set sorted [lsort -real [lmap {iterm time} [array get times] {set time}]]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Deviation of a leaf's sinks from the medians: slow, fast, and the figure that judges them.
+proc leaf_deviation {sinks} {
+  global leaf_centre
+  set slow [expr {[leaf_mean arrival $sinks] - [dict get $leaf_centre slow]}]
+  set fast [expr {[leaf_mean arrival_fast $sinks] - [dict get $leaf_centre fast]}]
+  list $slow $fast [expr {max(abs($slow), abs($fast) - $::env(CTS_TRIM_FAST_ALLOWANCE))}]
+}
+
+proc leaf_trim {threshold} {
+  global block leaf_centre
+  dict set leaf_centre slow [median_arrival arrival]
+  dict set leaf_centre fast [median_arrival arrival_fast]
+  set leaves [leaf_buffers]
+  set slower {L R SL L}
+  set faster {R L L SL}
+  set changed {}
+  dict for {name sinks} $leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    lassign [leaf_deviation $sinks] slow fast worst
+    if {$worst < $threshold} {
+      continue
+    }
+    set flavour [flavour_of $master]
+    set judge [expr {abs($slow) >= abs($fast) - $::env(CTS_TRIM_FAST_ALLOWANCE) ? $slow : $fast}]
+    set moves [expr {$judge < 0 ? $slower : $faster}]
+    set index [lsearch -exact [lmap {from to} $moves {set from}] $flavour]
+    if {$index < 0} {
+      continue
+    }
+    set new [regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_[lindex $moves [expr {2 * $index + 1}]]"]
+    set found [[ord::get_db] findMaster $new]
+    if {$found eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $found
+    dict set changed $name [list $master $worst]
+  }
+  measure_arrivals {}
+  set kept 0
+  dict for {name change} $changed {
+    lassign $change master worst
+    if {[lindex [leaf_deviation [dict get $leaves $name]] 2] >= $worst} {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      incr kept
+    }
+  }
+  measure_arrivals {}
+  return $kept
+}

@@ -124,6 +124,24 @@ set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_B
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
 
+# ONE FLAVOUR
+# The tree builder may pick other flavours than the list's for the cells that drive sink clusters.
+# Delay falls from the slow corner to the fast one by 0.56 for LVT buffers, 0.51 for RVT and 0.60
+# to 0.62 for SLVT, so a tree that mixes them cannot be balanced at both corners at once. The early
+# and late clock paths also part by 5.2% of an SLVT buffer's delay against 6.5% of an LVT one's,
+# and that part of the skew below the point where two registers' clocks split cannot be balanced
+# away. Every buffer below the taps is therefore made SLVT; the trunk stays LVT, and the trims
+# below are the only other flavours.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] && ![string match clock_* [$inst getName]] && [regexp {_ASAP7_75t_(L|R)$} $master]} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]]
+    }
+  }
+}
+
 # MACROS ONTO THE REGISTER TREE
 # Each memory's clock pin gets a buffer of its own, a twin of the nearest leaf buffer of the
 # ungated tree and fed from the same net, so that the memory is clocked with the registers in
@@ -194,10 +212,8 @@ detailed_placement
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
 # constraints are read again.
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-free_scan_enable
+read_modes
 estimate_parasitics -placement
 report_clock_latency $out cts_built
 
@@ -262,9 +278,28 @@ foreach pass {1 2} {
   }
   foreach round {1 2 3} {
     set trimmed 0
+    set masters [clock_buffer_masters]
+    set before [arrival_spread]
     balance_below $clock_net 0.0 1
     measure_arrivals {}
+    if {[arrival_spread] > $before} {
+      restore_masters $masters
+      measure_arrivals {}
+      report_balance "pass $pass trim $round, $trimmed chains changed and taken back"
+      break
+    }
     report_balance "pass $pass trim $round, $trimmed chains changed"
+  }
+}
+
+# LEAF TRIM
+# The chains leave the leaves within about a step of each other at the slow corner. Each leaf buffer
+# then takes the flavour that brings its sinks nearest the median arrivals at both corners.
+foreach round {1 2 3} {
+  set kept [leaf_trim $::env(CTS_LEAF_TRIM_THRESHOLD)]
+  report_balance "leaf trim $round, $kept leaf buffers changed"
+  if {$kept == 0} {
+    break
   }
 }
 detailed_placement

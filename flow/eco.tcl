@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 
 set out $::env(ECO_DIR)
-load_stage $::env(ROUTE_DIR)/$::env(DESIGN_NAME).odb 1
+load_stage $::env(TRIM_DIR)/$::env(DESIGN_NAME).odb 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

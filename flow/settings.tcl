@@ -83,11 +83,19 @@ set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 40
 set ::env(CTS_MAX_SKEW) 25                    ;# ps, under the 30 ps local skew target
-set ::env(CTS_DELAY_BUFFER) BUFx2_ASAP7_75t_L
+# The delay buffer is SLVT like the trees below the taps, so that its delay falls from the slow
+# corner to the fast one as theirs does.
+set ::env(CTS_DELAY_BUFFER) BUFx2_ASAP7_75t_SL
 set ::env(CTS_DELAY_STEP) 18                  ;# ps, one delay buffer at the slow corner
 set ::env(CTS_BALANCE_ROUNDS) 10
 # Each trim flavour of the delay buffer with the ps it adds to a stage at the slow corner.
-set ::env(CTS_DELAY_TRIM) {BUFx2_ASAP7_75t_R 6.0 BUFx2_ASAP7_75t_SL -3.5}
+set ::env(CTS_DELAY_TRIM) {BUFx2_ASAP7_75t_L 2.6 BUFx2_ASAP7_75t_R 10.4}
+set ::env(CTS_LEAF_TRIM_THRESHOLD) 2.0         ;# ps from the median arrival before a leaf buffer is trimmed
+# After routing, the worst pairs are mended by the flavour of the buffers up to this many levels above
+# their registers, one step a round.
+set ::env(CTS_TRIM_LEVELS) 3
+set ::env(CTS_TRIM_FAST_ALLOWANCE) 4.0        ;# ps of fast-corner deviation that a leaf may keep beyond the slow one's
+set ::env(CTS_TRIM_ROUNDS) 150
 
 # ROUTING
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25

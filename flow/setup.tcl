@@ -22,19 +22,43 @@ proc read_corners {} {
 
 proc read_constraints {sdc} {
   read_sdc $sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  # The platform prices clock wires at 51 ohm/um; the trunk and the trees run on M5, which has 19.
-  set_wire_rc -clock -layer M5
+  read_wire_values
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The layout is timed with scan enable free, so that the shift paths into SI get their hold repair
-# along with the functional ones; sign-off's modes hold scan_en by case analysis. Scan enable
-# itself only has to settle within a shift cycle of 5 ns, about five functional cycles.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -from [get_ports scan_en]
+# Wire values for estimates. A hook of the layout tool, where it has one, estimates from the kit's
+# extraction rules. Otherwise the platform's values stand, with clock wires priced at M5 (19 ohm/um
+# against the platform's 51), where the trunk and the trees run.
+proc read_wire_values {} {
+  if {[info exists ::env(PNR_ESTIMATES)] && $::env(PNR_ESTIMATES) ne ""} {
+    source $::env(PNR_ESTIMATES)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+  }
+}
+
+# MODES
+# The layout is timed in both modes of the constraints at both corners: functional operation in the
+# scenes slow and fast, and test in shift_slow and shift_fast. In test the scan enable is timed from
+# the tester, so the shift paths into SI, the scan-enable tree and the capture paths at the test
+# clock are repaired along with the functional paths. Functional operation is the mode of commands.
+proc read_modes {} {
+  set_mode func
+  read_constraints $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_slow] < 0} {
+    define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)]
+  }
+  if {$::clock_tree_built} {
+    set_mode shift
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Once the tree is built, clocks are propagated and port budgets count from the mean arrival.
@@ -43,11 +67,7 @@ proc load_stage {db {tree_built 0}} {
   read_corners
   read_db $db
   set ::clock_tree_built $tree_built
-  read_constraints $::env(SDC_FUNC)
-  free_scan_enable
-  if {$tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+  read_modes
 }
 
 proc save_stage {dir name} {
