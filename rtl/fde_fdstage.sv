@@ -216,6 +216,25 @@ module fde_fdstage
   assign tap_coef_re[0] = coef_center[11:0];
   assign tap_coef_im[0] = coef_center[23:12];
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
+  // A new pass may start only on the edge that issues the previous pass's last read.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) pass_start |-> !read_pending || read_last)
+    else $error("fde_fdstage: pass_start while a pass is still reading");
+`endif
+
   // SIDE TAPS
   // Outside pass 2 the side-tap operand registers hold zero, so those products are exactly
   // zero and never carry a stale or unknown value. They are cleared in reset, on each pass's
@@ -268,8 +287,11 @@ module fde_fdstage
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) && !$past(load) |-> plus_sample == '0)
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+      $past(rst_n) && !$past(load) |-> plus_sample == '0)
       else $error("fde_fdstage: c(+1) operand not zero outside pass 2");
+`endif
 
     assign tap_data_re[1] = plus_sample[13:0];
     assign tap_data_im[1] = plus_sample[27:14];
@@ -294,8 +316,11 @@ module fde_fdstage
         minus_sample <= load ? bin_next : '0;
       end
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) && !$past(load) |-> minus_sample == '0)
+`ifndef SYNTHESIS
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+        $past(rst_n) && !$past(load) |-> minus_sample == '0)
         else $error("fde_fdstage: c(-1) operand not zero outside pass 2");
+`endif
 
       assign tap_data_re[2] = minus_sample[13:0];
       assign tap_data_im[2] = minus_sample[27:14];
@@ -418,10 +443,5 @@ module fde_fdstage
 
   assign inv_valid = valid[OUTPUT];
   assign inv_first = first[OUTPUT];
-
-  // CHECKS
-  // A new pass may start only on the edge that issues the previous pass's last read.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_start |-> !read_pending || read_last)
-    else $error("fde_fdstage: pass_start while a pass is still reading");
 
 endmodule

@@ -421,11 +421,27 @@ module fde_fft #(
   assign out_im = rank_im[8];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
   // Frames in flight share the 256-cycle grid, and their samples come on consecutive cycles.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     start && !flush && (input_window_q || first_q || |window_q) |-> count_now == 8'd255);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  // On the edge that takes a flush the window still shows the frame while the input has stopped,
+  // so the flush is sampled like the rest.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen) || $sampled(flush))
     window[RANK1] && position_next[RANK1] != 8'd0 |-> in_valid && !in_first);
+`endif
 
 endmodule

@@ -183,9 +183,6 @@ module fde_output
       capture_q <= read_data[b];
 
     assign capture_data[b] = capture_q;
-
-    single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(write_request[b] && read_request[b]));
   end
 
   sram_sp u_out0 (
@@ -259,5 +256,25 @@ module fde_output
 
   assign m_status_drop = drop_stage[STATUS_STAGES-1];
   assign m_status_reject = reject_stage[STATUS_STAGES-1];
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_channel_check
+    single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+      !(write_request[b] && read_request[b]));
+  end
+`endif
 
 endmodule

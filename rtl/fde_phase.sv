@@ -301,13 +301,27 @@ module fde_phase
   );
 
   // ASSERTIONS
-  no_cordic_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
+  no_cordic_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     $onehot0({uw_request, p1_request, theta_request, p2_request}));
 
-  no_lost_unique_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_lost_unique_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     uw_valid |-> !uw_request);
 
-  no_early_frame_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_early_frame_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     sums_ready |-> !theta_request);
+`endif
 
 endmodule

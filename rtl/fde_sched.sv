@@ -284,9 +284,23 @@ module fde_sched
   // A reset clears the table, so no pass 2 can follow one without its own pass 1.
   localparam int PASS_SPACING = PASS2_START - PASS1_START;
 
-  pass_two_follows_pass_one : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
+  pass_two_follows_pass_one : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     (pass_start && pass_two) |-> $past(pass_start && !pass_two, PASS_SPACING)
                                && $past({pass_spec_buf, pass_set, pass_parity}, PASS_SPACING)
                                   == {pass_spec_buf, pass_set, pass_parity});
+`endif
 
 endmodule

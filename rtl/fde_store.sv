@@ -355,14 +355,30 @@ module fde_store (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar b = 0; b < SPEC_BUFFERS; b++) begin : spec_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spec_write_request[b] && spec_read_request[b]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+      !(spec_write_request[b] && spec_read_request[b]))
       else $error("fde_store: SPEC%0d read and written in one cycle", b);
   end
 
   for (genvar s = 0; s < WEIGHT_SETS; s++) begin : weight_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(weight_write_request[s] && weight_read_request[s]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+      !(weight_write_request[s] && weight_read_request[s]))
       else $error("fde_store: WGT%0d read and written in one cycle", s);
   end
+`endif
 
 endmodule

@@ -407,7 +407,21 @@ module fde_wiener
   assign p2_cp = {destination[DEST_CP_IM], destination[DEST_CP_RE]};
 
   // ASSERTIONS
-  no_overlapping_estimates: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks wait for a reset held over two edges, because a simulation may start from any
+  // register values and one reset edge leaves gated registers as they were. The flag is sampled
+  // like the checked signals, since a disable condition is read after the edge's updates.
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
+      reset_seen <= 1'b1;
+  end
+
+  no_overlapping_estimates: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     theta_load[7] |-> !issue_valid && !waiting);
+`endif
 
 endmodule
