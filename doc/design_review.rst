@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that it could show. A second reading of
-the plan and the requirements later added S1 to S3. The table keeps each
+the plan and the requirements later added S1 to S3. The changed clock plan
+(SLVT tree below the taps, trims at both corners, the trim after routing)
+and the timed scan enable of the test mode were read the same way before the
+layout was built from them, which added C1 to C7. The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -115,6 +118,66 @@ failing case, its severity, the fix and the test or run that covers it.
        (t0 + 2159), unless discarded.
      - ``discards`` run: off-grid starts at t0 + 2159 (discarded) and
        t0 + 2160 (taken).
+   * - C1
+     - Power-up reset with no traffic: registers with a reset behind a closed
+       clock gate get no edge, so their reset never acts. The plan did not
+       say how the gates open in reset.
+     - high
+     - No design change. A four-state simulation from unknown state found
+       all 568 reset bits reset after two reset edges. 232 are on the
+       ungated clock, 304 are the transforms' control behind gates whose
+       enable the reset sets, and 32 are the output data behind a gate that
+       the early reset opens. A reset of one edge after power-up can leave
+       the transforms' delay pointers unaligned, so the interface
+       description now asks for ``rst_n`` low on at least two edges.
+     - ``reset`` run (resets of 1, 4 and 10 edges in traffic), the four-state
+       reset check on the RTL and both netlists.
+   * - C2
+     - A flavour step after routing that slows a capture clock by up to
+       8 ps at FF breaks hold on a scan hop repaired to +3 ps, and the plan
+       said nothing is routed again.
+     - medium
+     - The ECO stage repairs setup and hold on the extracted wires of the
+       trimmed tree and routes the hold buffers it adds. The plan says so.
+     - Sign-off slack at every corner in both modes.
+   * - C3
+     - Scan flops replace plain ones after the floorplan, so an outline sized
+       on the netlist of that time starts near 59%, not 54%.
+     - medium
+     - No change. The floorplan already counts every flop at the area of its
+       scan twin. The plan now says so.
+     - Utilization check in CI and the own ``start_utilization`` figure
+       (54.00%).
+   * - C4
+     - The leaf trim aims at the median, and an untrimmed SLVT leaf cannot
+       come earlier, so late leaves keep their spread.
+     - low
+     - Kept. Aims at the 75th and 90th percentiles were built and left the
+       routed skew at 30.4 and 31.8 ps after the trim, against 27.4 ps with
+       the median. The late leaves are mended by the trim after routing.
+     - Run record of the clock skew work.
+   * - C5
+     - At FF, the hold corner, local skew taken in the setup sense can read
+       less than in the hold sense (early launch against late capture).
+     - low
+     - The measure stays as specified, a balance target. Hold at FF is
+       signed off by sign-off's slack with derates. On the trial layout the
+       hold-sense skew read 30.2 ps at SS and 28.6 ps at FF.
+     - Sign-off hold slack; run record of the clock skew work.
+   * - C6
+     - Within a tap region 700 ps of logic leaves room for only 5 ps of clock
+       OCV, while two gated registers that split at the tap have about
+       87 ps of clock each below the split, or 8.7 ps of OCV.
+     - low
+     - About 690 ps within a tap region.
+     - Sign-off setup slack with 5% derates.
+   * - C7
+     - With ``ICI_TAPS`` = 1 no side-tap multiplier is built, yet the plan
+       still forced side-tap operands to zero.
+     - low
+     - The operand isolation of the side taps applies to ``ICI_TAPS`` of 2
+       or 3 only. The RTL builds the side taps only then.
+     - Synthesized unit report.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the

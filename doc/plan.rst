@@ -177,7 +177,9 @@ with each component summed exactly and stored as sat14(rhe(sum, 11)), then
     Y[k] = W[k] Z[k],   stored as sat14(rhe(product, 10)).
 
 ``ICI_TAPS`` = 1 keeps c0 only, 2 keeps c0 and c(+1), 3 keeps all three. The
-build uses 1, the count nearest the planned size (see the run records). The
+build uses 1, the count nearest the planned size of about 52,000 placed cells
+(see the run records). With one tap the block places about 59,000 cells,
+because the phase estimator is about twice its planned size. The
 phase estimator then forms only the mean M, and the sets keep only the
 Wiener words that the build reads. Coefficients of side taps that are not
 built are accepted and dropped. In pass 1 and in every idle
@@ -336,11 +338,34 @@ tree feeds eight taps along the length in the band that no macro covers. The
 tree builder builds only below the taps. The SRAM clock pins hang on the
 register tree. Registers that share a leaf with clock gates move to a copy of
 that leaf buffer, and every sink is brought up to the latest arrival by
-chains of delay buffers placed as high in the tree as its sinks allow. The
-chains are trimmed with the RVT and SLVT versions of the same buffer, which
-step the delay finer than one LVT buffer; every other clock buffer is LVT.
+chains of delay buffers placed as high in the tree as its sinks allow.
 Targets are 30 ps of local skew and port registers within 30 ps of the mean
-arrival.
+arrival. Local skew is taken as the timer reports it between registers joined
+by a path, late launch against early capture less the common path's
+pessimism, at both corners without uncertainty or derates.
+
+The trunk and the taps are LVT. Every buffer below the taps, delay chains
+included, is SLVT, for two reasons:
+
+- The early and late clock paths part by the range of the pins' capacitance
+  in the libraries, about 5.2% of an SLVT buffer's delay and 6.5% of an LVT
+  one's. That part of the skew, below the point where two registers' clocks
+  split, cannot be balanced away.
+- Delay falls from the slow corner to the fast one by 0.60 to 0.62 for SLVT
+  buffers, 0.56 for LVT and 0.51 for RVT. A tree of one flavour balanced at
+  one corner stays nearly balanced at the other.
+
+The balance works on wire estimates that follow the kit's extraction rules,
+which came within a few ps of the routed arrivals. Chains and leaf buffers
+are trimmed by flavour (LVT and RVT versions of the same cell, which step the
+delay finer than one buffer) toward the median arrival at both corners. After
+routing, the local skew is measured on the extracted wires and the worst
+pairs are mended by further flavour steps of the buffers up to three levels
+above their registers. A flavour swap keeps the cell's outline and pins, so
+the swaps themselves route nothing. A step is kept only if the worse of the
+two corners' skews comes down. The ECO stage then repairs setup and hold on
+the extracted wires of the trimmed tree, routing the hold buffers that it
+adds.
 
 Clock gates (the kit's ICG through ``clock_gate``, test enable on
 ``scan_en``) cover each rank of both transforms, each pipeline stage of the
@@ -349,9 +374,10 @@ bank, every macro's channel registers, the reorder and output registers and
 the input correlator and framing. Every enable is registered one cycle ahead
 of its data, because the gate's clock pin sits early in a long tree. About 150
 flops stay clocked: the slot timer, the input's valid and first-beat
-detection, the decoder's state and the reset tree. Operand isolation forces
-the side-tap operands to zero outside pass 2 and holds the slicer,
-correlator and twiddle-multiplier inputs when they carry no sample.
+detection, the decoder's state and the reset tree. Operand isolation holds
+the slicer, correlator and twiddle-multiplier inputs when they carry no
+sample. With ``ICI_TAPS`` of 2 or 3 it also forces the side-tap operands to
+zero outside pass 2. With one tap no side-tap path is built.
 
 Standard-cell power is measured at TT on the routed netlist with extracted
 parasitics, from three bench runs: ``workload`` (one block per 512 cycles),
@@ -362,7 +388,8 @@ Floorplan
 ---------
 
 The outline is a 5:1 strip at 54% starting utilization (standard-cell plus
-macro area over the core, on the synthesized netlist with scan flops). The
+macro area over the core, on the synthesized netlist with every flop counted
+at the area of its scan twin, which replaces it after the floorplan). The
 front end is north and the FEC decoder south. Macros stand upright with their
 pin edge facing the logic that uses them.
 
@@ -413,7 +440,10 @@ Test
 Sixteen scan chains of balanced length are swapped to scan flops after the
 floorplan and stitched by location after global placement. They start and
 end at the west edge. Clock gates pass the clock in shift through their test
-enable. Scan shift runs at 200 MHz in mode ``shift``.
+enable. Scan shift and capture run at 200 MHz in mode ``shift``, in which
+``scan_en`` is timed from the tester like the scan inputs, so its buffer tree
+meets setup and hold at every register and clock gate within one test cycle.
+In functional operation the top holds ``scan_en`` low.
 
 The bench has at most twelve runs. Each compares every output beat and status
 pulse, bit for bit and cycle for cycle, with vectors that the model writes
@@ -426,9 +456,10 @@ At SS, 0.63 V, 100 C, of the 909 ps period 27 ps go to setup uncertainty,
 about 30 ps to local skew, about 38 ps to 5% OCV on data, about 25 ps to OCV
 on the clock below the trunk's common point and about 110 ps to the scan
 flop's clock-to-output and setup. That leaves about 680 ps of logic on a path
-between tap regions and about 700 ps within one. A 14 x 12 multiplier takes
+between tap regions and about 690 ps within one, where about 90 ps of clock
+below the split per side costs about 9 ps of OCV. A 14 x 12 multiplier takes
 two stages, and a complex multiply with its sum, rounding and saturation
 takes three. Each SRAM read (218 ps at TT, 10% derate on its typical-only
 view) goes straight into a register, and each SRAM input comes straight from
-a register. Flops and clock buffers are LVT, and SLVT (at most 35% of cells)
-is for repair only.
+a register. Flops and the clock trunk are LVT. SLVT (at most 35% of cells)
+serves repair and the clock tree below the taps.

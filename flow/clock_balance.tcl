@@ -301,6 +301,9 @@ proc leaf_mean {table sinks} {
   expr {$sum / [llength $sinks]}
 }
 
+# The leaf trim aims at the median. SLVT, the flavour of an untrimmed leaf, is the fastest, so a late
+# leaf cannot come earlier, but aims at the 75th and 90th percentiles left the routed skew 3 to 4 ps
+# worse after the trim.
 proc median_arrival {table} {
   upvar #0 $table times
   set sorted [lsort -real [lmap {iterm time} [array get times] {set time}]]
