@@ -2,7 +2,7 @@ DESIGN := fde_slice
 BUILD := build/$(DESIGN)
 
 export DESIGN_NAME := $(DESIGN)
-export THREADS := 6
+export THREADS := 8
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -157,19 +157,43 @@ $(FINAL_DIR)/.key-%: | $(ECO_STAMP)
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, and the slow session also writes
-# the abstract.
+# the abstract and the standalone constraints. The power reports are the own checks' on the final
+# netlist; a ratio over its limit is kept in the folder, a report that is missing stops the target.
 view_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
-run_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SDC=$(VIEWS_DIR)/model.sdc $(2) \
-  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log)
+run_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SDC=$(VIEWS_DIR)/log/model.sdc $(2) \
+  $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/log/views_$(1).log)
 
 $(VIEWS_DIR)/.key-%: | $(FINAL_STAMP)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/model.sdc
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/log
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/log/model.sdc
 	$(call run_view,SS,VIEW_ABSTRACT=1)
 	$(call run_view,TT)
 	$(call run_view,FF)
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory OWN_STAGE=final own-power > $(VIEWS_DIR)/power_ratios.txt \
+	  || ! grep -q 'not measured' $(VIEWS_DIR)/power_ratios.txt
+	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/final/%.power) $(VIEWS_DIR)/
+	cat $(VIEWS_DIR)/power_ratios.txt
 	touch $@
+
+# The views as the top reads them: the abstract and each corner's model in a small top, against the
+# block's own timing on its final database.
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+run_check = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SIDE=$(2) VIEW_MODE=$(3) \
+  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(call run_pnr,flow/views_check.tcl,$(VIEWS_CHECK_DIR)/$(2)$(if $(3),_$(3))_$(1).log)
+
+.PHONY: views-check
+views-check: views
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	$(call run_check,SS,block)
+	$(call run_check,SS,top)
+	$(call run_check,TT,block)
+	$(call run_check,TT,top)
+	$(call run_check,FF,block)
+	$(call run_check,FF,top)
+	$(call run_check,SS,handoff,func)
+	$(call run_check,SS,handoff,shift)
+	cat $(foreach corner,SS TT FF,$(VIEWS_CHECK_DIR)/compare_$(corner).rpt) $(VIEWS_CHECK_DIR)/handoff_*.rpt
 
 # PICTURE
 # The final placement, coloured by unit.
@@ -191,9 +215,12 @@ $(dir $(BUILD))signoff/$(DESIGN).toml: signoff/$(DESIGN).toml
 	mkdir -p $(@D)
 	sed 's|build/$(DESIGN)/|$(BUILD)/|' $< > $@
 
-# The own checks run whatever the verdict, which is kept for the end.
+# The own checks run whatever the verdict, which is kept for the end. SIGNOFF_FLAGS passes
+# --record or --release to the command.
+SIGNOFF_FLAGS ?=
+
 signoff: final views $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(dir $(BUILD))own own-checks
 	exit $$(cat $(SIGNOFF_OUT).status)
 

@@ -96,6 +96,173 @@ Sixteen chains of balanced length (862 or 863 flops each) run from
 have only an inverted output, so a chain of odd length inverts the shifted
 data. Shift runs at 200 MHz with ``scan_en`` high. Every clock gate passes
 the clock while ``scan_en`` is high. Reset is synchronous, so it needs no
-bypass in test. The tester must hold ``scan_en`` stable for at least five
-clock cycles on either side of a capture, since the layout times
-``scan_en`` as a multicycle path to keep its buffer tree small.
+bypass in test.
+
+Capture also runs at the 200 MHz test clock, with ``scan_en`` low, and there
+is no capture at speed. The test mode (``shift`` constraints) times
+``scan_en`` like the scan inputs: it may change up to 1 ns after a test-clock
+edge and must be held until that edge, so the tester can switch it between
+any two test cycles. Its buffer tree is built and signed off for setup and
+hold at every register and clock gate within one 5 ns cycle. In functional
+operation the top must hold ``scan_en`` low, as the functional constraints
+assume.
+
+Reset
+-----
+
+``rst_n`` must be low on at least two consecutive clock edges. After
+power-up a reset of one edge can leave the transforms' delay pointers
+unaligned, because their control registers sit behind a clock gate that the
+reset opens from its second edge.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views into ``build/fde_slice/views`` from
+the final routed database. Each corner's timing model is written in a layout
+session that loads that corner alone, with propagated clocks, the extracted
+parasitics and the functional constraints without their driving cells. The
+slow session also writes the abstract and the standalone constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - stage and corner
+     - written by
+   * - ``fde_slice.gds``
+     - layout merged with the standard cells
+     - final
+     - ``make final`` (``flow/gds.py``), copied by ``make views``
+   * - ``fde_slice.lef``
+     - abstract: outline, signal pins on M4 and M5, supply pins on M7,
+       obstructions on M1 to M7
+     - final
+     - ``make views`` (``flow/views.tcl``)
+   * - ``fde_slice_SS.lib``, ``fde_slice_TT.lib``, ``fde_slice_FF.lib``
+     - timing model: input setup and hold, clock-to-output, clock insertion,
+       outline area and leakage
+     - final, extracted, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - ``make views`` (``flow/views.tcl``, one session a corner)
+   * - ``fde_slice.v``
+     - netlist without tap cells
+     - final
+     - ``make final`` (``flow/final.tcl``), copied by ``make views``
+   * - ``fde_slice.spef``
+     - extracted parasitics
+     - final
+     - ``make final`` (``flow/final.tcl``), copied by ``make views``
+   * - ``fde_slice_func.sdc``, ``fde_slice_shift.sdc``
+     - constraints of both modes, with the port budgets against a reference
+       register
+     - final, reference register chosen at SS
+     - ``make views`` (``flow/views.tcl``)
+   * - ``workload.power``, ``half_load.power``, ``idle.power``
+     - standard-cell and memory power of the three bench runs
+     - final netlist, extracted, TT
+     - ``make own-power`` (``signoff/own/power.tcl``), copied by ``make views``
+   * - ``power_ratios.txt``
+     - idle and half-load power as shares of full load
+     - final netlist, extracted, TT
+     - ``make own-power`` (``signoff/own/power_ratio.py``), through
+       ``make views``
+   * - ``log/``
+     - session logs, the tool's own abstract and the constraints that the
+       models were timed with; not for hand-off
+     - final
+     - ``make views``
+
+Each LEF, Liberty and SDC file opens with a comment that names ``make views``.
+
+The memories have abstract views only, so the GDS holds
+``fakeram7_256x32`` (seven instances) and ``fakeregfile_128x64`` (two) as
+empty cells without shapes. The top must replace them with the memories'
+layouts before DRC and LVS. The GDS database unit is 0.25 nm.
+
+The abstract closes every routing layer from M1 to M7, since the top routes
+over the block on M8 and M9 only. Each pin shape is cut out of the
+obstruction on its layer with one minimum spacing around it, so that the
+top's router and grid can reach it. The supply pins are the 186 pieces of
+M7 strap for each net that lie under the top's M8 straps (see Power).
+
+The standalone constraints are the project's constraints of each mode with
+one change. The project's budgets count from the register nearest the mean
+clock arrival, which the sign-off helpers find when the constraints are read.
+In the hand-off copies that register's clock pin is written in as the
+``-reference_pin`` of every budget, so they read no file outside the folder.
+
+``scan_en`` has no arc in the timing models, because the functional
+constraints hold it low by case analysis. Its test-mode timing is in
+``fde_slice_shift.sdc``.
+
+Views as read at the top
+------------------------
+
+``make views-check`` reads the views as the top would. A top netlist that
+only passes every port of ``fde_slice`` through is linked against the
+abstract and one corner's model, with the clock on the top's ``clk`` and
+zero input and output delays. The same figures are taken from the block's
+final database with its SPEF at the same corner, under the block's clock,
+derates, loads and case analysis. Uncertainty and driving cells are left out
+on both sides. A third column puts the block's 5% cell and net derates on
+the model's arcs at the top.
+
+Figures are from ``build/trial_e``, laid out with the scripts of commit
+3a87d01 and an earlier working copy of ``flow/clock_trim.tcl``. The views
+and this check ran from the working tree on top of that commit. All times
+are in ps, counted from the clock edge at the block's ``clk`` pin, worst port
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - block
+     - top, model
+     - top, model derated
+   * - input setup
+     - SS / TT / FF
+     - -126.4 / -129.4 / -127.2
+     - -126.4 / -129.4 / -127.1
+     - -126.4 / -129.4 / -127.1
+   * - input hold
+     - SS / TT / FF
+     - 329.4 / 268.9 / 235.9
+     - 329.4 / 268.9 / 235.9
+     - 329.4 / 268.9 / 235.9
+   * - clock to output, latest
+     - SS / TT / FF
+     - 737.2 / 545.6 / 437.4
+     - 702.8 / 519.9 / 416.9
+     - 737.9 / 545.9 / 437.7
+   * - clock to output, earliest
+     - SS / TT / FF
+     - 502.3 / 382.8 / 315.5
+     - 528.7 / 402.9 / 332.1
+     - 502.3 / 382.8 / 315.5
+   * - clock insertion, earliest
+     - SS / TT / FF
+     - 386.7 / 298.9 / 249.3
+     - 407.0 / 314.6 / 262.4
+     - 407.0 / 314.6 / 262.4
+   * - clock insertion, latest
+     - SS / TT / FF
+     - 470.3 / 371.4 / 318.0
+     - 447.9 / 353.7 / 302.9
+     - 447.9 / 353.7 / 302.9
+
+All 52 timed inputs and 53 outputs have their arcs in every model. The
+setup and hold arcs equal the block's own figures port by port within
+0.1 ps, derates included. The clock-to-output arcs and the clock insertion
+in the models are nominal. A top that puts the block's 5% derate on the
+model's cell delays gets the block's clock-to-output within 1.2 ps on every
+port. The insertion delays in the models are not derated at all, so a top
+that balances its tree to the block should take 0.95 and 1.05 times the
+models' figures, as the block's own latencies show.
+
+The hand-off netlist, SPEF and constraints also time alone, without the
+sign-off helpers: at SS the functional mode has 37.0 ps of setup slack and
+34.8 ps of hold slack, and the test mode 3,318 ps and 34.8 ps.
