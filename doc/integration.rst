@@ -56,7 +56,16 @@ Inputs are budgeted at 330 ps and outputs at 360 ps of the 909 ps period,
 counted from the mean clock arrival at the block's registers. The block is
 timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
 output. Every port connects to a register within a few cells of the pin,
-and the port registers are clocked within 30 ps of the mean arrival.
+and the port registers are clocked within 30 ps of the mean arrival (9.8 ps
+on the layout of commit 608af99).
+
+The neighbours abut the block, so every path that crosses the abutment runs
+register to register. The top should time the front end's output registers
+to the block with 909 - 330 = 579 ps of its own, and the block's outputs into
+the decoder with 909 - 360 = 549 ps, both counted from the block's mean clock
+arrival. A top that times the block by its Liberty models gets these budgets
+from the models' setup and clock-to-output arcs, as the views check below
+shows.
 
 Clock
 -----
@@ -66,7 +75,9 @@ strip's centre and a balanced tree feeds eight taps along the length, in the
 band that no macro covers. The local trees hang below the taps, and the
 memories' clock pins are on the register tree. The top should treat the
 block's clock pin as a sink with the insertion delay that the Liberty views
-give (461 ps at SS on the layout of commit 5e84862).
+give. On the layout of commit 608af99 the mean arrival at the registers is
+463 ps at SS and 297 ps at FF, and the models give 387 to 470 ps at SS, 299
+to 371 ps at TT and 249 to 318 ps at FF from ``clk`` to the registers.
 
 Power
 -----
@@ -87,6 +98,16 @@ separately, so that the two together stay within its chip-level limit.
 
 For the drop analysis each single-port memory counts 1.0 mW and each
 two-port memory 1.6 mW, on top of the standard cells' power at full load.
+On the layout of commit 608af99 the drop is 1.92% on VSS (13.4 mV) and
+1.81% on VDD, at 64.4 mW in the ``workload`` run at TT.
+
+Standard-cell power at TT on the extracted final netlist is 30.69 mW at full
+load, 17.46 mW at half load (56.9%) and 3.08 mW idle (10.0%). The Liberty
+models give a leakage of 1.33 mW at TT and 2.45 mW at SS. The reports are in
+the hand-off folder. The memories have typical views only, and their power is the 1.0 and
+1.6 mW allowances, so every total that includes them, and the drop, are
+estimates. The standard-cell figures and the ratios do not include the
+memories.
 
 Scan
 ----
@@ -188,10 +209,11 @@ top's router and grid can reach it. The supply pins are the 186 pieces of
 M7 strap for each net that lie under the top's M8 straps (see Power).
 
 The standalone constraints are the project's constraints of each mode with
-one change. The project's budgets count from the register nearest the mean
+two changes. The project's budgets count from the register nearest the mean
 clock arrival, which the sign-off helpers find when the constraints are read.
 In the hand-off copies that register's clock pin is written in as the
 ``-reference_pin`` of every budget, so they read no file outside the folder.
+They also propagate the clock, since the tree is built.
 
 ``scan_en`` has no arc in the timing models, because the functional
 constraints hold it low by case analysis. Its test-mode timing is in
@@ -209,11 +231,9 @@ derates, loads and case analysis. Uncertainty and driving cells are left out
 on both sides. A third column puts the block's 5% cell and net derates on
 the model's arcs at the top.
 
-Figures are from ``build/trial_e``, laid out with the scripts of commit
-3a87d01 and an earlier working copy of ``flow/clock_trim.tcl``. The views
-and this check ran from the working tree on top of that commit. All times
-are in ps, counted from the clock edge at the block's ``clk`` pin, worst port
-first.
+Figures are from ``make views-check`` on the final layout, built from an
+empty folder at commit 608af99. All times are in ps, counted from the clock
+edge at the block's ``clk`` pin, worst port first.
 
 .. list-table::
    :header-rows: 1
@@ -264,5 +284,7 @@ that balances its tree to the block should take 0.95 and 1.05 times the
 models' figures, as the block's own latencies show.
 
 The hand-off netlist, SPEF and constraints also time alone, without the
-sign-off helpers: at SS the functional mode has 37.0 ps of setup slack and
-34.8 ps of hold slack, and the test mode 3,318 ps and 34.8 ps.
+sign-off helpers: at SS, with the flow's SPEF, the functional mode has
+22.7 ps of setup slack and 15.7 ps of hold slack, and the test mode 3,151 ps
+and 15.7 ps. Sign-off, which extracts the layout afresh, reads 27.0 ps and
+13.6 ps for the functional mode at SS.

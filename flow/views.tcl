@@ -120,7 +120,8 @@ if {[info exists ::env(VIEW_ABSTRACT)]} {
       "# $mean_latency ps after clk at $corner on this layout.\n" \
       "set outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]"]
     incr edits [regsub -line {^set outside \[at_mean_arrival clk\]$} $text [string map {\\ \\\\ & \\&} $budgets] text]
-    if {$edits != 2} {
+    incr edits [regsub -line {^(create_clock .*)$} $text "\\1\n# The clock tree is built.\nset_propagated_clock \[all_clocks\]" text]
+    if {$edits != 3} {
       error "views: $sdc does not take its budgets from at_mean_arrival as expected"
     }
     write_text $out/${design}_$mode.sdc "# $stamp\n# Made from $sdc of the project.\n$text"

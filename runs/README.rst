@@ -80,5 +80,46 @@ column.
      - 13,286
      - 59,101
 
+   * - ``clock-skew-at-cause``, ``trial_b``
+     - 3a87d01 (working copy)
+     - final
+     - +3.8 (flow)
+     - 0
+     - +6.1 (flow)
+     -
+     - 0
+     -
+     -
+   * - ``clock-skew-at-cause``, ``trial_d``
+     - 3a87d01 (working copy)
+     - routed and trimmed
+     - +3.3 (flow)
+     - 0
+     - not repaired
+     -
+     - 0
+     -
+     -
+   * - ``clock-skew-at-cause``, ``trial_e``
+     - 3a87d01 (working copy)
+     - final, timing checks of sign-off
+     - +27.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 13,280
+     - 58,884
+   * - ``signoff-clock-closed``
+     - 608af99
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +27.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 13,280
+     - 58,884
+
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

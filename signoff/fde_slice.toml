@@ -42,5 +42,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow"
 
+# The hand-off views kept in views/ must equal the ones that make views writes.
+[[rebuilt]]
+committed = "views/fde_slice.lef"
+built = "build/fde_slice/views/fde_slice.lef"
+
+[[rebuilt]]
+committed = "views/fde_slice_*.lib"
+built = "build/fde_slice/views/fde_slice_*.lib"
+
 [power]
 workload = "test=workload"
