@@ -120,6 +120,16 @@ column.
      - 0
      - 13,280
      - 58,884
+   * - ``release-1.0``
+     - 57d9a93
+     - whole sign-off and release run, clean checkout, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 13,280
+     - 58,884
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -85,6 +85,18 @@ them), which synthesis does not read.
 - The vectoring CORDIC always returns an even angle, so bit 0 of every phase
   is constant.
 
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, commit 57d9a93, signed off from a clean checkout
+with an empty build folder by `make signoff` and by the command's release run,
+both SIGNOFF PASS (`runs/release-1.0.rst`). It contains the RTL, testbench
+and model, the constraints of both modes, the flow that rebuilds the layout,
+and in `views/` the abstract and the Liberty models at SS, TT and FF of the
+signed-off layout. `make views` writes the full hand-off folder (GDS, netlist,
+SPEF, standalone constraints and the power reports besides), listed in the
+integration notes. Its known limits are the weaknesses above, and the memories'
+typical-only views under the power and IR figures.
+
 ## Layout
 
 | item | value |
