@@ -48,13 +48,13 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power_text -> leakage_watts]} {
 set outline_area [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]]
 set leakage_pw [format %.0f [expr {$leakage_watts * 1e12}]]
 
+# A comment line that the writer may put first gives way to the stamp.
 set text [read_text $lib_file]
-set edits 0
-incr edits [regsub {^/\* generated-by:[^\n]*\*/\n} $text "/* $stamp */\n" text]
-incr edits [regsub {(\n\s*cell \(\"[^\"]+\"\) \{\n\s*)area : [0-9.]+;} $text \
-  "\\1area : $outline_area;\n    cell_leakage_power : $leakage_pw;" text]
-if {$edits != 2} {
-  error "views: the timing model's stamp or area line is not where it was expected"
+regsub {^/\*[^\n]*\*/\n} $text "" text
+set text "/* $stamp */\n$text"
+if {![regsub {(\n\s*cell \(\"[^\"]+\"\) \{\n\s*)area : [0-9.]+;} $text \
+    "\\1area : $outline_area;\n    cell_leakage_power : $leakage_pw;" text]} {
+  error "views: the timing model's area line is not where it was expected"
 }
 write_text $lib_file $text
 puts "views: $corner model, outline $outline_area um2, leakage [format %.4f [expr {$leakage_watts * 1e3}]] mW"
@@ -97,11 +97,10 @@ if {[info exists ::env(VIEW_ABSTRACT)]} {
   append obstruction "  END\n"
 
   set text [read_text $raw_lef]
-  set edits 0
-  incr edits [regsub {^# generated-by:[^\n]*\n} $text "# $stamp\n" text]
-  incr edits [regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text]
-  if {$edits != 2} {
-    error "views: the abstract's stamp or obstruction is not where it was expected"
+  regsub {^#[^\n]*\n} $text "" text
+  set text "# $stamp\n$text"
+  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text]} {
+    error "views: the abstract's obstruction is not where it was expected"
   }
   write_text $out/$design.lef $text
 
