@@ -195,6 +195,21 @@ views-check: views
 	$(call run_check,SS,handoff,shift)
 	cat $(foreach corner,SS TT FF,$(VIEWS_CHECK_DIR)/compare_$(corner).rpt) $(VIEWS_CHECK_DIR)/handoff_*.rpt
 
+# CAUSES
+# Tables of hold repair, clock insertion and scan order on a build's final database, with its own
+# power reports and its sign-off run's timing: CAUSES_BUILD names the build, this one by default.
+CAUSES_BUILD ?= $(BUILD)
+CAUSES_DIR := $(dir $(CAUSES_BUILD))causes
+
+.PHONY: causes
+causes:
+	rm -rf $(CAUSES_DIR) && mkdir -p $(CAUSES_DIR)
+	CAUSES_DIR=$(CAUSES_DIR) CAUSES_DB=$(CAUSES_BUILD)/final/$(DESIGN).odb \
+	  $(call run_pnr,flow/causes.tcl,$(CAUSES_DIR)/causes.log)
+	python3 flow/causes_tables.py $(CAUSES_DIR) --power $(dir $(CAUSES_BUILD))own/power/final \
+	  --signoff $(dir $(CAUSES_BUILD))signoff/$(DESIGN)/timing > $(CAUSES_DIR)/tables.rst
+	cat $(CAUSES_DIR)/tables.rst
+
 # PICTURE
 # The final placement, coloured by unit.
 PICTURE_WIDTH := 1200

@@ -29,7 +29,9 @@ set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $missing)}]
 
 # POWER
 with_output_to_variable text {report_power -digits 6}
-foreach group {Macro Pad Total} {
+# The Clock group is the clock network: its buffers, clock gates and wires, without the registers'
+# clock pins, which count as Sequential.
+foreach group {Sequential Clock Macro Pad Total} {
   if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts($group)]} {
     error "power: no $group row in the power report"
   }
@@ -43,4 +45,6 @@ puts $report [format "annotated_pct %.1f" $annotated_pct]
 puts $report [format "total_mw %.3f" [expr {1000 * $watts(Total)}]]
 puts $report [format "macro_mw %.3f" [expr {1000 * $watts(Macro)}]]
 puts $report [format "cells_mw %.3f" $cells_mw]
+puts $report [format "clock_mw %.3f" [expr {1000 * $watts(Clock)}]]
+puts $report [format "sequential_mw %.3f" [expr {1000 * $watts(Sequential)}]]
 close $report

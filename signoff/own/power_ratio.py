@@ -24,6 +24,7 @@ for name in sys.argv[2:]:
         window = (window_dir / f"{path.stem}.txt").read_text().split()
         reports[path.stem]["window"] = "-".join(word.split("=")[1] for word in window)
         reports[path.stem]["cells_mw"] = float(reports[path.stem]["cells_mw"])
+        reports[path.stem]["clock_mw"] = float(reports[path.stem]["clock_mw"])
         annotated = float(reports[path.stem]["annotated_pct"])
     except (OSError, KeyError, IndexError, ValueError) as error:
         problems.append(f"{path.stem}: {type(error).__name__} {error}")
@@ -48,6 +49,10 @@ conditions = f"{full['netlist']} netlist, TT, {full['conditions']}"
 figures = ", ".join(f"{run} {fields['cells_mw']:.2f} mW over edges {fields['window']}"
                     for run, fields in reports.items())
 print(f"FIGURE power_cells {figures} ({conditions}, macros excluded)")
+clock = ", ".join(f"{run} {fields['clock_mw']:.2f} mW ({100 * fields['clock_mw'] / fields['cells_mw']:.1f}%)"
+                  for run, fields in reports.items())
+print(f"FIGURE power_clock_network {clock} of the standard-cell power ({conditions}; clock buffers, "
+      "gates and wires, registers' clock pins not included)")
 failed = 0
 for run, limit in LIMITS.items():
     ratio = 100 * reports[run]["cells_mw"] / full["cells_mw"]
