@@ -24,15 +24,24 @@ set_clock_uncertainty 0 [all_clocks]
 set_disable_timing -from CLK -to ENA [get_cells -filter "ref_name =~ ICG*"]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# Worst setup skew at a corner: the skew and the launching and capturing clock pins.
+# Worst skew at a corner in both senses, late launch against early capture (setup) and early launch
+# against late capture (hold): the skew, the clock pin to make earlier and the one to make later.
 proc worst_skew {scene} {
-  with_output_to_variable text [list report_clock_skew -setup -scenes $scene -digits 3]
-  if {![regexp {([-0-9.]+) source latency (\S+) } $text -> - launch]
-      || ![regexp {([-0-9.]+) target latency (\S+) } $text -> - capture]
-      || ![regexp {([-0-9.]+) setup skew} $text -> skew]} {
-    error "clock trim: no setup skew at $scene in: $text"
+  set worst {0.0 "" ""}
+  foreach sense {setup hold} {
+    with_output_to_variable text [list report_clock_skew -$sense -scenes $scene -digits 3]
+    if {![regexp {([-0-9.]+) source latency (\S+) } $text -> - launch]
+        || ![regexp {([-0-9.]+) target latency (\S+) } $text -> - capture]
+        || ![regexp "(\[-0-9.\]+) $sense skew" $text -> skew]} {
+      error "clock trim: no $sense skew at $scene in: $text"
+    }
+    # a positive skew is a launch later than its capture
+    set found [expr {$skew >= 0 ? [list [expr {abs($skew)}] $launch $capture] : [list [expr {abs($skew)}] $capture $launch]}]
+    if {[lindex $found 0] > [lindex $worst 0]} {
+      set worst $found
+    }
   }
-  list [expr {abs($skew)}] $launch $capture
+  return $worst
 }
 
 proc worst_of_corners {} {
@@ -46,8 +55,8 @@ proc worst_of_corners {} {
   return $worst
 }
 
-# The buffers above a clock pin, nearest first, up to the tap. Clock gates are passed, since their
-# flavour is fixed.
+# The buffers above a clock pin, nearest first, up to the tap. A clock gate that drives registers
+# itself counts as a buffer; other clock gates are passed.
 proc buffers_above {pin_name} {
   global block
   set pin [get_pins $pin_name]
@@ -68,12 +77,24 @@ proc buffers_above {pin_name} {
       lappend found $driver
       set iterm [$driver findITerm A]
     } elseif {[string match ICG* $master]} {
+      if {[drives_registers $driver]} {
+        lappend found $driver
+      }
       set iterm [$driver findITerm CLK]
     } else {
       break
     }
   }
   return $found
+}
+
+proc drives_registers {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc flavour_step {master direction} {
@@ -102,8 +123,8 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # PAIRS
-# Each round takes the worse corner's worst pair and tries a step of each buffer above the late
-# launch toward faster and above the early capture toward slower. The step that lowers the worse
+# Each round takes the worst pair of either corner and sense and tries a step of each buffer above
+# its later clock pin toward faster and above its earlier one toward slower. The step that lowers the worse
 # of the two corners' skews most is kept; a round with none ends the trim.
 set start [worst_of_corners]
 puts [format "clock trim: start %.1f ps, slow %.1f ps, fast %.1f ps" [lindex $start 0] \
@@ -111,19 +132,19 @@ puts [format "clock trim: start %.1f ps, slow %.1f ps, fast %.1f ps" [lindex $st
 set current [lindex $start 0]
 set kept 0
 for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
-  lassign [worst_of_corners] skew launch capture
+  lassign [worst_of_corners] skew late early
   set best {}
   set best_skew $skew
-  foreach {pin direction} [list $launch faster $capture slower] {
+  foreach {pin direction} [list $late faster $early slower] {
     foreach buffer [buffers_above $pin] {
       set master [[$buffer getMaster] getName]
       set step [flavour_step $master $direction]
       if {$step eq ""} {
         continue
       }
-      $buffer swapMaster [[ord::get_db] findMaster $step]
+      swap_flavour $buffer $step
       set tried [lindex [worst_of_corners] 0]
-      $buffer swapMaster [[ord::get_db] findMaster $master]
+      swap_flavour $buffer $master
       if {$tried < $best_skew - 0.05} {
         set best [list $buffer $step]
         set best_skew $tried
@@ -131,11 +152,11 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     }
   }
   if {$best eq ""} {
-    puts [format "clock trim: round %d, %.1f ps between %s and %s, no step lowers it" $round $skew $launch $capture]
+    puts [format "clock trim: round %d, %.1f ps between %s and %s, no step lowers it" $round $skew $late $early]
     break
   }
   lassign $best buffer step
-  $buffer swapMaster [[ord::get_db] findMaster $step]
+  swap_flavour $buffer $step
   incr kept
   puts [format "clock trim: round %d, %s to %s, worst skew %.1f to %.1f ps" $round [$buffer getName] $step $skew $best_skew]
 }

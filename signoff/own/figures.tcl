@@ -96,16 +96,20 @@ foreach corner $corners {
 
 # SKEW
 # Clock gates sit early in the tree on purpose, so their enable checks are left out; the skew is
-# between registers joined by a path, memories included.
+# between registers joined by a path, memories included. It is taken in both senses, late launch
+# against early capture (setup) and early launch against late capture (hold), at both corners, and
+# the worst of the four binds.
 set_disable_timing -from CLK -to ENA [get_cells -filter "ref_name =~ ICG*"]
 set worst_skew 0.0
 foreach corner $corners {
-  with_output_to_variable text [list report_clock_skew -setup -scenes $corner -digits 3]
-  if {![regexp {([-0-9.]+) setup skew} $text -> skew]} {
-    error "figures: no setup skew at $corner in: $text"
+  foreach sense {setup hold} {
+    with_output_to_variable text [list report_clock_skew -$sense -scenes $corner -digits 3]
+    if {![regexp "(\[-0-9.\]+) $sense skew" $text -> skew]} {
+      error "figures: no $sense skew at $corner in: $text"
+    }
+    set worst_skew [expr {max($worst_skew, abs($skew))}]
+    append skews [format " %s %s %.1f ps," $corner $sense $skew]
   }
-  set worst_skew [expr {max($worst_skew, abs($skew))}]
-  append skews [format " %s %.1f ps," $corner $skew]
 }
 verdict [expr {$worst_skew < $skew_limit_ps}] clock_skew \
   [format "%.1f ps worst (%s limit %.0f ps)" $worst_skew [string trimleft $skews] $skew_limit_ps]
