@@ -72,9 +72,9 @@ SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_uni
   $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/supply_pins.tcl flow/scan_swap.tcl,$(SYNTH_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
-PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
   flow/report_timing.tcl,$(FLOORPLAN_KEY))
-CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(CTS_KEY))
 TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
@@ -170,6 +170,8 @@ $(VIEWS_DIR)/.key-%: | $(FINAL_STAMP)
 	$(call run_view,TT)
 	$(call run_view,FF)
 	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
+	cp $(CTS_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(DESIGN)_scan_chains.rpt
+	cp $(CTS_DIR)/scan_order.txt $(VIEWS_DIR)/$(DESIGN)_scan_order.txt
 	$(MAKE) --no-print-directory OWN_STAGE=final own-power > $(VIEWS_DIR)/power_ratios.txt \
 	  || ! grep -q 'not measured' $(VIEWS_DIR)/power_ratios.txt
 	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/final/%.power) $(VIEWS_DIR)/

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set out $::env(CTS_DIR)
 load_stage $::env(PLACE_DIR)/$::env(DESIGN_NAME).odb
@@ -67,29 +68,23 @@ proc add_clock_buffer {name x input} {
 }
 
 # TRUNK
-# A buffered wire runs from the pin at mid-height to the centre of the strip, then a binary tree
-# of equal horizontal spans feeds eight taps, one in the middle of each eighth of the length.
+# A buffered wire runs from the pin at mid-height to the centre of the strip, its first buffer at
+# the pin, so that the port's driver sees one input and no wire, and its last at the centre, where
+# it feeds a branch buffer in the middle of each half. Each branch buffer drives the four taps of its half
+# on one wire, a tap in the middle of each eighth of the length. The branch wires reach 3/16 of the
+# length either way; the taps' arrivals differ by their wire and are balanced with the rest below.
 set net $clock_net
 set steps $::env(CTS_TRUNK_STAGES)
 for {set step 1} {$step <= $steps} {incr step} {
-  set net [add_clock_buffer clock_trunk_$step [expr {$core_left + 0.5 * $core_width * $step / $steps}] $net]
+  set net [add_clock_buffer clock_trunk_$step [expr {$core_left + 0.5 * $core_width * ($step - 1) / ($steps - 1)}] $net]
 }
-set level_nets [list $net]
-set level_centres [list 0.5]
-foreach level {1 2 3} {
-  set span [expr {0.5 / (1 << $level)}]
-  set next_nets {}
-  set next_centres {}
-  foreach parent $level_nets centre $level_centres {
-    foreach side {-1 1} {
-      set share [expr {$centre + $side * $span}]
-      set name [expr {$level == 3 ? "clock_tap_[llength $next_nets]" : "clock_branch_${level}_[llength $next_nets]"}]
-      lappend next_nets [add_clock_buffer $name [expr {$core_left + $share * $core_width}] $parent]
-      lappend next_centres $share
-    }
+set level_nets {}
+foreach half {0 1} {
+  set branch [add_clock_buffer clock_branch_1_$half [expr {$core_left + (0.25 + 0.5 * $half) * $core_width}] $net]
+  foreach quarter {0 1 2 3} {
+    set tap [expr {4 * $half + $quarter}]
+    lappend level_nets [add_clock_buffer clock_tap_$tap [expr {$core_left + (2 * $tap + 1) / 16.0 * $core_width}] $branch]
   }
-  set level_nets $next_nets
-  set level_centres $next_centres
 }
 set tap_nets $level_nets
 
@@ -108,15 +103,39 @@ foreach iterm [$clock_net getITerms] {
 
 # TREES BELOW THE TAPS
 # Gated clocks get their trees first, then the taps' trees are built over the gates and registers.
+# A gate behind another gate that clocks only a few registers (a register-file word) drives them
+# itself at a larger size, without a tree. Its registers are the latest group otherwise, two gates
+# and two trees deep, and they set the target to which every other register is delayed.
 set gated_nets {}
+set direct_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend gated_nets [$net getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set parent [clock_driver [[$inst findITerm CLK] getNet]]
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    } else {
+      incr others
     }
   }
+  if {$parent ne "" && [string match ICG* [[$parent getMaster] getName]] && $others == 0
+      && $registers <= $::env(CTS_DIRECT_GATE_SINKS)} {
+    lappend direct_gates $inst
+  } else {
+    lappend gated_nets [$net getName]
+  }
 }
+puts "clock tree: [llength $direct_gates] gates drive their registers directly"
 detailed_placement
 set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -124,13 +143,20 @@ set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_B
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
 
+# The tree builder sizes every gate up as a tree driver. A gate that drives its registers itself
+# keeps the size chosen for them and is kept from later repair, since the larger gates' clock pins
+# load a delay chain above them so much that one delay buffer overshoots the balance either way.
+foreach inst $direct_gates {
+  $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIRECT_GATE)]
+}
+
 # ONE FLAVOUR
 # The tree builder may pick other flavours than the list's for the cells that drive sink clusters.
 # Delay falls from the slow corner to the fast one by 0.56 for LVT buffers, 0.51 for RVT and 0.60
 # to 0.62 for SLVT, so a tree that mixes them cannot be balanced at both corners at once. The early
 # and late clock paths also part by 5.2% of an SLVT buffer's delay against 6.5% of an LVT one's,
 # and that part of the skew below the point where two registers' clocks split cannot be balanced
-# away. Every buffer below the taps is therefore made SLVT; the trunk stays LVT, and the trims
+# away. Every buffer below the taps is therefore made SLVT, as the trunk is, and the trims
 # below are the only other flavours.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -223,7 +249,6 @@ report_clock_latency $out cts_built
 # and memory is brought up to the latest arrival by chains of delay buffers, each chain as high in
 # the tree as all the sinks below it allow. A chain changes the load on the net above it, so the
 # arrivals are measured again after each round and the chains corrected.
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Registers on a leaf beside clock gates move to a twin of the leaf buffer, fed from the same
 # net, so that they can be delayed apart from the gates' trees.
@@ -303,10 +328,20 @@ foreach round {1 2 3} {
   }
 }
 detailed_placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew > $out/clock_skew.rpt
 report_stage_timing $out cts_built
 
+foreach inst $direct_gates {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -29,6 +29,9 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 
 # TIMING REPAIR

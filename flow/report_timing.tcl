@@ -61,6 +61,7 @@ proc report_stage_cells {dir stage} {
   }
   set area 0.0
   set cells 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
@@ -71,6 +72,9 @@ proc report_stage_cells {dir stage} {
       continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
       incr count($flavour)
     } else {
@@ -80,6 +84,7 @@ proc report_stage_cells {dir stage} {
   set core [$block getCoreArea]
   set file [open $dir/cells_$stage.rpt w]
   puts $file [format "%-22s %8d" "standard cells" $cells]
+  puts $file [format "%-22s %8d" "of them spare cells" $spares]
   foreach flavour {L R SL} {
     puts $file [format "%-22s %8d %6.1f%%" "flavour $flavour" $count($flavour) [expr {100.0 * $count($flavour) / $cells}]]
   }

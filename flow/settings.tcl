@@ -72,14 +72,29 @@ set ::env(PLACE_DENSITY) 0.66
 set ::env(SCAN_CHAINS) 16
 set ::env(SCAN_ENABLE_BUFFER) BUFx4_ASAP7_75t_L
 set ::env(SCAN_ENABLE_FANOUT) 32
-set ::env(HOLD_SLACK_MARGIN) 5.0                 ;# ps, for the step from estimated to extracted wires
+# Spare cells: a group at each point of a grid over the core, its clock gate in every second group.
+set ::env(SPARE_COLUMNS) 16
+set ::env(SPARE_ROWS) 3
+set ::env(SPARE_GROUP) {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set ::env(SPARE_CLOCK_GATE) ICGx1_ASAP7_75t_L
+set ::env(SPARE_TIE) TIELOx1_ASAP7_75t_L
+# Hold margins follow the flow's hold slack against sign-off's on the same layout, endpoint by
+# endpoint, for those within 20 ps at FF, on the layouts of releases 1.0 and 1.1. The placement
+# estimates read within 0.2 ps of sign-off on the mean, so the stages before routing repair to the
+# expected slack and leave the spread to the ECO stage, where the extracted wires read at most
+# 4.65 ps optimistic.
+set ::env(HOLD_SLACK_MARGIN) 0.0                 ;# ps, placement and global-route estimates
 set ::env(SETUP_SLACK_MARGIN) 0.0                ;# ps
 
 # CLOCK TREE
-set ::env(CTS_TRUNK_BUFFER) BUFx16f_ASAP7_75t_L
-set ::env(CTS_TRUNK_STAGES) 4                 ;# buffers from the pin to the centre
+# The trunk is SLVT like the trees below it, the fastest flavour, and scales between corners as they do.
+set ::env(CTS_TRUNK_BUFFER) BUFx16f_ASAP7_75t_SL
+set ::env(CTS_TRUNK_STAGES) 3                 ;# buffers from the pin to the centre, at least two
 set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_DIRECT_GATE) ICGx4_ASAP7_75t_L    ;# a second-level gate that drives its registers itself
+set ::env(CTS_DIRECT_GATE_SINKS) 32
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 40
 set ::env(CTS_MAX_SKEW) 25                    ;# ps, under the 30 ps local skew target
@@ -109,6 +124,6 @@ foreach flavour {L R SL} {
 
 # ECO
 # Slack that the routed design must have on extracted wires, or the ECO repairs it. Sign-off read
-# hold up to 3 ps worse than this flow on the same layout, so hold keeps 5 ps.
+# hold at most 4.65 ps worse than this flow's extraction (see the hold margins).
 set ::env(ECO_SETUP_MARGIN) 0.0                  ;# ps
 set ::env(ECO_HOLD_MARGIN) 5.0                   ;# ps

@@ -27,7 +27,7 @@ $(OWN_DIR)/models/asap7_cells.v: $(OWN_KIT_MODELS)
 # SCAN SHIFT
 own-scan: $(OWN_CELL_MODELS)
 	@SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)" bash signoff/own/scan_shift.sh \
-	  $(OWN_STAGE_DIR)/$(DESIGN).v $(PLACE_DIR)/scan_chains.rpt $(OWN_DIR)/scan/$(OWN_STAGE)
+	  $(OWN_STAGE_DIR)/$(DESIGN).v $(if $(filter place,$(OWN_STAGE)),$(PLACE_DIR),$(CTS_DIR))/scan_chains.rpt $(OWN_DIR)/scan/$(OWN_STAGE)
 
 # UNKNOWNS AFTER RESET
 OWN_XSIM_STIMULUS := tests/cases/reset/stim.hex

@@ -23,7 +23,8 @@ listed=$(awk '$1 == "chain"' "$report" | wc -l)
 [ "$listed" -eq "$chains" ] || fail "$report lists $listed chains, not $chains"
 lengths=$(awk '$1 == "chain" { printf "+length%d=%d ", $2, $3 }' "$report")
 in_chains=$(awk '$1 == "chain" { sum += $3 } END { print sum + 0 }' "$report")
-flops=$(grep -cE '^ *(DFF|SDF)[A-Z]*x[0-9]+_ASAP7' "$netlist")
+# Spare flops are on no chain.
+flops=$(grep -E '^ *(DFF|SDF)[A-Z]*x[0-9]+_ASAP7' "$netlist" | grep -cv ' spare_')
 [ "$in_chains" -eq "$flops" ] || fail "the chains hold $in_chains flops, the netlist has $flops"
 
 # SHIFT
