@@ -257,20 +257,12 @@ proc arrival_spread {} {
 }
 
 # LEAF TRIM
-# Each buffer or clock gate that clocks sinks directly is moved toward the median arrival by its own
-# flavour: RVT is slower and SLVT faster than LVT. Wires and flavours scale differently from the slow corner to
+# Each buffer that clocks sinks directly is moved toward the median arrival by its own flavour: RVT
+# is slower and SLVT faster than LVT. Wires and flavours scale differently from the slow corner to
 # the fast one, so a leaf is judged at both. The early and late clock paths differ by about 6% of
 # the depth at the slow corner and 5% at the fast one, so a pair of registers has less skew to spare
 # at the slow corner: a fast deviation counts only beyond an allowance. The worse of the two decides
 # the direction, and a buffer keeps its new flavour only if that figure came down.
-# A gate kept from repair is released for the swap only.
-proc swap_flavour {inst master} {
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $kept
-}
-
 proc flavour_of {master} {
   regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour
   return $flavour
@@ -280,7 +272,7 @@ proc leaf_buffers {} {
   global block arrival
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set net [clock_output $inst]
@@ -353,7 +345,7 @@ proc leaf_trim {threshold} {
     if {$found eq "NULL"} {
       continue
     }
-    swap_flavour $inst $new
+    $inst swapMaster $found
     dict set changed $name [list $master $worst]
   }
   measure_arrivals {}
@@ -361,7 +353,7 @@ proc leaf_trim {threshold} {
   dict for {name change} $changed {
     lassign $change master worst
     if {[lindex [leaf_deviation [dict get $leaves $name]] 2] >= $worst} {
-      swap_flavour [$block findInst $name] $master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     } else {
       incr kept
     }

@@ -55,8 +55,8 @@ proc worst_of_corners {} {
   return $worst
 }
 
-# The buffers above a clock pin, nearest first, up to the tap. A clock gate that drives registers
-# itself counts as a buffer; other clock gates are passed.
+# The buffers above a clock pin, nearest first, up to the tap. Clock gates are passed, since their
+# flavour is fixed.
 proc buffers_above {pin_name} {
   global block
   set pin [get_pins $pin_name]
@@ -77,24 +77,12 @@ proc buffers_above {pin_name} {
       lappend found $driver
       set iterm [$driver findITerm A]
     } elseif {[string match ICG* $master]} {
-      if {[drives_registers $driver]} {
-        lappend found $driver
-      }
       set iterm [$driver findITerm CLK]
     } else {
       break
     }
   }
   return $found
-}
-
-proc drives_registers {inst} {
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc flavour_step {master direction} {
@@ -124,8 +112,8 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # PAIRS
 # Each round takes the worst pair of either corner and sense and tries a step of each buffer above
-# its later clock pin toward faster and above its earlier one toward slower. The step that lowers the worse
-# of the two corners' skews most is kept; a round with none ends the trim.
+# its later clock pin toward faster and above its earlier one toward slower. The step that lowers
+# the worst of the four figures most is kept; a round with none ends the trim.
 set start [worst_of_corners]
 puts [format "clock trim: start %.1f ps, slow %.1f ps, fast %.1f ps" [lindex $start 0] \
   [lindex [worst_skew slow] 0] [lindex [worst_skew fast] 0]]
@@ -142,9 +130,9 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
       if {$step eq ""} {
         continue
       }
-      swap_flavour $buffer $step
+      $buffer swapMaster [[ord::get_db] findMaster $step]
       set tried [lindex [worst_of_corners] 0]
-      swap_flavour $buffer $master
+      $buffer swapMaster [[ord::get_db] findMaster $master]
       if {$tried < $best_skew - 0.05} {
         set best [list $buffer $step]
         set best_skew $tried
@@ -156,7 +144,7 @@ for {set round 1} {$round <= $::env(CTS_TRIM_ROUNDS)} {incr round} {
     break
   }
   lassign $best buffer step
-  swap_flavour $buffer $step
+  $buffer swapMaster [[ord::get_db] findMaster $step]
   incr kept
   puts [format "clock trim: round %d, %s to %s, worst skew %.1f to %.1f ps" $round [$buffer getName] $step $skew $best_skew]
 }

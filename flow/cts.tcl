@@ -103,9 +103,9 @@ foreach iterm [$clock_net getITerms] {
 
 # TREES BELOW THE TAPS
 # Gated clocks get their trees first, then the taps' trees are built over the gates and registers.
-# A gate behind another gate that clocks only a few registers (a register-file word) drives them
-# itself at a larger size, without a tree. Its registers are the latest group otherwise, two gates
-# and two trees deep, and they set the target to which every other register is delayed.
+# A gate behind another gate that clocks only a few registers (a register-file word) gets no tree
+# but a single leaf buffer beside its registers. Those registers are the latest group otherwise,
+# two gates and two trees deep, and they set the target to which every other register is delayed.
 set gated_nets {}
 set direct_gates {}
 foreach inst [$block getInsts] {
@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$net getName]
   }
 }
-puts "clock tree: [llength $direct_gates] gates drive their registers directly"
+puts "clock tree: [llength $direct_gates] gates with a single leaf buffer"
 detailed_placement
 set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -143,11 +143,31 @@ set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_B
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
 
-# The tree builder sizes every gate up as a tree driver. A gate that drives its registers itself
-# keeps the size chosen for them and is kept from later repair, since the larger gates' clock pins
-# load a delay chain above them so much that one delay buffer overshoots the balance either way.
+# The tree builder sizes every gate up as a tree driver. A word gate drives one buffer, so it
+# keeps a small size, whose clock pin a delay buffer above it can drive in one step. Its leaf
+# buffer stands at the centre of its registers and takes the leaf trims like any other.
+set index 0
 foreach inst $direct_gates {
-  $inst swapMaster [[ord::get_db] findMaster $::env(CTS_DIRECT_GATE)]
+  $inst swapMaster [[ord::get_db] findMaster $::env(CTS_WORD_GATE)]
+  set net [[$inst findITerm GCLK] getNet]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_WORD_LEAF)] word_leaf_$index]
+  set leaf_net [odb::dbNet_create $block word_leaf_${index}_clk]
+  $leaf_net setSigType CLOCK
+  set sx 0
+  set sy 0
+  set registers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {$sx / [llength $registers]}] [expr {$sy / [llength $registers]}]
+  $leaf setPlacementStatus PLACED
+  incr index
 }
 
 # ONE FLAVOUR
@@ -339,9 +359,6 @@ estimate_parasitics -placement
 report_clock_skew > $out/clock_skew.rpt
 report_stage_timing $out cts_built
 
-foreach inst $direct_gates {
-  $inst setDoNotTouch 1
-}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

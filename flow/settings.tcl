@@ -93,8 +93,9 @@ set ::env(CTS_TRUNK_BUFFER) BUFx16f_ASAP7_75t_SL
 set ::env(CTS_TRUNK_STAGES) 3                 ;# buffers from the pin to the centre, at least two
 set ::env(CTS_ROOT_BUFFER) BUFx12_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set ::env(CTS_DIRECT_GATE) ICGx4_ASAP7_75t_L    ;# a second-level gate that drives its registers itself
-set ::env(CTS_DIRECT_GATE_SINKS) 32
+set ::env(CTS_DIRECT_GATE_SINKS) 32            ;# registers of a word gate behind another gate
+set ::env(CTS_WORD_GATE) ICGx2_ASAP7_75t_L
+set ::env(CTS_WORD_LEAF) BUFx12f_ASAP7_75t_SL
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 40
 set ::env(CTS_MAX_SKEW) 25                    ;# ps, under the 30 ps local skew target
