@@ -80,10 +80,11 @@ set ::env(SPARE_GROUP) {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L 
 set ::env(SPARE_CLOCK_GATE) ICGx1_ASAP7_75t_L
 set ::env(SPARE_TIE) TIELOx1_ASAP7_75t_L
 # Hold margins follow the flow's hold slack against sign-off's on the same layout, endpoint by
-# endpoint, for those within 20 ps at FF, on the layouts of releases 1.0 and 1.1. The placement
-# estimates read within 0.2 ps of sign-off on the mean, so the stages before routing repair to the
-# expected slack and leave the spread to the ECO stage, where the extracted wires read at most
-# 4.65 ps optimistic.
+# endpoint, for those within 20 ps at FF, on three layouts (release 1.0 and two of 1.1). The
+# placement estimates read within 0.3 ps of sign-off on the mean, so the stages before routing
+# repair to the expected slack and leave the spread to the ECO stage, where the extracted wires read
+# at most 5.03 ps optimistic. On release 1.0 and on the release 1.1 layout the largest difference is
+# at the same register of the output stage.
 set ::env(HOLD_SLACK_MARGIN) 0.0                 ;# ps, placement and global-route estimates
 set ::env(SETUP_SLACK_MARGIN) 0.0                ;# ps
 
@@ -125,6 +126,6 @@ foreach flavour {L R SL} {
 
 # ECO
 # Slack that the routed design must have on extracted wires, or the ECO repairs it. Sign-off read
-# hold at most 4.65 ps worse than this flow's extraction (see the hold margins).
+# hold at most 5.03 ps worse than this flow's extraction (see the hold margins).
 set ::env(ECO_SETUP_MARGIN) 0.0                  ;# ps
-set ::env(ECO_HOLD_MARGIN) 5.0                   ;# ps
+set ::env(ECO_HOLD_MARGIN) 5.5                   ;# ps
