@@ -27,7 +27,24 @@ proc check_constrained {} {
     -no_clock -loops -generated_clocks]
 }
 tee -quiet -variable setup_log check_constrained
-if {!$::constrained} {
+
+# The spare flops' clocks are tied on purpose, so they are the only unclocked registers allowed.
+proc unexpected {log} {
+  set found {}
+  set section ""
+  foreach line [split $log \n] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+      set section unclocked
+    } elseif {[regexp {^Warning:} $line]} {
+      set section other
+      lappend found $line
+    } elseif {[regexp {^\s+(\S+)} $line -> pin] && ($section ne "unclocked" || ![string match spare_* $pin])} {
+      lappend found $line
+    }
+  }
+  return $found
+}
+if {!$::constrained && [llength [unexpected $setup_log]]} {
   fail "$sdc: check_setup\n$setup_log"
 }
 

@@ -263,11 +263,14 @@ proc next_loads {net} {
   return $found
 }
 
+# Spare flops are on no chain by design.
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[string match SDFH* $cell]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDFH* $cell]} {
     lappend scan_flops [$inst getId]
   } elseif {[string match DFF* $cell]} {
     incr plain_flops
