@@ -7,7 +7,12 @@ through it and reported only faults that it could show. A second reading of
 the plan and the requirements later added S1 to S3. The changed clock plan
 (SLVT tree below the taps, trims at both corners, the trim after routing)
 and the timed scan enable of the test mode were read the same way before the
-layout was built from them, which added C1 to C7. The table keeps each
+layout was built from them, which added C1 to C7. For release 1.1 the changed
+clock and scan plan (shorter SLVT trunk, chains stitched by clock group,
+spare cells, measured hold margins, skew in both senses) was read once more by
+a reader who had no part in it, from the plan, the flow scripts and the
+tables of the causes record, which added C8 to C18. That reader ran nothing.
+The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -178,6 +183,97 @@ failing case, its severity, the fix and the test or run that covers it.
      - The operand isolation of the side taps applies to ``ICI_TAPS`` of 2
        or 3 only. The RTL builds the side taps only then.
      - Synthesized unit report.
+
+   * - C8
+     - The chain re-stitch walked back from each ``scan_out`` pin through any
+       buffer, so a repair buffer on the last flop's output that also drove
+       functional loads would have moved those loads to the new last flop.
+     - high
+     - Fixed before the reading arrived: the first routed trial failed the
+       own power simulation (no output beats) for exactly this reason. The
+       walk now passes only buffers that drive nothing else.
+     - Sign-off ``equiv`` and ``gatesim`` on the final netlist; own power
+       runs, which compare every output beat.
+   * - C9
+     - Twelve spare groups fell in the east unit region, which keeps other
+       cells out, and several on memories.
+     - high
+     - Fixed. A group in a region joins it, and a grid point on a memory
+       moves across the strip to free rows. The groups' places are listed in
+       the integration notes.
+     - ``spares.rpt`` of the final stage.
+   * - C10
+     - An ECO hold margin of 4.5 ps sat 0.25 ps above one maximum from one
+       layout, and the counts quoted were from the clock-tree stage.
+     - high
+     - The margin was set to 5.0 ps, above the worst of two layouts (4.65 ps
+       on the first 1.1 layout). A later 1.1 layout then read 5.03 ps at one
+       endpoint, so the margin is now 5.5 ps. Before routing the margin stays
+       0 ps, since the ECO repairs the spread on extracted wires. All
+       figures of the release are final counts.
+     - Causes tables of both layouts; release record.
+   * - C11
+     - The extra flops of the 16-way cut go to chains 0 to 2, so chain
+       lengths, inversion and order all change, and the hand-off carried
+       none of them.
+     - medium
+     - The integration notes list each chain's length and inversion, and the
+       views folder carries the chain report and the full scan order.
+     - Own ``scan_shift`` check, which shifts every chain by its length.
+   * - C12
+     - "Crosses one tap boundary at most" is false, since two light taps
+       hold fewer flops than one chain.
+     - medium
+     - Reworded. Taps of equal register count were not tried in this
+       release.
+     - Causes tables (taps visited per chain).
+   * - C13
+     - The insertion target was judged on an estimate after the tree.
+     - medium
+     - All insertion figures of the release are taken on the extracted final
+       layout.
+     - Own ``clock_insertion_delay`` figure.
+   * - C14
+     - Spare flops and gates with tied clocks might trouble sign-off and
+       equivalence; the flop had no recorded reason for being left free; the
+       spare gate's test enable is tied low.
+     - medium
+     - Equivalence passed on the netlist with spares, and sign-off raised
+       nothing on them. The flop is left free because the tree builder stops
+       on a flop kept from changes; the plan says that a fix using a spare
+       gate connects its test enable to ``scan_en``. One tie cell a group
+       stays, since the tie has no load limit.
+     - ``make equiv``; sign-off.
+   * - C15
+     - The skew check in both senses was not shown to read the right pins
+       with the right sign of common-path credit.
+     - medium-low
+     - Checked by hand on the first 1.1 layout with direct gates: hold sense
+       at SS, 348.6 ps early launch against 387.3 ps late capture less
+       14.4 ps of credit gives -24.2 ps, as reported; setup sense 387.1 ps
+       against 354.9 ps less 7.9 ps gives 24.2 ps. The SI checks carry no
+       condition on SE, so the functional mode already times the shift hops.
+     - Own ``clock_skew`` check, seen to fail on the release 1.0 layout
+       (30.2 ps).
+   * - C16
+     - The hops between the west-edge scan ports and the east chains cross
+       the strip and add a real functional setup path to ``scan_out``.
+     - low
+     - The chain report gives both hops' lengths. Sign-off times the paths.
+     - Sign-off slack.
+   * - C17
+     - The plan still called the trunk LVT, counted the trunk stages short
+       and cited a run record that was not committed.
+     - low
+     - Corrected, and the record is committed.
+     - This review.
+   * - C18
+     - The re-stitch followed only buffers from ``scan_in`` and named no
+       missing flops on a count mismatch.
+     - low
+     - It follows inverter pairs too, and the error names the flops that the
+       walk missed.
+     - Flow stops on a mismatch.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the

@@ -56,8 +56,8 @@ Inputs are budgeted at 330 ps and outputs at 360 ps of the 909 ps period,
 counted from the mean clock arrival at the block's registers. The block is
 timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
 output. Every port connects to a register within a few cells of the pin,
-and the port registers are clocked within 30 ps of the mean arrival (9.8 ps
-on the layout of commit 608af99).
+and the port registers are clocked within 30 ps of the mean arrival (5.2 ps
+on the layout of commit 2a12236, release 1.1).
 
 The neighbours abut the block, so every path that crosses the abutment runs
 register to register. The top should time the front end's output registers
@@ -70,14 +70,20 @@ shows.
 Clock
 -----
 
-``clk`` enters at the west edge at mid-height. A buffered trunk runs to the
-strip's centre and a balanced tree feeds eight taps along the length, in the
-band that no macro covers. The local trees hang below the taps, and the
-memories' clock pins are on the register tree. The top should treat the
-block's clock pin as a sink with the insertion delay that the Liberty views
-give. On the layout of commit 608af99 the mean arrival at the registers is
-463 ps at SS and 297 ps at FF, and the models give 387 to 470 ps at SS, 299
-to 371 ps at TT and 249 to 318 ps at FF from ``clk`` to the registers.
+``clk`` enters at the west edge at mid-height, into a buffer beside the pin.
+A trunk of three buffers runs to the strip's centre, and two branch buffers
+feed eight taps along the length, in the band that no macro covers. The local
+trees hang below the taps, and the memories' clock pins are on the register
+tree. The top should treat the block's clock pin as a sink with the insertion
+delay that the Liberty views give.
+
+Release 1.1 changed the block's clock for the top in timing only. On the
+layout of commit 2a12236 the mean arrival at the registers is 371 ps at SS
+and 250 ps at FF (463 and 297 ps in release 1.0), and the models give 340 to
+378 ps at SS, 267 to 301 ps at TT and 227 to 262 ps at FF from ``clk`` to the
+registers. A top that balanced its registers to release 1.0 must take about
+90 ps less at SS and 45 ps less at FF. The outline, pins, memory places and
+supply pins are those of release 1.0, and the abstract is the same file.
 
 Power
 -----
@@ -98,12 +104,14 @@ separately, so that the two together stay within its chip-level limit.
 
 For the drop analysis each single-port memory counts 1.0 mW and each
 two-port memory 1.6 mW, on top of the standard cells' power at full load.
-On the layout of commit 608af99 the drop is 1.92% on VSS (13.4 mV) and
-1.81% on VDD, at 64.4 mW in the ``workload`` run at TT.
+On the layout of commit 2a12236 the drop is 2.22% on VSS (15.5 mV) and 1.96% on VDD,
+at 63.5 mW in the ``workload`` run at TT.
 
-Standard-cell power at TT on the extracted final netlist is 30.69 mW at full
-load, 17.46 mW at half load (56.9%) and 3.08 mW idle (10.0%). The Liberty
-models give a leakage of 1.33 mW at TT and 2.45 mW at SS. The reports are in
+Standard-cell power at TT on the extracted final netlist is 29.41 mW at full
+load (30.69 mW in release 1.0), 16.78 mW at half load (57.1%) and 3.08 mW
+idle (10.5%). The clock network (buffers, gates and their wires) takes
+8.61 mW of it at full load and 2.60 mW idle. The Liberty models give a
+leakage of 1.27 mW at TT and 2.01 mW at SS. The reports are in
 the hand-off folder. The memories have typical views only, and their power is the 1.0 and
 1.6 mW allowances, so every total that includes them, and the drop, are
 estimates. The standard-cell figures and the ratios do not include the
@@ -112,12 +120,42 @@ memories.
 Scan
 ----
 
-Sixteen chains of balanced length (862 or 863 flops each) run from
-``scan_in[k]`` to ``scan_out[k]``, both at the west edge. ASAP7 scan flops
-have only an inverted output, so a chain of odd length inverts the shifted
-data. Shift runs at 200 MHz with ``scan_en`` high. Every clock gate passes
-the clock while ``scan_en`` is high. Reset is synchronous, so it needs no
-bypass in test.
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, both at the west
+edge. Since release 1.1 they are stitched by clock group once the clock tree
+stands: each chain serves one stretch of the strip, west to east, and a
+flop's successor shares its clock leaf wherever the placement allows. Chains
+0 to 2 hold 863 flops and the others 862. ASAP7 scan flops have only an
+inverted output, so a chain of odd length inverts the shifted data. Shift
+runs at 200 MHz with ``scan_en`` high. Every clock gate passes the clock while
+``scan_en`` is high. Reset is synchronous, so it needs no bypass in test.
+
+The chains differ from release 1.0 in length, inversion and order, so test
+patterns must be generated again. The hand-off folder carries the chain report
+and the full order (one line per flop: chain, position from ``scan_in``,
+instance). The table is from the layout of the release 1.1 record; the hops
+are the Manhattan lengths from the pin to the first flop and from the last
+flop to the pin.
+
+=====  =====  =======  =============  ============  ==========  ===========
+chain  flops  inverts  first flop in  last flop in  hop in, um  hop out, um
+=====  =====  =======  =============  ============  ==========  ===========
+0      863    yes      u_fwd_fft      u_fwd_fft     59          27
+1      863    yes      u_fwd_fft      u_fwd_fft     26          18
+2      863    yes      u_fwd_fft      u_fwd_fft     17          83
+3      862    no       u_fwd_fft      u_fwd_fft     83          97
+4      862    no       u_fwd_fft      u_fwd_fft     94          103
+5      862    no       u_fwd_fft      u_fwd_fft     97          115
+6      862    no       u_fwd_fft      u_inv_fft     117         223
+7      862    no       u_inv_fft      u_inv_fft     223         200
+8      862    no       u_inv_fft      u_inv_fft     191         167
+9      862    no       u_inv_fft      u_fdstage     163         232
+10     862    no       u_fdstage      u_inv_fft     233         244
+11     862    no       u_inv_fft      u_inv_fft     244         102
+12     862    no       u_inv_fft      u_phase       104         269
+13     862    no       u_phase        u_phase       268         304
+14     862    no       u_phase        u_phase       303         319
+15     862    no       u_phase        u_output      320         334
+=====  =====  =======  =============  ============  ==========  ===========
 
 Capture also runs at the 200 MHz test clock, with ``scan_en`` low, and there
 is no capture at speed. The test mode (``shift`` constraints) times
@@ -127,6 +165,50 @@ any two test cycles. Its buffer tree is built and signed off for setup and
 hold at every register and clock gate within one 5 ns cycle. In functional
 operation the top must hold ``scan_en`` low, as the functional constraints
 assume.
+
+Spare cells
+-----------
+
+The block carries 504 spare cells for metal-only changes, about 1% of its placed
+cells, in 48 groups on a grid of 16 columns along the strip and 3 rows across
+it. Each group holds INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1,
+OAI22x1 and SDFHx1, every second group an ICGx1, and a TIELOx1 that ties every
+input low. All are LVT and their outputs are open. The flop's and the gate's
+clock pins are tied too, so they are no sinks of the clock tree, and the flops
+are on no chain. A fix that uses a spare flop clocks it from the nearest clock
+leaf, and one that uses a spare gate connects its test enable to ``scan_en``.
+Names are ``spare_<group>_<cell>``. The places below are the lower-left corners
+of each group's cells, as the final stage reports them (``spares.rpt``), on the
+layout of the release 1.1 record.
+
+=====  =======  ======  ====  =====  =======  ======  ====
+group  x, um    y, um   gate  group  x, um    y, um   gate
+=====  =======  ======  ====  =====  =======  ======  ====
+0      11.772   12.960  yes   24     176.364  47.250  yes
+1      32.238   39.420  no    25     197.640  34.830  no
+2      52.380   12.960  yes   26     217.674  30.510  yes
+3      73.602   12.960  no    27     239.166  35.100  no
+4      94.500   12.690  yes   28     259.632  34.830  yes
+5      115.020  12.960  no    29     280.152  34.830  no
+6      135.000  47.250  yes   30     300.402  34.560  yes
+7      156.222  47.520  no    31     320.706  21.870  no
+8      176.634  47.250  yes   32     11.772   57.240  yes
+9      197.424  12.420  no    33     32.454   56.700  no
+10     218.106  12.960  yes   34     53.190   56.700  yes
+11     238.842  12.690  no    35     73.440   56.970  no
+12     259.632  12.420  yes   36     93.420   56.430  yes
+13     279.720  12.690  no    37     115.074  57.240  no
+14     300.780  12.690  yes   38     135.594  57.240  yes
+15     321.030  12.960  no    39     155.682  57.510  no
+16     11.664   35.100  yes   40     176.904  56.430  yes
+17     32.400   39.150  no    41     196.992  56.970  no
+18     53.190   34.830  yes   42     217.836  30.510  yes
+19     73.548   35.100  no    43     238.896  56.970  no
+20     93.852   35.100  yes   44     259.632  56.970  yes
+21     114.858  35.100  no    45     280.476  56.970  no
+22     135.540  47.520  yes   46     300.564  56.970  yes
+23     156.276  47.520  no    47     320.976  22.140  no
+=====  =======  ======  ====  =====  =======  ======  ====
 
 Reset
 -----
@@ -180,6 +262,10 @@ slow session also writes the abstract and the standalone constraints.
        register
      - final, reference register chosen at SS
      - ``make views`` (``flow/views.tcl``)
+   * - ``fde_slice_scan_chains.rpt``, ``fde_slice_scan_order.txt``
+     - each chain's length, ends and port hops; every flop in chain order
+     - clock tree
+     - ``make cts`` (``flow/scan_order.tcl``), copied by ``make views``
    * - ``workload.power``, ``half_load.power``, ``idle.power``
      - standard-cell and memory power of the three bench runs
      - final netlist, extracted, TT
@@ -231,9 +317,9 @@ derates, loads and case analysis. Uncertainty and driving cells are left out
 on both sides. A third column puts the block's 5% cell and net derates on
 the model's arcs at the top.
 
-Figures are from ``make views-check`` on the final layout, built from an
-empty folder at commit 608af99. All times are in ps, counted from the clock
-edge at the block's ``clk`` pin, worst port first.
+Figures are from ``make views-check`` on the final layout of commit 2a12236.
+All times are in ps, counted from the clock edge at the block's ``clk`` pin,
+worst port first.
 
 .. list-table::
    :header-rows: 1
@@ -245,34 +331,34 @@ edge at the block's ``clk`` pin, worst port first.
      - top, model derated
    * - input setup
      - SS / TT / FF
-     - -126.4 / -129.4 / -127.2
-     - -126.4 / -129.4 / -127.1
-     - -126.4 / -129.4 / -127.1
+     - 4.7 / -42.2 / -69.5
+     - 4.7 / -42.2 / -69.5
+     - 4.7 / -42.2 / -69.5
    * - input hold
      - SS / TT / FF
-     - 329.4 / 268.9 / 235.9
-     - 329.4 / 268.9 / 235.9
-     - 329.4 / 268.9 / 235.9
+     - 275.9 / 227.5 / 208.6
+     - 275.9 / 227.5 / 208.6
+     - 275.9 / 227.5 / 208.6
    * - clock to output, latest
      - SS / TT / FF
-     - 737.2 / 545.6 / 437.4
-     - 702.8 / 519.9 / 416.9
-     - 737.9 / 545.9 / 437.7
+     - 753.7 / 565.7 / 461.5
+     - 718.8 / 539.2 / 440.0
+     - 754.7 / 566.2 / 462.0
    * - clock to output, earliest
      - SS / TT / FF
-     - 502.3 / 382.8 / 315.5
-     - 528.7 / 402.9 / 332.1
-     - 502.3 / 382.8 / 315.5
+     - 454.1 / 346.2 / 287.1
+     - 477.9 / 364.2 / 302.0
+     - 454.0 / 346.0 / 286.9
    * - clock insertion, earliest
      - SS / TT / FF
-     - 386.7 / 298.9 / 249.3
-     - 407.0 / 314.6 / 262.4
-     - 407.0 / 314.6 / 262.4
+     - 323.0 / 254.1 / 215.7
+     - 340.0 / 267.4 / 227.1
+     - 340.0 / 267.4 / 227.1
    * - clock insertion, latest
      - SS / TT / FF
-     - 470.3 / 371.4 / 318.0
-     - 447.9 / 353.7 / 302.9
-     - 447.9 / 353.7 / 302.9
+     - 396.8 / 316.1 / 274.8
+     - 377.9 / 301.1 / 261.7
+     - 377.9 / 301.1 / 261.7
 
 All 52 timed inputs and 53 outputs have their arcs in every model. The
 setup and hold arcs equal the block's own figures port by port within
@@ -285,6 +371,6 @@ models' figures, as the block's own latencies show.
 
 The hand-off netlist, SPEF and constraints also time alone, without the
 sign-off helpers: at SS, with the flow's SPEF, the functional mode has
-22.7 ps of setup slack and 15.7 ps of hold slack, and the test mode 3,151 ps
-and 15.7 ps. Sign-off, which extracts the layout afresh, reads 27.0 ps and
-13.6 ps for the functional mode at SS.
+6.8 ps of setup slack and 18.7 ps of hold slack, and the test mode 3,148 ps
+and 18.7 ps. Sign-off, which extracts the layout afresh, reads 14.9 ps of
+setup slack for the functional mode at SS.

@@ -333,19 +333,46 @@ Clocking, gating and power
 --------------------------
 
 There is one clock and no crossing. The clock enters at the west edge at
-mid-height. A buffered trunk runs to the strip's centre and a balanced binary
-tree feeds eight taps along the length in the band that no macro covers. The
-tree builder builds only below the taps. The SRAM clock pins hang on the
-register tree. Registers that share a leaf with clock gates move to a copy of
-that leaf buffer, and every sink is brought up to the latest arrival by
-chains of delay buffers placed as high in the tree as its sinks allow.
-Targets are 30 ps of local skew and port registers within 30 ps of the mean
-arrival. Local skew is taken as the timer reports it between registers joined
-by a path, late launch against early capture less the common path's
-pessimism, at both corners without uncertainty or derates.
+mid-height. A trunk of three buffers runs from the pin to the strip's centre,
+the first beside the pin so that the port's driver sees one input and no
+wire. At the centre it feeds a branch buffer in the middle of each half, and
+each branch buffer drives the four taps of its half on one wire, a tap in the
+middle of each eighth of the length, in the band that no macro covers. From
+the pin to a tap's output the clock passes five buffers. The west branch
+buffer stands where the second trunk buffer does, so the west half's clock
+runs to the centre and back, which keeps the halves alike.
 
-The trunk and the taps are LVT. Every buffer below the taps, delay chains
-included, is SLVT, for two reasons:
+The tree builder builds only below the taps, first below the clock gates and
+then over them. A gate that sits behind another gate and clocks at most 32
+registers (a register-file word) gets no tree but one leaf buffer at the
+centre of its registers, and stays a small gate. Those registers were two
+gates and two trees deep and the latest group, so they set the balance
+target. Driving the 28 clock pins from the gate itself, without the buffer,
+saved another stage, but the gate then had to be large, its clock pin loaded
+a delay buffer above it so much that one buffer overshot the balance either
+way, and as RVT it gave up to 75 ps of clock slew at TT, where sign-off
+allows 60 ps. The SRAM clock pins hang on the register tree.
+Registers that share a leaf with clock gates move to a copy of that leaf
+buffer. The balance target is the latest arrival of a sink that has no delay
+buffer above it, and every sink is brought up to it by chains of delay
+buffers placed as high in the tree as its sinks allow. The light taps, whose
+trees are shallow, take their chains above the whole tap.
+
+Targets are 30 ps of local skew, a mean insertion at SS of at most 400 ps, and
+port registers within 30 ps of the mean arrival. Local skew is taken as the
+timer reports it between registers joined by a path, in both senses (late
+launch against early capture, and early launch against late capture), less
+the common path's pessimism, at both corners without uncertainty or derates.
+The worst of the four binds.
+
+Release 1.0 reached a mean insertion of 463 ps at SS, of which 252 ps was a
+trunk of seven stages. Below the taps came the tap trees, up to two clock
+gates with their trees, and 55 ps of delay chains on average. The
+measurements are in the run record of the causes of hold repair and clock
+insertion.
+
+Every clock buffer, trunk and taps included, is SLVT, for two reasons. The
+clock gates are LVT.
 
 - The early and late clock paths part by the range of the pins' capacitance
   in the libraries, about 5.2% of an SLVT buffer's delay and 6.5% of an LVT
@@ -362,10 +389,17 @@ delay finer than one buffer) toward the median arrival at both corners. After
 routing, the local skew is measured on the extracted wires and the worst
 pairs are mended by further flavour steps of the buffers up to three levels
 above their registers. A flavour swap keeps the cell's outline and pins, so
-the swaps themselves route nothing. A step is kept only if the worse of the
-two corners' skews comes down. The ECO stage then repairs setup and hold on
-the extracted wires of the trimmed tree, routing the hold buffers that it
-adds.
+the swaps themselves route nothing. A step is kept only if the worst of the
+two corners' skews in both senses comes down. The ECO stage then repairs
+setup and hold on the extracted wires of the trimmed tree, routing the hold
+buffers that it adds.
+
+Hold is repaired to the expected slack before routing (a margin of 0 ps) and
+to 5.5 ps on the extracted wires at the ECO stage. On three layouts (release
+1.0 and two of release 1.1), for every endpoint within 20 ps at FF, the
+placement estimates read within 0.3 ps of sign-off's hold slack on the mean,
+and the flow's extraction read at most 5.03 ps more optimistic than
+sign-off.
 
 Clock gates (the kit's ICG through ``clock_gate``, test enable on
 ``scan_en``) cover each rank of both transforms, each pipeline stage of the
@@ -437,13 +471,37 @@ drop, and the integration notes state the split. Macros count 1.0 mW
 Test
 ----
 
-Sixteen scan chains of balanced length are swapped to scan flops after the
-floorplan and stitched by location after global placement. They start and
-end at the west edge. Clock gates pass the clock in shift through their test
-enable. Scan shift and capture run at 200 MHz in mode ``shift``, in which
-``scan_en`` is timed from the tester like the scan inputs, so its buffer tree
-meets setup and hold at every register and clock gate within one test cycle.
-In functional operation the top holds ``scan_en`` low.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after a first global placement. Once the clock tree stands, the sixteen
+chains are stitched again by clock group: the flops are taken in the order
+of a walk down the tree, from the west tap to the east one, each cell's
+branches nearest first and each leaf's flops by nearest neighbour, and the
+walk is cut into sixteen chains balanced within one flop. A flop's successor
+thus shares its leaf where it can, so a shift path has almost no clock skew
+and needs no hold buffer, and each chain serves one stretch of the strip. A
+chain crosses a tap boundary only where its stretch does, which happens a
+few times in all because the light taps hold fewer flops than one chain. The
+chains start and end at the west edge. Repair buffers the hop from each
+``scan_in`` pin to its chain's stretch and the hop back to ``scan_out``, and
+the chain report gives both hops' lengths. Release 1.0 stitched each chain east along the
+whole strip and back through two bands of about 2 um, so that consecutive
+flops sat under different leaves in 59% of the pairs and every chain crossed
+all eight taps, and shift paths took 5,729 of its 7,302 hold buffers.
+
+Clock gates pass the clock in shift through their test enable. Scan shift and
+capture run at 200 MHz in mode ``shift``, in which ``scan_en`` is timed from
+the tester like the scan inputs, so its buffer tree meets setup and hold at
+every register and clock gate within one test cycle. In functional operation
+the top holds ``scan_en`` low.
+
+Spare cells for metal-only changes stand in 48 groups on a grid of 16
+columns along the strip and 3 rows across it: in each, an inverter, a
+buffer, NAND2, NOR2, AND2, OR2, AOI22, OAI22 and a scan flop, a clock gate in
+every second group, and a tie cell that holds every input low. They are
+about 1% of the placed cells and are counted apart. They are no sinks of the
+clock tree (the spare flop's and gate's clock pins are tied) and on no scan
+chain. A fix that needs a spare flop clocks it from the nearest leaf, and
+one that uses a spare clock gate connects its test enable to ``scan_en``.
 
 The bench has at most twelve runs. Each compares every output beat and status
 pulse, bit for bit and cycle for cycle, with vectors that the model writes
@@ -461,5 +519,5 @@ below the split per side costs about 9 ps of OCV. A 14 x 12 multiplier takes
 two stages, and a complex multiply with its sum, rounding and saturation
 takes three. Each SRAM read (218 ps at TT, 10% derate on its typical-only
 view) goes straight into a register, and each SRAM input comes straight from
-a register. Flops and the clock trunk are LVT. SLVT (at most 35% of cells)
-serves repair and the clock tree below the taps.
+a register. Flops and clock gates are LVT. SLVT (at most 35% of cells)
+serves repair and the clock tree.

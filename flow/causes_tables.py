@@ -53,7 +53,14 @@ def pin_kind(row):
 
 
 def hold_tables(directory):
-    hold = rows(directory / "hold.tsv")
+    # A cell that serves several pins is classed by the one with the worst slack before repair.
+    worst = {}
+    for row in rows(directory / "hold.tsv"):
+        slack = number(row["func_derated"])
+        slack = 1e9 if slack is None else slack
+        if row["cell"] not in worst or slack < worst[row["cell"]][0]:
+            worst[row["cell"]] = (slack, row)
+    hold = [row for _, row in worst.values()]
     out = []
     # one class per cell: its endpoint's worst path before repair
     by_class = defaultdict(list)

@@ -130,6 +130,46 @@ column.
      - 0
      - 13,280
      - 58,884
+   * - ``hold-and-insertion-causes``
+     - 57d9a93
+     - final, rebuilt from a clean checkout, measured
+     - +27.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 13,280
+     - 58,884
+   * - ``release-1.1``, attempt 3
+     - 54c7131 (working copy)
+     - whole sign-off, all but views and record pass
+     - +37.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 12,972
+     - 54,102
+   * - ``release-1.1``, attempt 9
+     - 2a12236
+     - whole sign-off with record, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,648
+     - 53,143
+   * - ``release-1.1``, attempt 10
+     - ecb2fe5
+     - whole sign-off with record, SIGNOFF PASS, own checks pass
+     - +14.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

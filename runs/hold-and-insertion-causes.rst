@@ -1,7 +1,7 @@
 Causes of hold repair and clock insertion in release 1.0
 ========================================================
 
-Release 1.0 (commit 57d9a93) is signed off, but 7,396 of its 58,884 placed
+Release 1.0 (commit 57d9a93) is signed off, but 7,302 of its 58,884 placed
 cells are hold buffers, its mean clock insertion at SS is 463 ps, half the
 period, and its clock network takes 30% of the standard-cell power at full
 load. Before changing anything we measured where these come from, on the
@@ -9,7 +9,8 @@ layout of 57d9a93 rebuilt from a clean checkout in a build folder of its own
 (``/var/cache/fde_release``), with ``make causes
 CAUSES_BUILD=/var/cache/fde_release/fde_slice``. The target runs
 ``flow/causes.tcl`` on the final database and ``flow/causes_tables.py`` on
-what it writes, and the tables below are its output, unedited.
+what it writes, and the tables below are its output with the headings one
+level down.
 
 How the tables are made
 -----------------------
@@ -23,7 +24,8 @@ How the tables are made
   its endpoint's pin and by where the launch and capture clock paths of that
   path split: on the same leaf net, below the same clock gate, below the same
   tap, or above the taps. "Cells below split" counts the clock cells on both
-  paths below the last one that they share.
+  paths below the last one that they share. A cell that serves several
+  pins is classed by the one with the worst slack before repair.
 - **Insertion.** Each register's arrival is split by the part of the clock
   network that each cell on its path belongs to, wire included, taken midway
   between early and late without uncertainty. "Before chains" is the arrival
@@ -42,24 +44,24 @@ How the tables are made
 What the tables show
 --------------------
 
-- **Shift paths take most of the hold repair.** 5,735 of the 7,396 hold cells
+- **Shift paths take most of the hold repair.** 5,729 of the 7,302 hold cells
   (78%) serve SI pins. The stitch ran each chain east along the whole strip
   and back through bands about 2 um high, so 59% of consecutive flops sat on
   different leaves, 18% under different gates and every chain visited all
   eight taps. A shift path is a bare wire from QN to SI, so any skew that
   delays its capture clock comes straight off its hold slack. No SI endpoint
   whose flops shared a leaf needed a cell.
-- **Most of that repair is margin, not violation.** Without derates 5,387 of
-  the 5,735 SI cells serve endpoints that met the 5 ps margin. The 5% derates
+- **Most of that repair is margin, not violation.** Without derates 5,384 of
+  the 5,729 SI cells serve endpoints that met the 5 ps margin. The 5% derates
   on 9 to 23 unshared clock cells take 8 to 19 ps. The SI checks carry no
   condition on SE, so the functional mode times them as well, and every cell
   that one mode needed the other needed too.
-- **"Neither" is tree drift.** 2,308 SI cells and 396 D cells serve
+- **"Neither" is tree drift.** 2,305 SI cells and 357 D cells serve
   endpoints that meet the margin in both modes once they are taken out of the
   final layout. They were added at the clock-tree and global-route stages,
   against an earlier tree, before the routed trim moved its leaves.
 - **Memory inputs and ports need their repair.** The memories' input pins
-  (799 cells) and the input ports' registers (180 cells) are near or below
+  (783 cells) and the input ports' registers (178 cells) are near or below
   the margin without derates too, by the memories' own hold time and by the budgets' zero minimum delay
   at the mean arrival. Their share is set by the memories and the budgets,
   not by the tree.
@@ -86,14 +88,18 @@ Decisions
 
 - Stitch the chains again once the tree stands, walking down the tree so
   that a flop's successor shares as deep a clock path as placement allows.
-- Put the first trunk buffer at the pin, shorten the trunk from seven stages
-  to four from the pin to a tap, and make the trunk and taps SLVT like the
+- Put the first trunk buffer at the pin, shorten the path from the pin to a
+  tap from seven stages to five, and make the trunk and taps SLVT like the
   rest of the tree.
 - Repair hold to the expected slack before routing (margin 0 ps) and to the
-  worst measured extraction error after it (4.5 ps at the ECO stage).
-- Keep the delay chains where they are cheap: above whole light taps. The
-  two-gate registers still set the target. Their trees are the next place
-  to look if insertion misses its target.
+  worst measured extraction error after it at the ECO stage. That margin was
+  4.5 ps from this layout alone, and 5.5 ps once two 1.1 layouts had been
+  measured as well (release record).
+- Keep the delay chains where they are cheap, above whole light taps, and
+  lower the target instead of padding to it. The registers under two gates
+  set the target. Their word gates (184, with 28 registers each) were
+  measured again on the first 1.1 layouts and now get one leaf buffer
+  instead of a tree (release record).
 - Take the own skew check in both senses at both corners. On this layout it
   now fails (30.2 ps, hold sense at SS), as the release 1.0 record said.
 
@@ -107,30 +113,30 @@ Hold repair by class
 endpoint pin  clock split                     cells  endpoints  mean slack ps  worst ps  mean without derates  cells met without derates  cells below split
 ============  ==============================  =====  =========  =============  ========  ====================  =========================  =================
 SI            same gate, other leaf           3061   2966       4.5            -6.5      12.3                  3054                       8.9              
-SI            same tap, other gate or branch  1811   1590       2.4            -10.9     13.0                  1666                       11.8             
-SI            different taps                  779    433        -5.8           -25.4     13.3                  667                        22.6             
-D             different taps                  457    318        5.7            -6.1      24.9                  457                        22.8             
-memory input  same tap, other gate or branch  423    177        -11.4          -21.1     0.1                   96                         9.3              
-memory input  different taps                  241    73         -15.3          -30.4     5.9                   90                         21.4             
-D             same tap, other gate or branch  212    209        12.6           1.9       24.2                  212                        11.8             
-D             from or to a port               180    39         -31.4          -37.9     -1.6                  16                         0.0              
+SI            same tap, other gate or branch  1808   1587       2.4            -10.9     13.0                  1663                       11.8             
+SI            different taps                  776    432        -5.8           -25.4     13.3                  667                        22.6             
+memory input  same tap, other gate or branch  410    172        -11.8          -21.1     -0.3                  86                         9.4              
+D             different taps                  400    292        5.9            -5.3      25.2                  400                        22.8             
+memory input  different taps                  238    73         -15.5          -30.4     5.6                   87                         21.4             
+D             same tap, other gate or branch  199    197        12.9           1.9       24.5                  199                        11.9             
+D             from or to a port               178    39         -31.8          -37.9     -2.1                  14                         0.0              
 memory input  same gate, other leaf           135    56         -12.1          -20.5     -5.7                  23                         5.6              
 SI            from or to a port               84     16         -42.2          -46.9     -12.3                 0                          0.0              
 output port   from or to a port               11     11         16.7           12.3      36.0                  11                         0.0              
 D             same gate, other leaf           2      2          19.7           19.4      30.2                  2                          12.0             
 ============  ==============================  =====  =========  =============  ========  ====================  =========================  =================
 
-Total: 7396 cells on 5890 endpoints.
+Total: 7302 cells on 5843 endpoints.
 
 ============  ===================  =====
 endpoint pin  under the margin in  cells
 ============  ===================  =====
-SI            both                 3427 
-SI            neither              2308 
-memory input  both                 754  
-D             both                 455  
-D             neither              396  
-memory input  neither              45   
+SI            both                 3424 
+SI            neither              2305 
+memory input  both                 741  
+D             both                 422  
+D             neither              357  
+memory input  neither              42   
 output port   neither              11   
 ============  ===================  =====
 
@@ -138,20 +144,20 @@ output port   neither              11
 launch unit  capture unit  path        cells
 ===========  ============  ==========  =====
 u_fwd_fft    u_fwd_fft     scan        2148 
-u_inv_fft    u_inv_fft     scan        1768 
-u_phase      u_phase       scan        815  
-u_store      u_store       functional  399  
+u_inv_fft    u_inv_fft     scan        1765 
+u_phase      u_phase       scan        812  
+u_store      u_store       functional  358  
 u_output     u_output      functional  261  
 u_fdstage    u_fdstage     scan        179  
-port         u_input       functional  176  
-u_inv_fft    u_inv_fft     functional  149  
-u_fwd_fft    u_fwd_fft     functional  131  
-u_phase      u_phase       functional  105  
+port         u_input       functional  174  
+u_inv_fft    u_inv_fft     functional  148  
+u_fwd_fft    u_fwd_fft     functional  128  
+u_phase      u_phase       functional  95   
 u_input      u_input       scan        87   
-u_fdstage    u_fdstage     functional  80   
 u_store      u_inv_fft     scan        79   
 u_input      u_input       functional  76   
-others                                 943  
+port         u_fwd_fft     scan        75   
+others                                 917  
 ===========  ============  ==========  =====
 
 Clock insertion

@@ -1,15 +1,15 @@
 name,figure,value
 fde_slice,bench_block_interval_cycles,512
 fde_slice,bench_latency_cycles,1649
-fde_slice,cell_area_um2,10260.1
+fde_slice,cell_area_um2,9629.9
 fde_slice,core_area_um2,21921.8
 fde_slice,die_area_um2,23653.2
 fde_slice,excepted_endpoints,0
 fde_slice,exceptions,1
-fde_slice,hold_slack_ns,0.005598
+fde_slice,hold_slack_ns,0.006948
 fde_slice,period_ns,0.909
-fde_slice,power_mw,64.4405
-fde_slice,setup_slack_ns,0.026959
+fde_slice,power_mw,63.4554
+fde_slice,setup_slack_ns,0.014945
 fde_slice,synth_cells,46905
 fde_slice,timed_endpoints,70723
-fde_slice,wire_length_um,282176
+fde_slice,wire_length_um,289134

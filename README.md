@@ -12,36 +12,38 @@ flat on ASAP7 at 909 ps with nine memory macros in a 5:1 strip.
 
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
-Final layout of commit 608af99, drawn by `flow/picture.py` (`make picture`).
-West to east: the forward transform (blue) with its delay memory on the
-south edge, the input stage and decoder (red, green) in the north rows under
-the input pins, the spectrum and weight memories on the south edge, the
-inverse transform (cyan) with its delay memory on the north edge, the
-frequency-domain stage (purple), and the phase estimator (magenta) and
-output buffer (lime) beside the output memories. Grey cells are clock, scan,
-hold and repair buffers.
+Final layout of release 1.1 (the flow of commit ecb2fe5), drawn by
+`flow/picture.py` (`make picture`). West to east: the forward transform
+(blue) with its delay memory on the south edge, the input stage and decoder
+(red, green) in the north rows under the input pins, the spectrum and weight
+memories on the south edge, the inverse transform (cyan) with its delay
+memory on the north edge, the frequency-domain stage (purple), and the phase
+estimator (magenta) and output buffer (lime) beside the output memories.
+Grey cells are clock, scan, hold, repair and spare cells.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-clock-closed`
-(`runs/signoff-clock-closed.rst`) on the layout built from an empty folder
-at commit 608af99, and from the project's own checks on that layout.
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on the layout of
+release 1.1, built by the flow of commit ecb2fe5, and from the project's own
+checks on that layout (`runs/release-1.1.rst`). The release run on a clean
+checkout rebuilt the same layout.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +27.0 ps (SS), hold +5.6 ps (FF) | sign-off slack, both modes |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +14.9 ps (SS), hold +6.9 ps (FF), both modes | sign-off slack |
 | sustained rate | one block per 512 cycles | 512 | bench `workload` |
 | latency, last input symbol to first output | 1,700 cycles | 1,649 | bench `workload` |
-| idle standard-cell power | 15% of full load | 10.0% (estimate) | own power check, final netlist, extracted, TT |
-| half-load standard-cell power | 62% of full load | 56.9% (estimate) | same |
-| static IR drop per rail | 3% | 1.92% VSS, 1.81% VDD (estimate) | sign-off ir, fed at the top's M8 crossings |
-| SLVT share | 35% of cells | 14.4% | own figures |
+| idle standard-cell power | 15% of full load | 10.5% (estimate) | own power check, final netlist, extracted, TT |
+| half-load standard-cell power | 62% of full load | 57.1% (estimate) | same |
+| static IR drop per rail | 3% | 2.22% VSS, 1.96% VDD (estimate) | sign-off ir, fed at the top's M8 crossings |
+| SLVT share | 35% of cells | 7.6% | own figures |
 | starting utilization | 54% | 54.00% | own figures |
 | outline | 23,654 um2 | 23,653 um2 | sign-off goals |
-| placed cells | about 52,000 | 58,884 (46,905 synthesized) | sign-off placement |
+| placed cells | about 52,000 | 53,169, of them 504 spare cells (46,905 synthesized) | sign-off placement |
 | routing layers | M1 to M7 | M2 to M7, no violation | sign-off routing |
-| local clock skew | 30 ps | 27.3 ps (27.2 SS, 27.3 FF); sign-off's own figure 23.3 ps | own figures |
-| port registers from the mean clock arrival | 30 ps | 9.8 ps | own figures |
+| local clock skew, both senses | 30 ps | 23.7 ps (SS 23.7 and 23.1, FF 23.3 and 23.7); sign-off's own figure 20.9 ps | own figures |
+| clock slew at the registers, TT | 60 ps | 50.0 ps | sign-off clocks |
+| port registers from the mean clock arrival | 30 ps | 5.2 ps | own figures |
 | scan | 16 chains | 16 chains of 862 or 863 flops, all shift | own scan check |
 | DRC and LVS | clean | clean | sign-off drc, lvs |
 | bench coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 75% of mutants | sign-off coverage and mutants (`runs/mutants.rst`) |
@@ -50,26 +52,67 @@ The power and IR figures rest on the memories' typical-only views and the
 allowances of 1.0 and 1.6 mW per memory, so they are estimates.
 
 `make signoff` from an empty build folder gives **SIGNOFF PASS** and every
-own check passes, so the block is **signed off** on the layout of commit
-608af99. Nothing stands in `signoff/pending`.
+own check passes, so the block is **signed off**. Nothing stands in
+`tb/pending` or `signoff/pending`.
 
 The RTL is frozen as of commit 5e84862. Since then only its assertions have
 changed (commit cb3cd16, after a simulation from an all-ones start fired
-them), which synthesis does not read.
+them), which synthesis does not read. The bench and its vectors are locked
+with the specification's limits, and `signoff lock` holds them unchanged.
+
+### Release 1.1 against release 1.0
+
+Release 1.1 reworked the clock tree, the scan order, the hold margins and
+added spare cells, after measuring each cause on the release 1.0 layout
+(`runs/hold-and-insertion-causes.rst`). The RTL, outline, pins, memory places
+and supply pins are unchanged, and so is the abstract.
+
+| figure | release 1.0 | release 1.1 | target of 1.1 |
+|---|---|---|---|
+| hold-repair cells | 7,302 | 1,994 | at most 2,500 |
+| mean clock insertion at SS | 463.3 ps | 371.1 ps | at most 400 ps |
+| placed cells, spares included | 58,884 | 53,169 (504 spares) | at most 54,500 |
+| local skew, setup sense, SS and FF | 27.2 and 27.3 ps | 23.7 and 23.3 ps | at most 30 ps |
+| local skew, hold sense, SS and FF | 30.2 and 28.6 ps | 23.1 and 23.7 ps | at most 30 ps |
+| full-load standard-cell power, TT | 30.69 mW, clock network 9.08 mW (29.6%) | 29.41 mW, clock network 8.61 mW (29.3%) | lower |
+| setup at SS, hold at FF | +27.0, +5.6 ps | +14.9, +6.9 ps | at least 0 |
+| idle and half-load ratios | 10.0%, 56.9% | 10.5%, 57.1% | 15%, 62% |
+| IR drop | 1.92% | 2.22% | 3% |
+| SLVT share | 14.4% | 7.6% | 35% |
+
+## Releases
+
+| version | commit | date | what changed |
+|---|---|---|---|
+| 1.0 | 57d9a93 | 2026-12-20 | first signed-off release: RTL, bench, constraints of both modes, flow, views |
+| 1.1 | named in `runs/release-1.1.rst` | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
+
+A release is named by its commit. The tag `v1.0` is not carried by every
+copy of the repository, so nothing depends on it. A release is rebuilt from its commit alone, with
+an empty build folder, for example for release 1.0:
+
+    git checkout 57d9a93
+    mkdir -p /var/cache/fde_1.0 && ln -sfn /var/cache/fde_1.0 build
+    make signoff
+
+which gives SIGNOFF PASS on the layout of release 1.0, as its record shows
+(`runs/release-1.0.rst`).
 
 ## Open items and known weaknesses
 
-- The placed design holds 58,884 cells against the planned 52,000, with one
-  deconvolution tap, the nearest of the three counts. The phase estimator is
-  about twice the plan's size, and about 7,300 of the cells are hold buffers.
-- The local skew is closed with 2.7 ps to spare. The early and late clock
-  paths part by about 6% of the depth, from the libraries' pin capacitance
-  ranges, and that part cannot be balanced away
-  (`runs/clock-skew-at-cause.rst`). In the hold sense (early launch, late
-  capture) the skew reads 30.2 ps at SS and 28.6 ps at FF; hold itself is
-  signed off with derates.
+- The placed design holds 53,169 cells, 504 of them spares, against the
+  planned 52,000, with one deconvolution tap, the nearest of the three
+  counts. The phase estimator is about twice the plan's size.
+- Of the 1,994 hold-repair cells, about 800 serve the memories' inputs,
+  whose hold time no clock change removes, and about 170 the input ports,
+  whose budget allows a zero minimum delay at the mean clock arrival.
+- Setup slack at SS is +14.9 ps, against 27.0 ps in release 1.0.
+- The ECO's hold margin of 5.5 ps covers the largest difference between the
+  flow's extraction and sign-off measured on three layouts (5.03 ps). A
+  layout with a larger outlier would fail hold at sign-off and need the
+  margin raised.
 - The clock tree below the taps is SLVT and its trims use LVT and RVT
-  versions of the same buffers; the trunk and taps are LVT.
+  versions of the same buffers; the clock gates are LVT.
 - Five mutants in control logic survive (`runs/mutants.rst`: 30 of 30
   caught over all modules and 15 of 20 in control logic). All five were
   worked through and cannot change an output: a CORDIC request collision
@@ -80,22 +123,11 @@ them), which synthesis does not read.
   simulation, not proofs.
 - Capture in the test mode runs at the 200 MHz test clock; there is no
   capture at speed.
+- The hand-off constraints' budgets reference one register chosen at SS.
 - After power-up `rst_n` must be low on at least two edges (see the
   interface description).
 - The vectoring CORDIC always returns an even angle, so bit 0 of every phase
   is constant.
-
-## Release 1.0
-
-Release 1.0 is tag `v1.0`, commit 57d9a93, signed off from a clean checkout
-with an empty build folder by `make signoff` and by the command's release run,
-both SIGNOFF PASS (`runs/release-1.0.rst`). It contains the RTL, testbench
-and model, the constraints of both modes, the flow that rebuilds the layout,
-and in `views/` the abstract and the Liberty models at SS, TT and FF of the
-signed-off layout. `make views` writes the full hand-off folder (GDS, netlist,
-SPEF, standalone constraints and the power reports besides), listed in the
-integration notes. Its known limits are the weaknesses above, and the memories'
-typical-only views under the power and IR figures.
 
 ## Layout
 
@@ -105,7 +137,8 @@ typical-only views under the power and IR figures.
 | core | 330.048 x 66.420 um |
 | memories | 7 x fakeram7_256x32, 2 x fakeregfile_128x64 |
 | deconvolution taps (`ICI_TAPS`) | 1, chosen from the trial synthesis (`runs/size-trial.rst`) |
-| clock latency at SS | 463 ps mean at the registers (455 to 472) |
+| clock latency at SS | 371 ps mean at the registers (362 to 380) |
+| spare cells | 504 in 48 groups, listed in the integration notes |
 | flops | 13,795 |
 
 ## Using the repository
@@ -124,6 +157,7 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 | `make views-check` | the views read as the top reads them, against the block's own timing |
 | `make picture` | the layout picture |
 | `make own-checks` | the own checks: scan shift, reset unknowns, power ratios, layout figures |
+| `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `build/` is a link to a folder outside the checkout. Each stage is rebuilt
 only when the content of its inputs changes.
@@ -133,7 +167,7 @@ only when the content of its inputs changes.
 - `doc/plan.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, packets and every rule seen at the ports
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `doc/integration.rst`: pins, clock, power and scan for the top
+- `doc/integration.rst`: pins, clock, power, scan and spare cells for the top
 - `runs/`: the table of runs and a record of each run that decided something
 - `views/`: the abstract and the Liberty models of the signed-off layout, as
   `make views` writes them; sign-off holds them equal to the rebuilt ones
