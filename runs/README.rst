@@ -170,6 +170,16 @@ column.
      - 0
      - 12,650
      - 53,169
+   * - ``release-1.1``
+     - 3a02c3e
+     - whole sign-off and release run, clean checkout, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

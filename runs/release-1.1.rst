@@ -5,8 +5,8 @@ Release 1.1 reworks the clock tree, the scan order and the hold margins of
 release 1.0 at the causes that the measurements on its layout showed
 (``runs/hold-and-insertion-causes.rst``), and adds spare cells. The RTL, the
 bench, the outline, the pins, the memory places and the supply pins are
-unchanged, and the abstract is the same file. The README's release table
-names the commit of release 1.1.
+unchanged, and the abstract is the same file. Release 1.1 is commit
+3a02c3e.
 
 What changed
 ------------
@@ -173,8 +173,35 @@ TT with the clock network's share.
 Release run
 -----------
 
-The layout of attempt 10 was signed off in the development build by ``make
-signoff SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv``::
+Release 1.1 is commit 3a02c3e. A clean checkout of that commit beside the
+specification's lock, with an empty build folder, was built and signed off
+twice: ``make signoff``, then ``signoff run signoff/fde_slice.toml --release``
+with its own output folder. Both gave SIGNOFF PASS, and the release run's report marks the release
+bars as met::
+
+    make signoff
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/fde_slice.toml --release
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check that ``make signoff`` runs after the command passed, with the
+figures below. The release build's final DEF is the same file byte for byte
+as that of attempt 10 in the development build; the GDS differs only in the
+date stamps of its headers. The ``rebuilt`` check held the committed models
+in ``views/`` equal to the rebuilt ones, and ``lock`` held the bench, the
+vectors and the limits equal to the specification's lock. CI (``.ci/run``)
+passed on a fresh clone with an empty HOME in 7 minutes.
+
+Before that, the layout of attempt 10 was signed off in the development build
+by ``make signoff SIGNOFF_FLAGS=--record``, which renewed
+``runs/signoff.csv``::
 
     PASS  rebuilt      4 of 4 items passed, 0 s
     PASS  clocks       10 of 10 items passed, 355 s
@@ -182,7 +209,7 @@ signoff SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv``::
     PASS  ir           2 of 2 items passed
     SIGNOFF PASS fde_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every own check passed::
+Every own check passed there and in the release build::
 
     PASS scan_shift 16 of 16 chains shift their pattern out after exactly their length (862 to 863 flops, 13795 in all; final netlist)
     PASS reset_unknowns_final edges 4 to 8507: unknown control on 0 edges, unknown data on 0 edges, 5 output blocks

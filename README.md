@@ -25,8 +25,9 @@ Grey cells are clock, scan, hold, repair and spare cells.
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on the layout of
 release 1.1, built by the flow of commit ecb2fe5, and from the project's own
-checks on that layout (`runs/release-1.1.rst`). The release run on a clean
-checkout rebuilt the same layout.
+checks on that layout (`runs/release-1.1.rst`). On a clean checkout of the
+release commit 3a02c3e with an empty build folder, `make signoff` and the
+command's release run both gave SIGNOFF PASS on the same final DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -85,7 +86,7 @@ and supply pins are unchanged, and so is the abstract.
 | version | commit | date | what changed |
 |---|---|---|---|
 | 1.0 | 57d9a93 | 2026-12-20 | first signed-off release: RTL, bench, constraints of both modes, flow, views |
-| 1.1 | named in `runs/release-1.1.rst` | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
+| 1.1 | 3a02c3e | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from its commit alone, with
