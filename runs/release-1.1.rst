@@ -38,8 +38,8 @@ design review.
 Attempts
 --------
 
-Each attempt ran the flow from the placement, or from the synthesized
-netlist where the settings changed, in the development build folder. Cells
+Each attempt ran the flow from the placement, or from the floorplan where
+the settings changed, in the development build folder. Cells
 count placed standard cells with the spares. Skew is the own check's worst of
 both senses and both corners; setup and hold are sign-off's where it ran,
 else the flow's on extracted wires. Power is full-load standard-cell power at
