@@ -199,7 +199,12 @@ in ``views/`` equal to the rebuilt ones, and ``lock`` held the bench, the
 vectors and the limits equal to the specification's lock. CI (``.ci/run``)
 passed on a fresh clone with an empty HOME in 7 minutes.
 
-Before that, the layout of attempt 10 was signed off in the development build
+Release 1.0 stays rebuildable: a clean checkout of 57d9a93 with an empty
+build folder, beside the same lock, gave SIGNOFF PASS with 30 checks and
+every own check of that commit under ``make signoff``, on the final DEF of
+its release record byte for byte.
+
+Before the release runs, the layout of attempt 10 was signed off in the development build
 by ``make signoff SIGNOFF_FLAGS=--record``, which renewed
 ``runs/signoff.csv``::
 

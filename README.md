@@ -96,7 +96,9 @@ an empty build folder, for example for release 1.0:
     mkdir -p /var/cache/fde_1.0 && ln -sfn /var/cache/fde_1.0 build
     make signoff
 
-which gives SIGNOFF PASS on the layout of release 1.0, as its record shows
+Done so on 2026-12-21, beside the specification's lock that now also holds
+the bench, this gave SIGNOFF PASS with 30 checks and every own check of that
+commit, on the same final DEF as the release 1.0 record
 (`runs/release-1.0.rst`).
 
 ## Open items and known weaknesses
