@@ -60,7 +60,8 @@
    "+test=discards",
    "+test=constellations",
    "+test=corners",
-   "+test=side_taps"
+   "+test=side_taps",
+   "+test=reset_one_edge"
   ]
  },
  "spec": "doc/plan.rst",

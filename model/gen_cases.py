@@ -201,9 +201,9 @@ def gap_after(k):
     return slot(k) + model.BLOCK_BEATS
 
 
-def configured(name, length, link, **options):
+def configured(name, length, link, reset_edges=RESET_EDGES, **options):
     run = Run(name, length, **options)
-    run.reset(0, RESET_EDGES)
+    run.reset(0, reset_edges)
     run.packet(FIRST_PACKET, packet(link))
     return run
 
@@ -350,6 +350,17 @@ def reset():
         run.block(t0, *transmit(rng, other))
 
     run.finish([slot(0)] + starts[:2] + last, drops=[dropped])
+
+
+# A power-up reset of a single edge, one short of the interface minimum, then six blocks at full
+# load. From an unknown start it can leave the transforms' delay pointers as they were.
+def reset_one_edge():
+    rng = random.Random(11)
+    run = configured('reset_one_edge', end(slot(5)), WORKLOAD, reset_edges=1)
+    outputs = [slot(k) for k in range(6)]
+    for t0 in outputs:
+        run.block(t0, *transmit(rng, WORKLOAD))
+    run.finish(outputs)
 
 
 # DISCARDS
@@ -575,8 +586,11 @@ belongs to edge x (edge 0 is the first rising clock edge).
    * - ``length.hex``
      - the number of edges, in hex
 
-Every run holds ``rst_n`` low on edges 0 to 7. The outputs are not defined
-before the reset acts, so the bench compares them from edge 4 on.
+Every run holds ``rst_n`` low on edges 0 to 7, except ``reset_one_edge``,
+which holds it low on edge 0 alone and so breaks the two-edge minimum of the
+interface description (section Reset) on purpose. The reset acts at the units
+three edges after the port, from edge 3 in every run. The outputs are not
+defined before then, so the bench compares them from edge 4 on.
 '''
 
 
@@ -585,6 +599,6 @@ if __name__ == '__main__':
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / 'README.rst').write_text(README)
     for case in (workload, half_load, idle, config_change, phase_offset, reset, discards,
-                 constellations, corners, side_taps):
+                 constellations, corners, side_taps, reset_one_edge):
         case()
     print(f'all runs written in {time.time() - started:.1f} s')
