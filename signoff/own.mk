@@ -10,7 +10,7 @@ OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 SIMULATE ?= bash tools/simulate.sh
 export SIM_THREADS := $(OWN_THREADS)
 
-.PHONY: own-scan own-xsim own-power own-figures own-checks
+.PHONY: own-scan own-xsim own-reset own-power own-figures own-checks
 
 own-figures: THREADS := $(OWN_THREADS)
 
@@ -38,6 +38,27 @@ own-xsim: $(OWN_CELL_MODELS)
 	bash signoff/own/reset_x.sh synth $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(SYNTH_DIR)/$(DESIGN).v || status=1; \
 	bash signoff/own/reset_x.sh $(OWN_STAGE) $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(OWN_STAGE_DIR)/$(DESIGN).v \
 	  || status=1; \
+	exit $$status
+
+# RESET CLOCKING
+# Registers that the reset clears must see its first acting edge through every clock gate above them.
+OWN_RESET_DIR := $(OWN_DIR)/reset
+OWN_RESET_OPTIONS := --liberty $(SLOW_LIB_FILES) --macro-liberty $(MACRO_LIB_FILES) --lef $(SC_LEFS) \
+  --clock clk --reset rst_n --reset-level 0 --reset-tree u_reset --hold scan_en=0 --edges 6
+
+own_reset_check = timeout $(OWN_TIMEOUT) python3 signoff/own/reset_clocking.py $(2) $(OWN_RESET_OPTIONS) \
+  --name $(1) --report $(OWN_RESET_DIR)/$(1).rpt \
+  || { [ $$? -ne 124 ] || echo "FAIL reset_clocking timed out on the $(1) netlist"; status=1; }
+
+own-reset:
+	@mkdir -p $(OWN_RESET_DIR)
+	@status=0; \
+	bash signoff/own/reset_clocking_test.sh $(OWN_RESET_DIR)/selftest $(SLOW_LIB_FILES) \
+	  > $(OWN_RESET_DIR)/selftest.log 2>&1 || status=1; \
+	tail -1 $(OWN_RESET_DIR)/selftest.log | grep '^PASS\|^FAIL' \
+	  || echo "FAIL reset_clocking_selftest stopped, see $(OWN_RESET_DIR)/selftest.log"; \
+	$(call own_reset_check,synth,$(SYNTH_DIR)/$(DESIGN).v); \
+	$(call own_reset_check,$(OWN_STAGE),$(OWN_STAGE_DIR)/$(DESIGN).v); \
 	exit $$status
 
 # POWER RATIOS
@@ -95,7 +116,7 @@ own-figures:
 # ALL
 own-checks:
 	@status=0; \
-	for check in scan xsim power figures; do \
+	for check in scan xsim reset power figures; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory OWN_STAGE=$(OWN_STAGE) own-$$check || status=1; \
 	done; \
 	exit $$status
