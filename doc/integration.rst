@@ -213,10 +213,11 @@ group  x, um    y, um   gate  group  x, um    y, um   gate
 Reset
 -----
 
-``rst_n`` must be low on at least two consecutive clock edges. After
-power-up a reset of one edge can leave the transforms' delay pointers
-unaligned, because their control registers sit behind a clock gate that the
-reset opens from its second edge.
+One clock edge with ``rst_n`` low brings every unit to its reset state from
+any power-up state. The reset acts three edges after the port, and it forces
+open the clock gates above the registers that it clears. Release 1.1 needed
+the reset low on two consecutive edges, because the transforms' control gates
+opened only from the second one.
 
 Hand-off views
 --------------

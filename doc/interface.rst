@@ -242,11 +242,9 @@ pulse.
 Reset
 -----
 
-``rst_n`` sampled at edge e acts on every unit at edge e + 3. It must be
-sampled low on at least two consecutive edges. The transforms' control
-registers sit behind a clock gate that the reset opens from its second edge,
-so after power-up a reset of one edge can leave their delay pointers
-unaligned.
+``rst_n`` sampled at edge e acts on every unit at edge e + 3. One edge
+sampled low is enough from any power-up state, because the reset also forces
+open every clock gate above a register that it clears.
 
 * A beat sampled at edge x is taken only if ``rst_n`` was high at edge x - 3.
   The first beat taken after a reset is therefore the one sampled three edges

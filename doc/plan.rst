@@ -325,8 +325,9 @@ Reset
 
 ``rst_n`` is registered at the west edge and distributed through a registered
 tree, so every unit is reset exactly three cycles after ``rst_n`` is sampled
-low and leaves reset three cycles after it is sampled high. Datapath registers
-have no reset. A reset discards every block and packet in flight and
+low and leaves reset three cycles after it is sampled high. One edge sampled
+low is enough from any power-up state: the reset forces open every clock gate
+above a register that it clears. Datapath registers have no reset. A reset discards every block and packet in flight and
 invalidates both configuration sets.
 
 Clocking, gating and power

@@ -352,8 +352,9 @@ def reset():
     run.finish([slot(0)] + starts[:2] + last, drops=[dropped])
 
 
-# A power-up reset of a single edge, one short of the interface minimum, then six blocks at full
-# load. From an unknown start it can leave the transforms' delay pointers as they were.
+# A power-up reset of a single edge, the shortest there is, then six blocks at full load. Before
+# the reset forced the transforms' control gates open, some unknown starts kept their delay
+# pointers.
 def reset_one_edge():
     rng = random.Random(11)
     run = configured('reset_one_edge', end(slot(5)), WORKLOAD, reset_edges=1)
@@ -587,10 +588,9 @@ belongs to edge x (edge 0 is the first rising clock edge).
      - the number of edges, in hex
 
 Every run holds ``rst_n`` low on edges 0 to 7, except ``reset_one_edge``,
-which holds it low on edge 0 alone and so breaks the two-edge minimum of the
-interface description (section Reset) on purpose. The reset acts at the units
-three edges after the port, from edge 3 in every run. The outputs are not
-defined before then, so the bench compares them from edge 4 on.
+which holds it low on edge 0 alone. The reset acts at the units three edges
+after the port, from edge 3 in every run. The outputs are not defined before
+then, so the bench compares them from edge 4 on.
 '''
 
 

@@ -111,8 +111,7 @@ module fde_fft #(
   end
 
   // FREE-RUNNING CONTROL
-  // A frame may start from idle, so these three registers see every edge. The control gate
-  // stays open in reset, or the registers behind it would keep their power-up state.
+  // A frame may start from idle, so these three registers see every edge.
   always_ff @(posedge clk)
     if (!rst_n) begin
       first_q <= 1'b0;
@@ -124,9 +123,11 @@ module fde_fft #(
       rank1_enable <= enable_next[RANK1];
     end
 
+  // The reset forces the control gate open, so that one reset edge clears the registers behind it
+  // from any power-up state.
   clock_gate u_control_gate (
     .clk     (clk),
-    .enable  (control_enable),
+    .enable  (control_enable || !rst_n),
     .scan_en (scan_en),
     .gclk    (control_clk)
   );
@@ -422,17 +423,14 @@ module fde_fft #(
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks wait for a reset held over two edges, because a simulation may start from any
-  // register values and one reset edge leaves gated registers as they were. The flag is sampled
-  // like the checked signals, since a disable condition is read after the edge's updates.
-  logic reset_low = 1'b0;
+  // The checks wait for the first reset edge, because a simulation may start from any register
+  // values. The flag is sampled like the checked signals, since a disable condition is read after
+  // the edge's updates.
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    reset_low <= !rst_n;
-    if (!rst_n && reset_low)
+  always_ff @(posedge clk)
+    if (!rst_n)
       reset_seen <= 1'b1;
-  end
 
   // Frames in flight share the 256-cycle grid, and their samples come on consecutive cycles.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))

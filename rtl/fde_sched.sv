@@ -285,17 +285,14 @@ module fde_sched
   localparam int PASS_SPACING = PASS2_START - PASS1_START;
 
 `ifndef SYNTHESIS
-  // The checks wait for a reset held over two edges, because a simulation may start from any
-  // register values and one reset edge leaves gated registers as they were. The flag is sampled
-  // like the checked signals, since a disable condition is read after the edge's updates.
-  logic reset_low = 1'b0;
+  // The checks wait for the first reset edge, because a simulation may start from any register
+  // values. The flag is sampled like the checked signals, since a disable condition is read after
+  // the edge's updates.
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    reset_low <= !rst_n;
-    if (!rst_n && reset_low)
+  always_ff @(posedge clk)
+    if (!rst_n)
       reset_seen <= 1'b1;
-  end
 
   pass_two_follows_pass_one : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
     (pass_start && pass_two) |-> $past(pass_start && !pass_two, PASS_SPACING)
