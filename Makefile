@@ -53,6 +53,7 @@ export UNIT_INSTANCES := u_reset u_input u_config u_sched u_fwd_fft u_store u_fd
 key = $(firstword $(shell { printf '%s\n' '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum))
 
 export SYNTH_DIR := $(BUILD)/synth
+export RELEASED_DIR := $(BUILD)/released
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
 export CTS_DIR := $(BUILD)/cts
@@ -60,6 +61,8 @@ export ROUTE_DIR := $(BUILD)/route
 export TRIM_DIR := $(BUILD)/trim
 export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
+export METAL_ECO_DIR := $(BUILD)/metal_eco
+export LAYOUT_DIR := $(METAL_ECO_DIR)
 export VIEWS_DIR := $(BUILD)/views
 export CHECK_DIR := $(BUILD)/check
 export EQUIV_DIR := $(BUILD)/equiv
@@ -70,8 +73,13 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_E
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
+# The layout is release 1.1's, built by that release's flow from its synthesis netlist, which is
+# kept in release/. The metal-only change follows the final stage. Synthesis of the current RTL
+# gives the reference netlist for equivalence.
+RELEASED_NETLIST := release/1.1/$(DESIGN).v.xz
+RELEASED_KEY := $(call key,$(RELEASED_NETLIST),)
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/supply_pins.tcl flow/scan_swap.tcl,$(SYNTH_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
+  flow/supply_pins.tcl flow/scan_swap.tcl,$(RELEASED_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
 PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
   flow/report_timing.tcl,$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl,$(PLACE_KEY))
@@ -79,9 +87,11 @@ ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(C
 TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
 FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
-VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(FINAL_KEY) $(TYPICAL_LIB_FILES))
+METAL_ECO_KEY := $(call key,$(FLOW_COMMON) flow/metal_eco.tcl flow/gds.py,$(FINAL_KEY))
+VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(METAL_ECO_KEY) $(TYPICAL_LIB_FILES))
 
 SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
+RELEASED_STAMP = $(RELEASED_DIR)/.key-$(RELEASED_KEY)
 FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/.key-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(PLACE_DIR)/.key-$(PLACE_KEY)
 CTS_STAMP = $(CTS_DIR)/.key-$(CTS_KEY)
@@ -89,9 +99,10 @@ ROUTE_STAMP = $(ROUTE_DIR)/.key-$(ROUTE_KEY)
 TRIM_STAMP = $(TRIM_DIR)/.key-$(TRIM_KEY)
 ECO_STAMP = $(ECO_DIR)/.key-$(ECO_KEY)
 FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
+METAL_ECO_STAMP = $(METAL_ECO_DIR)/.key-$(METAL_ECO_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
 
-.PHONY: synth floorplan place cts route trim eco final views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
+.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -99,6 +110,7 @@ tools:
 	done
 
 synth: $(SYNTH_STAMP)
+released: $(RELEASED_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
@@ -106,6 +118,7 @@ route: $(ROUTE_STAMP)
 trim: $(TRIM_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
+metal_eco: $(METAL_ECO_STAMP)
 views: $(VIEWS_STAMP)
 
 $(SYNTH_DIR)/.key-%:
@@ -115,7 +128,12 @@ $(SYNTH_DIR)/.key-%:
 	cat $(SYNTH_DIR)/units.rpt
 	touch $@
 
-$(FLOORPLAN_DIR)/.key-%: | $(SYNTH_STAMP)
+$(RELEASED_DIR)/.key-%:
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
+	xz -dc $(RELEASED_NETLIST) > $(RELEASED_DIR)/$(DESIGN).v
+	touch $@
+
+$(FLOORPLAN_DIR)/.key-%: | $(RELEASED_STAMP)
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
 	$(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	touch $@
@@ -155,6 +173,15 @@ $(FINAL_DIR)/.key-%: | $(ECO_STAMP)
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	touch $@
 
+# The metal-only change on the final database: spare cells and cut nets are joined again and only
+# the touched nets are routed, so that cells, base layers and every other wire stay as released.
+$(METAL_ECO_DIR)/.key-%: | $(FINAL_STAMP)
+	rm -rf $(METAL_ECO_DIR) && mkdir -p $(METAL_ECO_DIR)
+	$(call run_pnr,flow/metal_eco.tcl,$(METAL_ECO_DIR)/metal_eco.log)
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_DIR)/$(DESIGN).def -rd gds_file=$(METAL_ECO_DIR)/$(DESIGN).gds \
+	  > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
+	touch $@
+
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, and the slow session also writes
 # the abstract and the standalone constraints. The power reports are the own checks' on the final
@@ -163,18 +190,18 @@ view_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TY
 run_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SDC=$(VIEWS_DIR)/log/model.sdc $(2) \
   $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/log/views_$(1).log)
 
-$(VIEWS_DIR)/.key-%: | $(FINAL_STAMP)
+$(VIEWS_DIR)/.key-%: | $(METAL_ECO_STAMP)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/log
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/log/model.sdc
 	$(call run_view,SS,VIEW_ABSTRACT=1)
 	$(call run_view,TT)
 	$(call run_view,FF)
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
+	cp $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).v $(LAYOUT_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
 	cp $(CTS_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(DESIGN)_scan_chains.rpt
 	cp $(CTS_DIR)/scan_order.txt $(VIEWS_DIR)/$(DESIGN)_scan_order.txt
-	$(MAKE) --no-print-directory OWN_STAGE=final own-power > $(VIEWS_DIR)/power_ratios.txt \
+	$(MAKE) --no-print-directory OWN_STAGE=metal_eco own-power > $(VIEWS_DIR)/power_ratios.txt \
 	  || ! grep -q 'not measured' $(VIEWS_DIR)/power_ratios.txt
-	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/final/%.power) $(VIEWS_DIR)/
+	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/metal_eco/%.power) $(VIEWS_DIR)/
 	cat $(VIEWS_DIR)/power_ratios.txt
 	touch $@
 
@@ -216,11 +243,11 @@ causes:
 # The final placement, coloured by unit.
 PICTURE_WIDTH := 1200
 
-picture: $(FINAL_DIR)/layout.png
+picture: $(LAYOUT_DIR)/layout.png
 
-$(FINAL_DIR)/layout.png: $(FINAL_STAMP) flow/picture.py
-	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(FINAL_DIR)/$(DESIGN).def \
-	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+$(LAYOUT_DIR)/layout.png: $(METAL_ECO_STAMP) flow/picture.py
+	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
+	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF
 # The configuration names the files of build/fde_slice. Another build is signed off through a copy
@@ -236,9 +263,9 @@ $(dir $(BUILD))signoff/$(DESIGN).toml: signoff/$(DESIGN).toml
 # --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: final views $(SIGNOFF_CONFIG)
+signoff: metal_eco views $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(dir $(BUILD))own own-checks
+	$(MAKE) --no-print-directory OWN_STAGE=metal_eco OWN_DIR=$(dir $(BUILD))own own-checks
 	exit $$(cat $(SIGNOFF_OUT).status)
 
 # CHECKS
@@ -253,7 +280,7 @@ check-floorplan: place
 
 checks: check-flow check-floorplan
 
-equiv: place
+equiv: synth metal_eco
 	$(RUN_EQUIV)
 
 early: place

@@ -4,7 +4,7 @@ set out $::env(FLOORPLAN_DIR)
 
 read_physical
 read_corners
-read_verilog $::env(SYNTH_DIR)/$::env(DESIGN_NAME).v
+read_verilog $::env(RELEASED_DIR)/$::env(DESIGN_NAME).v
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FUNC)
 

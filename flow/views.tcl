@@ -24,7 +24,7 @@ read_physical
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-read_db $::env(FINAL_DIR)/$design.odb
+read_db $::env(LAYOUT_DIR)/$design.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -33,7 +33,7 @@ set die [$block getDieArea]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FINAL_DIR)/$design.spef
+read_spef $::env(LAYOUT_DIR)/$design.spef
 
 # LIBERTY
 set lib_file $out/${design}_$corner.lib

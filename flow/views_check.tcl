@@ -72,8 +72,8 @@ switch $side {
     foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIB_FILES)] {
       read_liberty $lib
     }
-    read_db $::env(FINAL_DIR)/$design.odb
-    read_spef $::env(FINAL_DIR)/$design.spef
+    read_db $::env(LAYOUT_DIR)/$design.odb
+    read_spef $::env(LAYOUT_DIR)/$design.spef
 
     # The model was written with the block's derates and without driving cells, and the top adds
     # its own uncertainty, so both sides are timed without it.

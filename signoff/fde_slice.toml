@@ -4,8 +4,15 @@ patience = 3
 
 [files]
 synth = "build/fde_slice/synth/fde_slice.v"
-def = "build/fde_slice/final/fde_slice.def"
-gds = "build/fde_slice/final/fde_slice.gds"
+def = "build/fde_slice/metal_eco/fde_slice.def"
+gds = "build/fde_slice/metal_eco/fde_slice.gds"
+
+# Release 1.2 is a metal-only change on release 1.1's final layout, rebuilt from its netlist. The
+# layers named here are kept as released, so the change may touch only M1, V1, M2, V2 and M3.
+[frozen]
+start = "build/fde_slice/final/fde_slice.def"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Scan ports keep the functional budgets in func; in shift every port takes the tester's 1 ns.
 [[timing.port]]

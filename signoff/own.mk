@@ -4,7 +4,7 @@ OWN_THREADS := 3
 OWN_TIMEOUT := 1800
 
 # The latest layout stage with a database, unless OWN_STAGE is given.
-OWN_STAGE ?= $(firstword $(foreach stage,final eco route cts place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
+OWN_STAGE ?= $(firstword $(foreach stage,metal_eco final eco route cts place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
 OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 
 SIMULATE ?= bash tools/simulate.sh
