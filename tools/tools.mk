@@ -14,6 +14,6 @@ run_pnr = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > 
   || { tail -30 $(2); exit 1; }
 
 # EQUIVALENCE: eqcheck
-RUN_EQUIV = bash tools/equiv.sh $(PLACE_DIR)/$(DESIGN_NAME).v
+RUN_EQUIV = bash tools/equiv.sh $(LAYOUT_DIR)/$(DESIGN_NAME).v
 
 TOOL_COMMANDS := gatesyn laypnr eqcheck
