@@ -102,7 +102,7 @@ FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
 METAL_ECO_STAMP = $(METAL_ECO_DIR)/.key-$(METAL_ECO_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
 
-.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff model-check tools clean
+.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-reset model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -130,7 +130,8 @@ $(SYNTH_DIR)/.key-%:
 
 $(RELEASED_DIR)/.key-%:
 	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
-	xz -dc $(RELEASED_NETLIST) > $(RELEASED_DIR)/$(DESIGN).v
+	python3 -c 'import lzma, shutil, sys; shutil.copyfileobj(lzma.open(sys.argv[1]), sys.stdout.buffer)' \
+	  $(RELEASED_NETLIST) > $(RELEASED_DIR)/$(DESIGN).v
 	touch $@
 
 $(FLOORPLAN_DIR)/.key-%: | $(RELEASED_STAMP)
@@ -295,7 +296,15 @@ model-check:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
-ci: tools model-check ci-signoff place checks equiv early
+# The reset check must fail on release 1.1's final netlist and pass on the patched one.
+ci-reset: synth metal_eco
+	mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory OWN_STAGE=metal_eco OWN_DIR=$(BUILD)/ci/own own-reset
+	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(BUILD)/ci/own own-reset > $(BUILD)/ci/reset_final.txt || true
+	cat $(BUILD)/ci/reset_final.txt
+	grep -q '^FAIL reset_clocking .* final netlist$$' $(BUILD)/ci/reset_final.txt
+
+ci: tools model-check ci-signoff checks equiv ci-reset early
 
 clean:
 	rm -rf $(BUILD)
