@@ -61,7 +61,8 @@
    "+test=constellations",
    "+test=corners",
    "+test=side_taps",
-   "+test=reset_one_edge"
+   "+test=reset_one_edge",
+   "+test=reset_one_edge +verilator+rand+reset+2 +verilator+seed+98"
   ]
  },
  "spec": "doc/plan.rst",

@@ -259,14 +259,18 @@ module fde_output
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks wait for the first reset edge, because a simulation may start from any register
-  // values. The flag is sampled like the checked signals, since a disable condition is read after
-  // the edge's updates.
-  logic reset_seen = 1'b0;
+  // The checks start three edges after the first reset edge. A simulation may start from any
+  // register values, and a unit whose reset stage powers up low sees a stray reset edge up to three
+  // edges before the port's reset reaches every unit. The flag is sampled like the checked signals,
+  // since a disable condition is read after the edge's updates.
+  logic [1:0] reset_age = 2'd0;
+  logic reset_seen;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if ((!rst_n || reset_age != 2'd0) && reset_age != 2'd3)
+      reset_age <= reset_age + 2'd1;
+
+  assign reset_seen = reset_age == 2'd3;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_channel_check
     single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
