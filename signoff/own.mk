@@ -10,7 +10,7 @@ OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 SIMULATE ?= bash tools/simulate.sh
 export SIM_THREADS := $(OWN_THREADS)
 
-.PHONY: own-scan own-xsim own-reset own-power own-figures own-checks
+.PHONY: own-scan own-xsim own-reset own-masks own-power own-figures own-checks
 
 own-figures: THREADS := $(OWN_THREADS)
 
@@ -60,6 +60,16 @@ own-reset:
 	$(call own_reset_check,synth,$(SYNTH_DIR)/$(DESIGN).v); \
 	$(call own_reset_check,$(OWN_STAGE),$(OWN_STAGE_DIR)/$(DESIGN).v); \
 	exit $$status
+
+# MASKS
+# The metal-only change against the released layout, layer by layer on the GDS.
+OWN_MASK_LAYERS := V1 M2 V2 M3
+
+own-masks:
+	@mkdir -p $(OWN_DIR)/masks
+	@timeout $(OWN_TIMEOUT) python3 signoff/own/mask_compare.py $(FINAL_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).gds \
+	  --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(OWN_MASK_LAYERS) --report $(OWN_DIR)/masks/masks.rpt \
+	  || { status=$$?; [ $$status -ne 124 ] || echo "FAIL mask_compare timed out"; exit 1; }
 
 # POWER RATIOS
 # Each run's activity is simulated on the stage's netlist over a window of its steady part.
@@ -116,7 +126,7 @@ own-figures:
 # ALL
 own-checks:
 	@status=0; \
-	for check in scan xsim reset power figures; do \
+	for check in scan xsim reset masks power figures; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory OWN_STAGE=$(OWN_STAGE) own-$$check || status=1; \
 	done; \
 	exit $$status
