@@ -87,7 +87,7 @@ ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(C
 TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
 FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
-METAL_ECO_KEY := $(call key,$(FLOW_COMMON) flow/metal_eco.tcl flow/gds.py,$(FINAL_KEY))
+METAL_ECO_KEY := $(call key,$(FLOW_COMMON) flow/metal_eco.tcl flow/wire_changes.py flow/gds.py,$(FINAL_KEY))
 VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(METAL_ECO_KEY) $(TYPICAL_LIB_FILES))
 
 SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
@@ -176,9 +176,16 @@ $(FINAL_DIR)/.key-%: | $(ECO_STAMP)
 
 # The metal-only change on the final database: spare cells and cut nets are joined again and only
 # the touched nets are routed, so that cells, base layers and every other wire stay as released.
+# It starts only from release 1.1's final DEF, and no other net's wiring may change.
+RELEASED_DEF_SHA256 := e6421cfef3ba1ef45e03f2af748203bcb66c17c99697d4e4ad7a4b37c88bebe2
+
 $(METAL_ECO_DIR)/.key-%: | $(FINAL_STAMP)
 	rm -rf $(METAL_ECO_DIR) && mkdir -p $(METAL_ECO_DIR)
+	echo "$(RELEASED_DEF_SHA256)  $(FINAL_DIR)/$(DESIGN).def" | sha256sum --check --quiet \
+	  || { echo "the final DEF is not release 1.1's"; exit 1; }
 	$(call run_pnr,flow/metal_eco.tcl,$(METAL_ECO_DIR)/metal_eco.log)
+	python3 flow/wire_changes.py $(FINAL_DIR)/$(DESIGN).def $(METAL_ECO_DIR)/$(DESIGN).def $(METAL_ECO_DIR)/touched_nets.txt \
+	  | tee $(METAL_ECO_DIR)/wire_changes.txt
 	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_DIR)/$(DESIGN).def -rd gds_file=$(METAL_ECO_DIR)/$(DESIGN).gds \
 	  > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
 	touch $@

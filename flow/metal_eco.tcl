@@ -7,6 +7,29 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage_timing $out released
 
+# Worst setup slack at the slow corner and hold slack at the fast one, in both modes, through
+# each named net or into each named pin. Paths come one for each group, so the worst is taken.
+proc report_slacks {file stage kind names} {
+  foreach name $names {
+    set row [list $stage $name]
+    foreach mode {func shift} {
+      set_mode $mode
+      foreach {scene delay} [list [expr {$mode eq "func" ? "slow" : "shift_slow"}] max \
+                                 [expr {$mode eq "func" ? "fast" : "shift_fast"}] min] {
+        if {$kind eq "net"} {
+          set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes $scene -group_path_count 1]
+        } else {
+          set paths [find_timing_paths -to [get_pins $name] -path_delay $delay -scenes $scene -group_path_count 1]
+        }
+        set slacks [lmap path $paths {ps [$path slack]}]
+        lappend row [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "-"}]
+      }
+    }
+    set_mode func
+    puts $file [format "%-9s %-42s %10s %10s %10s %10s" {*}$row]
+  }
+}
+
 # EDITS
 # Every clock gate above registers that the reset clears is forced open while its unit's reset is
 # asserted, so that one reset edge reaches them from any power-up state. The gate's enable goes
@@ -70,6 +93,17 @@ proc find {kind name} {
   return $found
 }
 
+set timed {}
+foreach {gate group reset register} $edits {
+  lappend timed [[[find Inst $gate] findITerm ENA] getNet] [find Net $reset]
+}
+set timed [lmap net $timed {$net getName}]
+set enables [lmap {gate group reset register} $edits {format %s/ENA $gate}]
+set paths [open $out/touched_paths.rpt w]
+puts $paths [format "%-9s %-42s %10s %10s %10s %10s" layout "net or pin" "func setup" "func hold" "shift setup" "shift hold"]
+report_slacks $paths released pin $enables
+report_slacks $paths released net $timed
+
 set touched {}
 set count 0
 global_route -start_incremental
@@ -128,14 +162,17 @@ if {$faults > 0} {
   error "metal_eco: $faults wiring faults"
 }
 puts "metal_eco: $count gates, [llength $touched] nets routed again"
+set file [open $out/touched_nets.txt w]
+puts $file [join [lmap net $touched {$net getName}] \n]
+close $file
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage_timing $out patched
-report_checks -path_delay min_max -corner slow -through [lmap net $held {get_full_name $net}] -format full_clock_expanded \
-  -digits 1 > $out/paths_touched_slow.rpt
-report_checks -path_delay min_max -corner fast -through [lmap net $held {get_full_name $net}] -format full_clock_expanded \
-  -digits 1 > $out/paths_touched_fast.rpt
+set signal_nets [lmap net $touched {expr {[string match spare_*_low [$net getName]] ? [continue] : [$net getName]}}]
+report_slacks $paths patched pin $enables
+report_slacks $paths patched net [lsort -unique [concat $timed $signal_nets]]
+close $paths
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$::env(DESIGN_NAME).spef
