@@ -12,7 +12,10 @@ clock and scan plan (shorter SLVT trunk, chains stitched by clock group,
 spare cells, measured hold margins, skew in both senses) was read once more by
 a reader who had no part in it, from the plan, the flow scripts and the
 tables of the causes record, which added C8 to C18. That reader ran nothing.
-The table keeps each
+For release 1.2 the plan of the metal-only change was read by another reader
+with no part in it, from the plan, the RTL change, the stage's script, the
+sign-off configuration, the run records and the built layout files, which it
+compared read-only. That added E1 to E11. The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -274,9 +277,106 @@ failing case, its severity, the fix and the test or run that covers it.
      - It follows inverter pairs too, and the error names the flops that the
        walk missed.
      - Flow stops on a mismatch.
+   * - E1
+     - The plan said release 1.1's test patterns still fit. In capture the
+       new enable depends on ``u_reset.unit_rst_n[k]``, a scan flop, so a
+       pattern that loads it with 0 and ``control_enable`` with 0 now clocks
+       the transform's 152 control registers. Roughly one random-fill pattern
+       in four does so.
+     - high
+     - Chains and order are kept, and the expected responses must be
+       simulated again. The plan and the integration notes (Scan) say so.
+     - This review.
+   * - E2
+     - The frozen check's start is release 1.1 rebuilt by the current flow.
+       An edit to a flow script would rebuild a different layout, and the
+       check would pass against it. No checksum of release 1.1's layout was
+       committed.
+     - high
+     - The stage checks the sha256 of the final DEF against release 1.1's
+       before it starts. The GDS of the rebuild equals release 1.1's by a
+       layout comparison (only its header dates differ). The own mask
+       comparison checks every GDS layer against the start.
+     - Metal-only stage; own mask comparison.
+   * - E3
+     - Equivalence and the RTL check start after a reset of several edges,
+       so they cannot tell releases 1.1 and 1.2 apart, and the gate-level
+       runs sample four starts. The plan called these a proof for every
+       start.
+     - medium
+     - The plan names the reset clocking check as the proof for every
+       power-up state, and the other checks for what they show.
+     - Reset clocking check, in CI on both layouts.
+   * - E4
+     - The timing in the plan came from an older run, its hold figure was a
+       reset path into a register and not the gate's enable, and shift mode
+       and the figures before the change were missing. The slack of the
+       first path group was taken for the worst.
+     - medium
+     - The stage reports setup and hold into each ENA and through each
+       touched net, before and after, in both modes, as the worst over all
+       path groups.
+     - ``touched_paths.rpt``.
+   * - E5
+     - The plan's checks had not been run on the built files, which were
+       older than the working tree.
+     - medium
+     - The layout, views and sign-off were built again from the committed
+       files before the release.
+     - The release record.
+   * - E6
+     - The plan named no DRC, LVS or electrical check, and two weak drivers
+       now carry about 5 and 6 fF more.
+     - medium
+     - Sign-off's routing, DRC, LVS, antenna and electrical checks on the
+       patched GDS are named as acceptance.
+     - Sign-off.
+   * - E7
+     - The frozen check does not compare M1 to M3 wiring of untouched nets,
+       and nothing enforced that only the ten nets changed.
+     - medium
+     - The stage fails unless the nets whose wiring differs are exactly the
+       ones it routed again.
+     - Metal-only stage (seen to fail on a short list).
+   * - E8
+     - Group 19's M4 segment stays connected whichever of its spares are
+       cut, so the plan's reason for passing it over was not shown.
+     - low
+     - The plan now gives the trial: the router rebuilt group 19's tie net
+       and dropped an M4 segment with its V3 vias, which the frozen check
+       reported, because it routes whole nets.
+     - Frozen check.
+   * - E9
+     - The plan said both transforms kept stale pointers; the record shows
+       only the forward one did.
+     - low
+     - Corrected.
+     - This review.
+   * - E10
+     - The committed timing models were not renewed, and the integration
+       notes still said every spare output was open and named the final
+       stage for the views.
+     - low
+     - Models renewed; the notes give the used spares, the 500 left and the
+       stage of each view.
+     - Sign-off's rebuilt check.
+   * - E11
+     - The plan gave no revision register or wafer hold point, said M1
+       changed where only its via landings do, and gave group places that
+       did not match the spares report.
+     - low
+     - The notes say that a top carrying either release must keep two reset
+       edges, the plan holds wafers before V1 (M1 is unchanged at the mask),
+       and the places are the lower-left corners of the report.
+     - Own mask comparison.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the
 shared CORDIC's windows, area and utilization, the macros' fit in the
 floorplan, pin counts per edge, port budgets, the SRAM read paths, the clock
 gate enable paths, the half-load ratio given the idle one, and the SLVT cap.
+The reading of the metal-only change found sound its logic against the RTL
+and the netlist (both reset nets are their units' own, with the right
+polarity), the confinement of the layout change to ten nets on V1 to M3, the
+unchanged LEF and reset port path, the absence of glitches on the gated
+clocks, and the spares left in groups 18 and 26.

@@ -5,6 +5,19 @@ Integration notes
 and the FEC decoder (south). Both neighbours abut it. These notes give what
 the top needs to place, feed, clock and test it.
 
+Release 1.2 is release 1.1 with one metal-only change, so that one edge of
+``rst_n`` resets the block from any power-up state (see Reset). Cells,
+places, pins, the outline, the clock tree and every layer except V1, M2, V2
+and M3 are those of release 1.1. For the top this means:
+
+* The abstract is the same file, so floorplan, pins and supply are unchanged.
+* The timing models differ from release 1.1's by at most a tenth of a
+  picosecond, from the rerouted wires near the two changed clock gates.
+* ``rst_n`` needs one edge low instead of two.
+* Test patterns keep their chains and order, but their expected responses
+  must be simulated again (see Scan).
+* Four spares are used, and 500 remain (see Spare cells).
+
 Outline
 -------
 
@@ -130,7 +143,13 @@ runs at 200 MHz with ``scan_en`` high. Every clock gate passes the clock while
 ``scan_en`` is high. Reset is synchronous, so it needs no bypass in test.
 
 The chains differ from release 1.0 in length, inversion and order, so test
-patterns must be generated again. The hand-off folder carries the chain report
+patterns must be generated again. Release 1.2 keeps release 1.1's chains,
+order and inversion, so its patterns load and unload unchanged. Their
+expected responses must be simulated again on the release 1.2 netlist. In
+capture the transforms' control gates now also open when a pattern loads a 0
+into the unit's reset register (``u_reset.unit_rst_n[3]`` or ``[6]``), and
+their 152 control registers then capture reset values where release 1.1
+held them. The hand-off folder carries the chain report
 and the full order (one line per flop: chain, position from ``scan_in``,
 instance). The table is from the layout of the release 1.1 record; the hops
 are the Manhattan lengths from the pin to the first flop and from the last
@@ -181,6 +200,12 @@ Names are ``spare_<group>_<cell>``. The places below are the lower-left corners
 of each group's cells, as the final stage reports them (``spares.rpt``), on the
 layout of the release 1.1 record.
 
+Release 1.2 uses the inverter and the OR gate of groups 18 and 26 for the
+one-edge reset (see the description of the metal-only change). Those two
+groups keep their AND2, AOI22, BUF, NAND2, NOR2, OAI22, flop and clock gate,
+and the other 46 groups are complete, 500 cells in all. The metal-only stage
+lists the free cells of every group in ``metal_eco/spares.rpt``.
+
 =====  =======  ======  ====  =====  =======  ======  ====
 group  x, um    y, um   gate  group  x, um    y, um   gate
 =====  =======  ======  ====  =====  =======  ======  ====
@@ -217,16 +242,19 @@ One clock edge with ``rst_n`` low brings every unit to its reset state from
 any power-up state. The reset acts three edges after the port, and it forces
 open the clock gates above the registers that it clears. Release 1.1 needed
 the reset low on two consecutive edges, because the transforms' control gates
-opened only from the second one.
+opened only from the second one. The block has no revision register, so a top
+that may carry either release must keep giving two edges.
 
 Hand-off views
 --------------
 
 ``make views`` writes the block's views into ``build/fde_slice/views`` from
-the final routed database. Each corner's timing model is written in a layout
-session that loads that corner alone, with propagated clocks, the extracted
-parasitics and the functional constraints without their driving cells. The
-slow session also writes the abstract and the standalone constraints.
+the routed database of the metal-only change (stage ``metal_eco``), which is
+release 1.1's final database with the two reset edits. Each corner's timing
+model is written in a layout session that loads that corner alone, with
+propagated clocks, the extracted parasitics and the functional constraints
+without their driving cells. The slow session also writes the abstract and
+the standalone constraints.
 
 .. list-table::
    :header-rows: 1
@@ -237,31 +265,31 @@ slow session also writes the abstract and the standalone constraints.
      - written by
    * - ``fde_slice.gds``
      - layout merged with the standard cells
-     - final
-     - ``make final`` (``flow/gds.py``), copied by ``make views``
+     - metal_eco
+     - ``make metal_eco`` (``flow/gds.py``), copied by ``make views``
    * - ``fde_slice.lef``
      - abstract: outline, signal pins on M4 and M5, supply pins on M7,
-       obstructions on M1 to M7
-     - final
+       obstructions on M1 to M7; the same file as in release 1.1
+     - metal_eco
      - ``make views`` (``flow/views.tcl``)
    * - ``fde_slice_SS.lib``, ``fde_slice_TT.lib``, ``fde_slice_FF.lib``
      - timing model: input setup and hold, clock-to-output, clock insertion,
        outline area and leakage
-     - final, extracted, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+     - metal_eco, extracted, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C)
      - ``make views`` (``flow/views.tcl``, one session a corner)
    * - ``fde_slice.v``
      - netlist without tap cells
-     - final
-     - ``make final`` (``flow/final.tcl``), copied by ``make views``
+     - metal_eco
+     - ``make metal_eco`` (``flow/metal_eco.tcl``), copied by ``make views``
    * - ``fde_slice.spef``
      - extracted parasitics
-     - final
-     - ``make final`` (``flow/final.tcl``), copied by ``make views``
+     - metal_eco
+     - ``make metal_eco`` (``flow/metal_eco.tcl``), copied by ``make views``
    * - ``fde_slice_func.sdc``, ``fde_slice_shift.sdc``
      - constraints of both modes, with the port budgets against a reference
        register
-     - final, reference register chosen at SS
+     - metal_eco, reference register chosen at SS
      - ``make views`` (``flow/views.tcl``)
    * - ``fde_slice_scan_chains.rpt``, ``fde_slice_scan_order.txt``
      - each chain's length, ends and port hops; every flop in chain order
@@ -269,17 +297,17 @@ slow session also writes the abstract and the standalone constraints.
      - ``make cts`` (``flow/scan_order.tcl``), copied by ``make views``
    * - ``workload.power``, ``half_load.power``, ``idle.power``
      - standard-cell and memory power of the three bench runs
-     - final netlist, extracted, TT
+     - metal_eco netlist, extracted, TT
      - ``make own-power`` (``signoff/own/power.tcl``), copied by ``make views``
    * - ``power_ratios.txt``
      - idle and half-load power as shares of full load
-     - final netlist, extracted, TT
+     - metal_eco netlist, extracted, TT
      - ``make own-power`` (``signoff/own/power_ratio.py``), through
        ``make views``
    * - ``log/``
      - session logs, the tool's own abstract and the constraints that the
        models were timed with; not for hand-off
-     - final
+     - metal_eco
      - ``make views``
 
 Each LEF, Liberty and SDC file opens with a comment that names ``make views``.
