@@ -257,6 +257,22 @@ $(LAYOUT_DIR)/layout.png: $(METAL_ECO_STAMP) flow/picture.py
 	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
 	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The two edits of the metal-only change, close up: the spares and the gate in orange, the
+# rerouted nets' M2 in blue, M3 in red and vias in black.
+ECO_PICTURES := forward inverse
+ECO_BOX_forward := 50 29 84 40
+ECO_CELLS_forward := spare_18_INVx2 spare_18_OR2x2 u_fwd_fft.u_control_gate.u_icg
+ECO_BOX_inverse := 212 27 228 40
+ECO_CELLS_inverse := spare_26_INVx2 spare_26_OR2x2 u_inv_fft.u_control_gate.u_icg
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURES:%=$(LAYOUT_DIR)/eco_%.png)
+
+$(LAYOUT_DIR)/eco_%.png: $(METAL_ECO_STAMP) flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
+	  -rd nets="$$(tr '\n' ' ' < $(LAYOUT_DIR)/touched_nets.txt)" -rd box="$(ECO_BOX_$*)" -rd cells="$(ECO_CELLS_$*)" \
+	  -rd png=$@ -rd width_px=1200 > $(LAYOUT_DIR)/eco_picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco_picture_$*.log; exit 1; }
+
 # SIGN-OFF
 # The configuration names the files of build/fde_slice. Another build is signed off through a copy
 # beside it that names its own files.
