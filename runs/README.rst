@@ -180,6 +180,26 @@ column.
      - 0
      - 12,650
      - 53,169
+   * - ``reset-one-edge-1.1``
+     - 3a02c3e
+     - gate-level simulation with the one-edge reset case, 1 of 88 runs fails
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.2``, development build
+     - 1352580
+     - metal-only change, whole sign-off with record, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -8,8 +8,8 @@ fde_slice,excepted_endpoints,0
 fde_slice,exceptions,1
 fde_slice,hold_slack_ns,0.006948
 fde_slice,period_ns,0.909
-fde_slice,power_mw,63.4554
-fde_slice,setup_slack_ns,0.014945
-fde_slice,synth_cells,46905
+fde_slice,power_mw,63.4557
+fde_slice,setup_slack_ns,0.014955
+fde_slice,synth_cells,46373
 fde_slice,timed_endpoints,70723
-fde_slice,wire_length_um,289134
+fde_slice,wire_length_um,289256

@@ -10,10 +10,15 @@ with the refined phase. The 224 equalized symbols of each block leave in
 order with their decisions, one block every 512 cycles. The block is hardened
 flat on ASAP7 at 909 ps with nine memory macros in a 5:1 strip.
 
+Release 1.2 is release 1.1 with a metal-only change: one edge of `rst_n`
+now resets the block from any power-up state. Its layout is release 1.1's,
+rebuilt from that release's netlist, with four spare cells joined on V1, M2,
+V2 and M3 (`doc/metal_eco.rst`).
+
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
-Final layout of release 1.1 (the flow of commit ecb2fe5), drawn by
-`flow/picture.py` (`make picture`). West to east: the forward transform
+Final layout of release 1.2, drawn by `flow/picture.py` (`make picture`)
+from the patched DEF; the placement is release 1.1's. West to east: the forward transform
 (blue) with its delay memory on the south edge, the input stage and decoder
 (red, green) in the north rows under the input pins, the spectrum and weight
 memories on the south edge, the inverse transform (cyan) with its delay
@@ -21,33 +26,44 @@ memory on the north edge, the frequency-domain stage (purple), and the phase
 estimator (magenta) and output buffer (lime) beside the output memories.
 Grey cells are clock, scan, hold, repair and spare cells.
 
+![The forward transform's edit](doc/metal_eco_forward.png)
+
+![The inverse transform's edit](doc/metal_eco_inverse.png)
+
+The two edits of release 1.2, drawn by `flow/eco_picture.py`
+(`make eco-picture`): west, spares 18 and the forward transform's control
+gate over 34 um; east, spares 26 and the inverse transform's gate over 16 um.
+The used spares and the gate are orange, the rerouted nets' M2 blue, M3 red
+and their vias black.
+
 ## Targets and results
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on the layout of
-release 1.1, built by the flow of commit ecb2fe5, and from the project's own
-checks on that layout (`runs/release-1.1.rst`). On a clean checkout of the
-release commit 3a02c3e with an empty build folder, `make signoff` and the
-command's release run both gave SIGNOFF PASS on the same final DEF.
+release 1.2 and from the project's own checks on that layout
+(`runs/release-1.2.rst`), at commit 1352580. The release record names the
+release commit and its release run from a clean checkout.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +14.9 ps (SS), hold +6.9 ps (FF), both modes | sign-off slack |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +15.0 ps (SS), hold +6.9 ps (FF), both modes | sign-off slack |
 | sustained rate | one block per 512 cycles | 512 | bench `workload` |
 | latency, last input symbol to first output | 1,700 cycles | 1,649 | bench `workload` |
-| idle standard-cell power | 15% of full load | 10.5% (estimate) | own power check, final netlist, extracted, TT |
+| idle standard-cell power | 15% of full load | 10.5% (estimate) | own power check, patched netlist, extracted, TT |
 | half-load standard-cell power | 62% of full load | 57.1% (estimate) | same |
 | static IR drop per rail | 3% | 2.22% VSS, 1.96% VDD (estimate) | sign-off ir, fed at the top's M8 crossings |
 | SLVT share | 35% of cells | 7.6% | own figures |
 | starting utilization | 54% | 54.00% | own figures |
 | outline | 23,654 um2 | 23,653 um2 | sign-off goals |
-| placed cells | about 52,000 | 53,169, of them 504 spare cells (46,905 synthesized) | sign-off placement |
+| placed cells | about 52,000 | 53,169, of them 504 spare cells with 500 still free (46,905 synthesized in release 1.1) | sign-off placement |
 | routing layers | M1 to M7 | M2 to M7, no violation | sign-off routing |
 | local clock skew, both senses | 30 ps | 23.7 ps (SS 23.7 and 23.1, FF 23.3 and 23.7); sign-off's own figure 20.9 ps | own figures |
 | clock slew at the registers, TT | 60 ps | 50.0 ps | sign-off clocks |
 | port registers from the mean clock arrival | 30 ps | 5.2 ps | own figures |
 | scan | 16 chains | 16 chains of 862 or 863 flops, all shift | own scan check |
+| reset | one edge from any power-up state | all 568 registers that the reset clears are clocked on its first edge | own reset clocking check |
+| metal-only change | release 1.1's base layers | no cell added, removed, resized or moved; 10 nets rerouted; V1, M2, V2 and M3 changed | sign-off frozen, own mask comparison |
 | DRC and LVS | clean | clean | sign-off drc, lvs |
-| bench coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 75% of mutants | sign-off coverage and mutants (`runs/mutants.rst`) |
+| bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 100% and 75% of mutants | sign-off coverage and mutants (`runs/mutants.rst`) |
 
 The power and IR figures rest on the memories' typical-only views and the
 allowances of 1.0 and 1.6 mW per memory, so they are estimates.
@@ -56,10 +72,35 @@ allowances of 1.0 and 1.6 mW per memory, so they are estimates.
 own check passes, so the block is **signed off**. Nothing stands in
 `tb/pending` or `signoff/pending`.
 
-The RTL is frozen as of commit 5e84862. Since then only its assertions have
-changed (commit cb3cd16, after a simulation from an all-ones start fired
-them), which synthesis does not read. The bench and its vectors are locked
-with the specification's limits, and `signoff lock` holds them unchanged.
+Freeze note. The RTL was frozen as of commit 5e84862, and its assertions
+changed in commit cb3cd16. Release 1.2 changes it at one place, for a failing
+test and a report: the bench case `reset_one_edge` failed on release 1.1's
+final netlist from one of four starts, and the reset clocking check reported
+304 registers behind the transforms' control gates that one reset edge does
+not reach (`runs/reset-one-edge-1.1.rst`, `runs/reset-clocking-1.1-final.rpt`).
+Commit ca817f0 makes the control gate's enable `control_enable || !rst_n`,
+and commit 6e983d3 starts the RTL checks three edges after the first reset
+edge. The layout is frozen too: release 1.2's is release 1.1's final layout,
+rebuilt from release 1.1's netlist in `release/1.1`, with the metal-only
+change of the `metal_eco` stage. The bench and its ten original vectors are
+locked with the specification's limits, and `signoff lock` holds them
+unchanged; the vectors of `reset_one_edge` are new.
+
+### Release 1.2 against release 1.1
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets rerouted, masks changed | | 10; V1, M2, V2, M3 |
+| setup at SS, hold at FF, functional | +14.945, +6.948 ps | +14.955, +6.948 ps |
+| forward and inverse gate enable, setup at SS (flow's extraction) | +593.2, +550.2 ps | +391.7, +354.2 ps |
+| forward and inverse gate enable, hold at FF (flow's extraction) | +90.1, +126.0 ps | +140.2, +145.7 ps |
+| wire length | 289,134 um | 289,256 um |
+| full-load standard-cell power, TT | 29.41 mW | 29.41 mW |
+| idle and half-load ratios | 10.5%, 57.1% | 10.5%, 57.1% |
+| IR drop | 2.22% | 2.22% |
+| registers that one reset edge reaches | 264 of 568 | 568 of 568 |
+| spare cells free | 504 | 500 |
 
 ### Release 1.1 against release 1.0
 
@@ -87,19 +128,26 @@ and supply pins are unchanged, and so is the abstract.
 |---|---|---|---|
 | 1.0 | 57d9a93 | 2026-12-20 | first signed-off release: RTL, bench, constraints of both modes, flow, views |
 | 1.1 | 3a02c3e | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
+| 1.2 | named in `runs/release-1.2.rst` | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
-copy of the repository, so nothing depends on it. A release is rebuilt from its commit alone, with
-an empty build folder, for example for release 1.0:
+copy of the repository, so nothing depends on it. A release is rebuilt from
+its commit alone, with an empty build folder, for example for release 1.1:
 
-    git checkout 57d9a93
-    mkdir -p /var/cache/fde_1.0 && ln -sfn /var/cache/fde_1.0 build
+    git checkout 3a02c3e
+    mkdir -p /var/cache/fde_1.1 && ln -sfn /var/cache/fde_1.1 build
     make signoff
 
-Done so on 2026-12-21, beside the specification's lock that now also holds
-the bench, this gave SIGNOFF PASS with 30 checks and every own check of that
-commit, on the same final DEF as the release 1.0 record
-(`runs/release-1.0.rst`).
+and likewise with 57d9a93 for release 1.0. Done so on 2026-12-21, beside
+the specification's lock as it stands for release 1.2, release 1.1 gave
+SIGNOFF PASS with 30 checks and every own check of its commit, on the same
+final DEF as its release build. Release 1.0, rebuilt so at the end of release 1.1's work, gave
+SIGNOFF PASS with 30 checks and every own check on the same final DEF as its
+record (`runs/release-1.0.rst`), and its lock check passes beside the
+current lock. Release
+1.2 needs no older commit: `release/1.1` holds release 1.1's netlist, and its
+final stage rebuilds release 1.1's DEF, whose sha256 the metal-only stage
+checks before it starts.
 
 ## Open items and known weaknesses
 
@@ -109,7 +157,7 @@ commit, on the same final DEF as the release 1.0 record
 - Of the 1,994 hold-repair cells, about 800 serve the memories' inputs,
   whose hold time no clock change removes, and about 170 the input ports,
   whose budget allows a zero minimum delay at the mean clock arrival.
-- Setup slack at SS is +14.9 ps, against 27.0 ps in release 1.0.
+- Setup slack at SS is +15.0 ps, against 27.0 ps in release 1.0.
 - The ECO's hold margin of 5.5 ps covers the largest difference between the
   flow's extraction and sign-off measured on three layouts (5.03 ps). A
   layout with a larger outlier would fail hold at sign-off and need the
@@ -127,8 +175,19 @@ commit, on the same final DEF as the release 1.0 record
 - Capture in the test mode runs at the 200 MHz test clock; there is no
   capture at speed.
 - The hand-off constraints' budgets reference one register chosen at SS.
-- After power-up `rst_n` must be low on at least two edges (see the
-  interface description).
+- Release 1.1's test patterns load and unload unchanged in release 1.2,
+  but their expected responses must be simulated again (integration notes,
+  Scan).
+- The forward transform's edit takes about 90 um of new wire, because the
+  spare group beside its gate has its tie net on M4.
+- The RTL checks start three edges after the first reset edge, and the
+  random-start bench run uses one seed; the reset clocking check, which
+  covers every power-up state, stands for the reset.
+- Equivalence and the RTL check start from a reset of several edges, so they
+  prove release 1.2's netlist to be the new design but do not tell it from
+  release 1.1's.
+- The block has no revision register, so a top that may carry release 1.1
+  must keep giving two reset edges.
 - The vectoring CORDIC always returns an even angle, so bit 0 of every phase
   is constant.
 
@@ -141,7 +200,7 @@ commit, on the same final DEF as the release 1.0 record
 | memories | 7 x fakeram7_256x32, 2 x fakeregfile_128x64 |
 | deconvolution taps (`ICI_TAPS`) | 1, chosen from the trial synthesis (`runs/size-trial.rst`) |
 | clock latency at SS | 371 ps mean at the registers (362 to 380) |
-| spare cells | 504 in 48 groups, listed in the integration notes |
+| spare cells | 504 in 48 groups, listed in the integration notes; 500 free after release 1.2 |
 | flops | 13,795 |
 
 ## Using the repository
@@ -153,13 +212,14 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-test and vectors, bench with coverage and mutants, flow through placement, floorplan and constraint checks, equivalence, early sign-off |
-| `make final` | every stage from synthesis to the routed database, DEF and GDS |
+| `make ci` | the test command that CI runs: model self-test and vectors, bench with coverage and mutants, the whole layout with the metal-only change, floorplan and constraint checks, equivalence of the patched netlist, the reset clocking check on both layouts, early sign-off |
+| `make final` | release 1.1's layout from its netlist: every stage to the routed database, DEF and GDS |
+| `make metal_eco` | the metal-only change on that layout: patched database, DEF, GDS, netlist and SPEF |
 | `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of both modes, power reports |
 | `make views-check` | the views read as the top reads them, against the block's own timing |
-| `make picture` | the layout picture |
-| `make own-checks` | the own checks: scan shift, reset unknowns, power ratios, layout figures |
+| `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits |
+| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, mask comparison, power ratios, layout figures |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `build/` is a link to a folder outside the checkout. Each stage is rebuilt
@@ -171,6 +231,8 @@ only when the content of its inputs changes.
 - `doc/interface.rst`: ports, packets and every rule seen at the ports
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: pins, clock, power, scan and spare cells for the top
+- `doc/metal_eco.rst`: the metal-only change of release 1.2
+- `release/`: release 1.1's netlist, from which the layout is rebuilt
 - `runs/`: the table of runs and a record of each run that decided something
 - `views/`: the abstract and the Liberty models of the signed-off layout, as
   `make views` writes them; sign-off holds them equal to the rebuilt ones
