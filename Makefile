@@ -287,7 +287,7 @@ $(dir $(BUILD))signoff/$(DESIGN).toml: signoff/$(DESIGN).toml
 # --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: metal_eco views $(SIGNOFF_CONFIG)
+signoff: synth metal_eco views $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) --no-print-directory OWN_STAGE=metal_eco OWN_DIR=$(dir $(BUILD))own own-checks
 	exit $$(cat $(SIGNOFF_OUT).status)

@@ -125,7 +125,8 @@ files, layer by layer::
 
 With M3 left off the allowed list the same comparison failed, naming M3.
 The reset clocking check passed on the patched netlist (568 registers
-judged, none failing), and equivalence with the resynthesised RTL passed in
+judged, none failing; ``reset-clocking-1.2-patched.rpt``, and the whole mask
+comparison is ``mask-compare-1.2.rpt``), and equivalence with the resynthesised RTL passed in
 eqcheck and in sign-off. The equivalence and RTL checks start from a reset of
 several edges, so they prove the patched netlist to be the new design but do
 not tell it from release 1.1; the reset clocking check is the proof for
@@ -210,9 +211,15 @@ the development build's record run.
    * - placed cells, spares included
      - 53,169, 504 spares
      - 53,169, 500 spares free
-   * - hold-repair cells
-     - 1,994
-     - 1,994
+   * - hold-repair cells, of them on scan inputs
+     - 1,994, 269
+     - 1,994, 269
+   * - trunk at SS, delay-chain cells, flops on other leaves than their chain successor
+     - 150.9 ps, 472, 907 of 13,779
+     - unchanged
+   * - scan chain wire, pin to pin
+     - 37.4 mm
+     - unchanged
    * - setup at SS and hold at FF, functional mode
      - +14.945 and +6.948 ps
      - +14.955 and +6.948 ps
@@ -262,8 +269,10 @@ the development build's record run.
      - 10 runs, 80 gate-level runs
      - 12 runs, 96 gate-level runs
 
-The synthesis netlist of the current RTL, which equivalence takes as its
-reference, has 46,373 cells against 46,905 for release 1.1's, since a new
+The figures marked unchanged were not measured again: they follow from the
+cells, places, clock tree and chains, which the frozen check holds equal to
+release 1.1's. The synthesis netlist of the current RTL, which equivalence
+takes as its reference, has 46,373 cells against 46,905 for release 1.1's, since a new
 synthesis draws its own structure. The layout's cells are release 1.1's.
 
 Worst paths

@@ -32,7 +32,7 @@ own-scan: $(OWN_CELL_MODELS)
 # UNKNOWNS AFTER RESET
 OWN_XSIM_STIMULUS := tests/cases/reset/stim.hex
 
-own-xsim: $(OWN_CELL_MODELS)
+own-xsim: $(OWN_CELL_MODELS) synth
 	@export SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)"; status=0; \
 	bash signoff/own/reset_x.sh rtl $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) $(RTL_FILES) || status=1; \
 	bash signoff/own/reset_x.sh synth $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(SYNTH_DIR)/$(DESIGN).v || status=1; \
@@ -50,7 +50,7 @@ own_reset_check = timeout $(OWN_TIMEOUT) python3 signoff/own/reset_clocking.py $
   --name $(1) --report $(OWN_RESET_DIR)/$(1).rpt \
   || { [ $$? -ne 124 ] || echo "FAIL reset_clocking timed out on the $(1) netlist"; status=1; }
 
-own-reset:
+own-reset: synth
 	@mkdir -p $(OWN_RESET_DIR)
 	@status=0; \
 	bash signoff/own/reset_clocking_test.sh $(OWN_RESET_DIR)/selftest $(SLOW_LIB_FILES) \
