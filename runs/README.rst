@@ -200,6 +200,16 @@ column.
      - 0
      - 12,650
      - 53,169
+   * - ``release-1.2``
+     - d055370
+     - whole sign-off and release run, clean checkout, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -184,9 +184,42 @@ PASS with 31 checks, the record among them.
 Release run
 -----------
 
-Release 1.2 is the commit that first carries this record. A clean checkout
-of it, with an empty build folder, is signed off by ``make signoff`` and by
-the command's release run; their results follow here once made.
+Release 1.2 is commit d055370. A clean checkout of that commit beside the
+specification's lock, with an empty build folder, was built and signed off
+twice: ``make signoff``, then ``signoff run signoff/fde_slice.toml --release``
+with its own output folder::
+
+    make signoff
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       21 of 21 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 227 s
+    PASS  gatesim      24 of 24 items passed, 473 s
+    PASS  rtl          7 of 7 items passed, 749 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+
+    signoff run signoff/fde_slice.toml --release
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       21 of 21 items passed, 227 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+
+The release run's report marks the release bars as met.
+
+Every own check passed there, with the figures of the development build. The
+build took 21 minutes. Its final DEF is release 1.1's byte for byte (the
+stage checks its sha256) and its patched DEF is the development build's byte
+for byte. CI (``.ci/run``) passed on a fresh clone with an empty HOME in
+12 to 14 minutes (at d055370 and at f9a5a82).
+
+A first clean checkout, of commit f9a5a82, failed gatesim, size, equiv and
+record, and the own reset checks could not read the synthesis netlist. Since
+the floorplan reads release 1.1's netlist, ``make signoff`` no longer asked
+for synthesis of the current RTL, which the development build had from
+earlier runs. Commit d055370 makes ``make signoff`` and the own checks that
+read it build it.
 
 
 Release 1.1 against release 1.2
@@ -194,14 +227,15 @@ Release 1.1 against release 1.2
 
 Both columns are sign-off's and the own checks' figures on each release's
 layout: release 1.1 from its release build of 3a02c3e, release 1.2 from
-the development build's record run.
+the development build's record run, whose patched DEF the release build
+reproduced byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1, 3a02c3e
-     - release 1.2
+     - release 1.2, d055370
    * - cells added, removed, resized, moved
      -
      - 0, 0, 0, 0

@@ -40,8 +40,9 @@ and their vias black.
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on the layout of
 release 1.2 and from the project's own checks on that layout
-(`runs/release-1.2.rst`), at commit 1352580. The release record names the
-release commit and its release run from a clean checkout.
+(`runs/release-1.2.rst`), at commit 1352580. On a clean checkout of the
+release commit d055370 with an empty build folder, `make signoff` and the
+command's release run both gave SIGNOFF PASS on the same patched DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -128,7 +129,7 @@ and supply pins are unchanged, and so is the abstract.
 |---|---|---|---|
 | 1.0 | 57d9a93 | 2026-12-20 | first signed-off release: RTL, bench, constraints of both modes, flow, views |
 | 1.1 | 3a02c3e | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
-| 1.2 | named in `runs/release-1.2.rst` | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
+| 1.2 | d055370 | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
