@@ -102,7 +102,7 @@ FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
 METAL_ECO_STAMP = $(METAL_ECO_DIR)/.key-$(METAL_ECO_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
 
-.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-reset model-check tools clean
+.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-layout ci-reset model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -327,7 +327,11 @@ ci-reset: synth metal_eco
 	cat $(BUILD)/ci/reset_final.txt
 	grep -q '^FAIL reset_clocking .* final netlist$$' $(BUILD)/ci/reset_final.txt
 
-ci: tools model-check ci-signoff checks equiv ci-reset early
+# The bench, coverage and mutants run beside the layout, which they do not read.
+ci: tools model-check
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-layout
+
+ci-layout: checks equiv ci-reset early
 
 clean:
 	rm -rf $(BUILD)

@@ -212,7 +212,9 @@ Every own check passed there, with the figures of the development build. The
 build took 21 minutes. Its final DEF is release 1.1's byte for byte (the
 stage checks its sha256) and its patched DEF is the development build's byte
 for byte. CI (``.ci/run``) passed on a fresh clone with an empty HOME in
-12 to 14 minutes (at d055370 and at f9a5a82).
+12 to 14 minutes (at d055370 and at f9a5a82). Since the next commit, CI
+runs the bench, coverage and mutants beside the layout, and took 7 minutes
+on a fresh clone.
 
 A first clean checkout, of commit f9a5a82, failed gatesim, size, equiv and
 record, and the own reset checks could not read the synthesis netlist. Since
