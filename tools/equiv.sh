@@ -26,7 +26,11 @@ rtl=()
 for file in $RTL_FILES; do
   rtl+=("$root/$file")
 done
-gatesyn ref --top "$DESIGN_NAME" "${libs[@]}" --remove-port scan_out \
+defines=()
+for name in ${RTL_DEFINES:-}; do
+  defines+=(-D "$name")
+done
+gatesyn ref --top "$DESIGN_NAME" "${defines[@]}" "${libs[@]}" --remove-port scan_out \
   --findings in/findings.txt -o in/reference.v "${rtl[@]}" > reference.log 2>&1
 python3 "$root/tools/remove_ports.py" scan_out < "$netlist" > in/netlist.v
 cp -r "$stages" in/stages

@@ -18,6 +18,10 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
 # DESIGN
+# A level's defines, such as the speed grade's, select its RTL.
+foreach name $::env(RTL_DEFINES) {
+  read_rtl -define $name
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
 
 # Every unit stays a module of its own so that cells carry the unit in their names.
