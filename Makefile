@@ -1,5 +1,23 @@
 DESIGN := fde_slice
-BUILD := build/$(DESIGN)
+
+# LEVELS
+# Two levels build from the same RTL. fde_slice is release 1.2: release 1.1's layout, rebuilt from
+# release 1.1's RTL, with the metal-only change on it. fde_slice_1g25 is the 1.25 GHz speed grade:
+# the RTL with the define FDE_1G25, laid out afresh in release 1.2's die and core. LEVEL selects one.
+LEVEL ?= fde_slice
+ifeq ($(LEVEL),fde_slice)
+DESIGN_JSON := design.json
+FLOORPLAN_FROM := released
+LAYOUT_STAGE := metal_eco
+else ifeq ($(LEVEL),fde_slice_1g25)
+DESIGN_JSON := design_1g25.json
+FLOORPLAN_FROM := synth
+LAYOUT_STAGE := final
+else
+$(error LEVEL is fde_slice or fde_slice_1g25, not $(LEVEL))
+endif
+export LEVEL
+BUILD := build/$(LEVEL)
 
 export DESIGN_NAME := $(DESIGN)
 export THREADS := 8
@@ -39,7 +57,11 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* D
 export SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 
 # DESIGN
-export RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+export RTL_FILES := $(call design_key,files)
+export RTL_DEFINES := $(call design_key,defines)
+# The functional period in ps, which the constraints read; the specification's for each level.
+export CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN_JSON))
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -62,33 +84,43 @@ export TRIM_DIR := $(BUILD)/trim
 export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
 export METAL_ECO_DIR := $(BUILD)/metal_eco
-export LAYOUT_DIR := $(METAL_ECO_DIR)
+export LAYOUT_DIR := $(BUILD)/$(LAYOUT_STAGE)
 export VIEWS_DIR := $(BUILD)/views
+# Each level's views carry its name; the cell in them is the design's, so that the top takes
+# either grade without a change to its netlist.
+export VIEW_NAME := $(LEVEL)
 export CHECK_DIR := $(BUILD)/check
 export EQUIV_DIR := $(BUILD)/equiv
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
+FLOW_COMMON := flow/settings.tcl flow/settings_1g25.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
-  $(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
-# The layout is release 1.1's, built by that release's flow from its synthesis netlist, which is
-# kept in release/. The metal-only change follows the final stage. Synthesis of the current RTL
-# gives the reference netlist for equivalence.
-RELEASED_NETLIST := release/1.1/$(DESIGN).v.xz
-RELEASED_KEY := $(call key,$(RELEASED_NETLIST),)
+  $(SYNTH_SETTINGS) $(RTL_DEFINES) $(CLOCK_PERIOD_PS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
+# Release 1.2's layout is release 1.1's, rebuilt by the same flow from release 1.1's RTL: a copy of
+# the RTL with the patch in eco/ applied, which takes the one-edge reset fix and its assertions back
+# out. The metal-only change follows the final stage. Synthesis of the RTL itself gives the
+# reference netlist for equivalence.
+RELEASED_PATCH := eco/release-1.1.patch
+RELEASED_KEY := $(call key,$(RELEASED_PATCH) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
+  $(SYNTH_SETTINGS) $(CLOCK_PERIOD_PS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
+# The floorplan reads release 1.1's netlist for fde_slice and the synthesis netlist for the grade.
+FLOORPLAN_FROM_KEY := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_KEY),$(SYNTH_KEY))
+export FLOORPLAN_NETLIST := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_DIR)/synth,$(SYNTH_DIR))/$(DESIGN).v
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/supply_pins.tcl flow/scan_swap.tcl,$(RELEASED_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS))
+  flow/supply_pins.tcl flow/scan_swap.tcl,$(FLOORPLAN_FROM_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS) $(LEVEL))
 PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
-  flow/report_timing.tcl,$(FLOORPLAN_KEY))
-CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl,$(PLACE_KEY))
+  flow/report_timing.tcl flow/report_causes.tcl,$(FLOORPLAN_KEY))
+CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl \
+  flow/report_causes.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(FLOW_COMMON) flow/route.tcl flow/report_timing.tcl,$(CTS_KEY))
 TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
 FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
 METAL_ECO_KEY := $(call key,$(FLOW_COMMON) flow/metal_eco.tcl flow/wire_changes.py flow/gds.py,$(FINAL_KEY))
-VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(METAL_ECO_KEY) $(TYPICAL_LIB_FILES))
+LAYOUT_KEY := $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_KEY),$(FINAL_KEY))
+VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(LAYOUT_KEY) $(TYPICAL_LIB_FILES))
 
 SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
 RELEASED_STAMP = $(RELEASED_DIR)/.key-$(RELEASED_KEY)
@@ -101,11 +133,12 @@ ECO_STAMP = $(ECO_DIR)/.key-$(ECO_KEY)
 FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
 METAL_ECO_STAMP = $(METAL_ECO_DIR)/.key-$(METAL_ECO_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
+LAYOUT_STAMP = $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_STAMP),$(FINAL_STAMP))
 
 .PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-layout ci-reset model-check tools clean
 
 tools:
-	@for command in $(TOOL_COMMANDS) signoff python3; do \
+	@for command in $(TOOL_COMMANDS) signoff python3 patch klayout; do \
 	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
@@ -130,11 +163,13 @@ $(SYNTH_DIR)/.key-%:
 
 $(RELEASED_DIR)/.key-%:
 	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
-	python3 -c 'import lzma, shutil, sys; shutil.copyfileobj(lzma.open(sys.argv[1]), sys.stdout.buffer)' \
-	  $(RELEASED_NETLIST) > $(RELEASED_DIR)/$(DESIGN).v
+	cp --parents $(RTL_FILES) $(RELEASED_DIR)/
+	patch --quiet --no-backup-if-mismatch -d $(RELEASED_DIR) -p1 < $(RELEASED_PATCH)
+	SYNTH_DIR=$(RELEASED_DIR)/synth RTL_FILES="$(RTL_FILES:%=$(RELEASED_DIR)/%)" RTL_DEFINES= \
+	  $(RUN_SYNTH) > $(RELEASED_DIR)/synth.log 2>&1 || { tail -30 $(RELEASED_DIR)/synth.log; exit 1; }
 	touch $@
 
-$(FLOORPLAN_DIR)/.key-%: | $(RELEASED_STAMP)
+$(FLOORPLAN_DIR)/.key-%: | $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_STAMP),$(SYNTH_STAMP))
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
 	$(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	touch $@
@@ -198,18 +233,18 @@ view_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TY
 run_view = VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SDC=$(VIEWS_DIR)/log/model.sdc $(2) \
   $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/log/views_$(1).log)
 
-$(VIEWS_DIR)/.key-%: | $(METAL_ECO_STAMP)
+$(VIEWS_DIR)/.key-%: | $(LAYOUT_STAMP)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/log
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/log/model.sdc
 	$(call run_view,SS,VIEW_ABSTRACT=1)
 	$(call run_view,TT)
 	$(call run_view,FF)
 	cp $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).v $(LAYOUT_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
-	cp $(CTS_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(DESIGN)_scan_chains.rpt
-	cp $(CTS_DIR)/scan_order.txt $(VIEWS_DIR)/$(DESIGN)_scan_order.txt
-	$(MAKE) --no-print-directory OWN_STAGE=metal_eco own-power > $(VIEWS_DIR)/power_ratios.txt \
+	cp $(CTS_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(VIEW_NAME)_scan_chains.rpt
+	cp $(CTS_DIR)/scan_order.txt $(VIEWS_DIR)/$(VIEW_NAME)_scan_order.txt
+	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) own-power > $(VIEWS_DIR)/power_ratios.txt \
 	  || ! grep -q 'not measured' $(VIEWS_DIR)/power_ratios.txt
-	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/metal_eco/%.power) $(VIEWS_DIR)/
+	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/$(LAYOUT_STAGE)/%.power) $(VIEWS_DIR)/
 	cat $(VIEWS_DIR)/power_ratios.txt
 	touch $@
 
@@ -253,7 +288,7 @@ PICTURE_WIDTH := 1200
 
 picture: $(LAYOUT_DIR)/layout.png
 
-$(LAYOUT_DIR)/layout.png: $(METAL_ECO_STAMP) flow/picture.py
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_STAMP) flow/picture.py
 	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
 	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -274,22 +309,31 @@ $(LAYOUT_DIR)/eco_%.png: $(METAL_ECO_STAMP) flow/eco_picture.py
 	  -rd png=$@ -rd width_px=1200 > $(LAYOUT_DIR)/eco_picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco_picture_$*.log; exit 1; }
 
 # SIGN-OFF
-# The configuration names the files of build/fde_slice. Another build is signed off through a copy
-# beside it that names its own files.
-SIGNOFF_CONFIG := $(if $(filter build/$(DESIGN),$(BUILD)),signoff/$(DESIGN).toml,$(dir $(BUILD))signoff/$(DESIGN).toml)
-SIGNOFF_OUT := $(dir $(BUILD))signoff/$(DESIGN)
+# Each level's configuration names the files of build/LEVEL. Another build is signed off through a
+# copy beside it that names its own files.
+SIGNOFF_CONFIG := $(if $(filter build/$(LEVEL),$(BUILD)),signoff/$(LEVEL).toml,$(dir $(BUILD))signoff/$(LEVEL).toml)
+SIGNOFF_OUT := $(dir $(BUILD))signoff/$(LEVEL)
 
-$(dir $(BUILD))signoff/$(DESIGN).toml: signoff/$(DESIGN).toml
+$(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 	mkdir -p $(@D)
-	sed 's|build/$(DESIGN)/|$(BUILD)/|' $< > $@
+	sed 's|build/$(LEVEL)/|$(BUILD)/|' $< > $@
 
 # The own checks run whatever the verdict, which is kept for the end. SIGNOFF_FLAGS passes
-# --record or --release to the command.
+# --record or --release to the command. make signoff signs off both levels, one after the other;
+# make signoff-level signs off the level that LEVEL names.
 SIGNOFF_FLAGS ?=
+LEVELS := fde_slice fde_slice_1g25
+OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks)
 
-signoff: synth metal_eco views $(SIGNOFF_CONFIG)
+.PHONY: signoff-level
+signoff:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; exit $$status
+
+signoff-level: synth $(LAYOUT_STAGE) views $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory OWN_STAGE=metal_eco OWN_DIR=$(dir $(BUILD))own own-checks
+	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) own-checks
 	exit $$(cat $(SIGNOFF_OUT).status)
 
 # CHECKS
@@ -304,11 +348,11 @@ check-floorplan: place
 
 checks: check-flow check-floorplan
 
-equiv: synth metal_eco
+equiv: synth $(LAYOUT_STAGE)
 	$(RUN_EQUIV)
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
 
 # The model holds itself to first principles, and the committed vectors must be what it writes.
 model-check:
@@ -317,19 +361,28 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
-# The reset check must fail on release 1.1's final netlist and pass on the patched one.
-ci-reset: synth metal_eco
+# The reset check must fail on release 1.1's final netlist and pass on the patched one. The grade's
+# own layout must pass it.
+ci-reset: synth $(LAYOUT_STAGE)
 	mkdir -p $(BUILD)/ci
-	$(MAKE) --no-print-directory OWN_STAGE=metal_eco OWN_DIR=$(BUILD)/ci/own own-reset
+	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) OWN_DIR=$(BUILD)/ci/own own-reset
+ifeq ($(LAYOUT_STAGE),metal_eco)
 	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(BUILD)/ci/own own-reset > $(BUILD)/ci/reset_final.txt || true
 	cat $(BUILD)/ci/reset_final.txt
 	grep -q '^FAIL reset_clocking .* final netlist$$' $(BUILD)/ci/reset_final.txt
+endif
 
-# The bench, coverage and mutants run beside the layout, which they do not read.
+# Both levels' bench, coverage and mutants run beside their layouts, which they do not read.
 ci: tools model-check
-	$(MAKE) --no-print-directory -j2 ci-signoff ci-layout
+	$(MAKE) --no-print-directory -j4 $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-layout-%)
+
+ci-signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* ci-signoff
+
+ci-layout-%:
+	$(MAKE) --no-print-directory LEVEL=$* ci-layout
 
 ci-layout: checks equiv ci-reset early
 

@@ -1,7 +1,14 @@
 # Units are ps and fF, as in the ASAP7 libraries.
 
 # CLOCK
-create_clock -name clk -period 909 [get_ports clk]
+# The period is the level's: 909 ps for fde_slice, and 800 ps for its 1.25 GHz grade fde_slice_1g25,
+# whose flow and sign-off configuration set CLOCK_PERIOD_PS.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set clock_period $::env(CLOCK_PERIOD_PS)
+} else {
+  set clock_period 909
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] report_causes.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set out $::env(CTS_DIR)
@@ -349,6 +350,69 @@ foreach round {1 2 3} {
 }
 detailed_placement
 
+# MEAN ARRIVAL
+# Where the level gives a mean arrival at the registers for the slow corner (the arrival to which
+# the top balances its tree and from which the port budgets count), delay buffers at the pin,
+# ahead of the first trunk buffer, shift every sink alike until the mean lies within half a step of
+# it. Each drives only the next buffer's input beside it, so it adds about one step.
+proc register_mean {table} {
+  upvar #0 $table arrivals
+  set sum 0.0
+  set count 0
+  foreach pin [array names arrivals] {
+    if {[string match SDF* [[[$pin getInst] getMaster] getName]]} {
+      set sum [expr {$sum + $arrivals($pin)}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+if {[info exists ::env(CTS_MEAN_ARRIVAL)]} {
+  set root_delays 0
+  while 1 {
+    measure_arrivals {estimate_parasitics -placement}
+    set mean [register_mean arrival]
+    puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast, %d root delay buffers" \
+      $mean [register_mean arrival_fast] $root_delays]
+    if {$::env(CTS_MEAN_ARRIVAL) - $mean < $::env(CTS_DELAY_STEP) / 2.0} {
+      break
+    }
+    set trunk [$block findInst clock_trunk_1]
+    set input [[$trunk findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_root_delay_$root_delays]
+    set delay_net [odb::dbNet_create $block clock_root_delay_${root_delays}_clk]
+    $delay_net setSigType CLOCK
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $delay_net
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delay_net
+    lassign [$trunk getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    detailed_placement
+    incr root_delays
+  }
+  # The last delay buffer then takes the trim flavour that brings the slow mean nearest the target.
+  if {$root_delays > 0} {
+    set delay [$block findInst clock_root_delay_[expr {$root_delays - 1}]]
+    set best [[$delay getMaster] getName]
+    set best_miss [expr {abs($::env(CTS_MEAN_ARRIVAL) - $mean)}]
+    foreach {master step} $::env(CTS_DELAY_TRIM) {
+      $delay swapMaster [[ord::get_db] findMaster $master]
+      measure_arrivals {estimate_parasitics -placement}
+      set trial [register_mean arrival]
+      puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast with %s as the last root delay" \
+        $trial [register_mean arrival_fast] $master]
+      if {abs($::env(CTS_MEAN_ARRIVAL) - $trial) < $best_miss} {
+        set best $master
+        set best_miss [expr {abs($::env(CTS_MEAN_ARRIVAL) - $trial)}]
+      }
+    }
+    $delay swapMaster [[ord::get_db] findMaster $best]
+    puts "clock tree: the last root delay buffer is $best"
+  }
+}
+
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
@@ -358,6 +422,7 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $out/clock_skew.rpt
 report_stage_timing $out cts_built
+report_causes $out cts_built
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -4,7 +4,7 @@ set out $::env(FLOORPLAN_DIR)
 
 read_physical
 read_corners
-read_verilog $::env(RELEASED_DIR)/$::env(DESIGN_NAME).v
+read_verilog $::env(FLOORPLAN_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FUNC)
 
@@ -36,10 +36,15 @@ set site_width [um [$site getWidth]]
 
 # The core height is a whole number of row pairs, so that both supplies end on a full rail.
 set row_pair [expr {2 * [um [$site getHeight]]}]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$row_pair * round($core_width * $::env(CORE_ASPECT_RATIO) / $row_pair)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[info exists ::env(CORE_SIZE)]} {
+  # A fixed core, in microns, whose utilization is then a result.
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+  set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+  set core_height [expr {$row_pair * round($core_width * $::env(CORE_ASPECT_RATIO) / $row_pair)}]
+  set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] report_causes.tcl]
 
 set out $::env(PLACE_DIR)
 load_stage $::env(FLOORPLAN_DIR)/$::env(DESIGN_NAME).odb
@@ -23,6 +24,7 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_stage_timing $out global
+report_causes $out global
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs
@@ -43,6 +45,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_timing $out repaired
+report_causes $out repaired
 report_stage_cells $out repaired
 report_design_area > $out/area.rpt
 

@@ -129,3 +129,9 @@ foreach flavour {L R SL} {
 # hold at most 5.03 ps worse than this flow's extraction (see the hold margins).
 set ::env(ECO_SETUP_MARGIN) 0.0                  ;# ps
 set ::env(ECO_HOLD_MARGIN) 5.5                   ;# ps
+
+# LEVEL
+# The 1.25 GHz grade takes these settings and then its own.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_1g25"} {
+  source [file join [file dirname [info script]] settings_1g25.tcl]
+}

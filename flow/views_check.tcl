@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set views $::env(VIEWS_DIR)
 set out $::env(VIEWS_CHECK_DIR)
 set design $::env(DESIGN_NAME)
+set view $::env(VIEW_NAME)
 set corner $::env(VIEW_CORNER)
 set side $::env(VIEW_SIDE)
 
@@ -16,9 +17,9 @@ proc read_text {path} {
 # Lines of the hand-off constraints whose commands are named, so that the block and the top are
 # timed under the same clock, loads and case analysis.
 proc handoff_lines {mode commands} {
-  global views design
+  global views design view
   set kept {}
-  foreach line [split [read_text $views/${design}_$mode.sdc] \n] {
+  foreach line [split [read_text $views/${view}_$mode.sdc] \n] {
     if {[lindex [regexp -inline {^\w+} $line] 0] in $commands} {
       lappend kept $line
     }
@@ -112,8 +113,8 @@ switch $side {
     close $file
 
     read_lef $::env(TECH_LEF)
-    read_lef $views/$design.lef
-    read_liberty $views/${design}_$corner.lib
+    read_lef $views/$view.lef
+    read_liberty $views/${view}_$corner.lib
     read_verilog $top_file
     link_design ${design}_top
 
@@ -213,7 +214,7 @@ switch $side {
     link_design $design
     read_spef $views/$design.spef
     set mode $::env(VIEW_MODE)
-    read_sdc $views/${design}_$mode.sdc
+    read_sdc $views/${view}_$mode.sdc
 
     with_output_to_variable setup {report_worst_slack -max -digits 1}
     with_output_to_variable hold {report_worst_slack -min -digits 1}

@@ -15,6 +15,10 @@ proc near {a b {tolerance 0.01}} {
 # TARGETS
 # The floorplan and scan targets of the specification, independent of the flow's settings.
 set target_utilization 0.54
+# The 1.25 GHz grade takes release 1.2's core, so its starting utilization is a result, bounded
+# from above so that placement stays routable (see the grade's plan).
+set target_core {330.048 66.420}
+set target_utilization_max 0.57
 set target_aspect 5.0
 set target_halo 2.0
 set target_channel 5.0
@@ -47,7 +51,12 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # SETTINGS
-if {$::env(CORE_UTILIZATION) != $target_utilization} {
+set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
+if {$grade} {
+  if {![info exists ::env(CORE_SIZE)] || $::env(CORE_SIZE) ne $target_core} {
+    fail "flow core [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : "from utilization"}], target $target_core"
+  }
+} elseif {$::env(CORE_UTILIZATION) != $target_utilization} {
   fail "flow utilization $::env(CORE_UTILIZATION), target $target_utilization"
 }
 if {$::env(MAX_ROUTING_LAYER) ne $target_top_layer} {
@@ -64,6 +73,14 @@ if {$::env(SCAN_CHAINS) != $target_chains} {
 set property [odb::dbDoubleProperty_find $block starting_utilization]
 if {$property eq "NULL"} {
   fail "the database records no starting utilization"
+} elseif {$grade} {
+  if {[$property getValue] > $target_utilization_max} {
+    fail "starting utilization [format %.4f [$property getValue]], at most $target_utilization_max"
+  }
+  lassign $target_core width height
+  if {![near $core_width $width 0.001] || ![near $core_height $height 0.001]} {
+    fail "core [format "%.3f x %.3f" $core_width $core_height] um, target $width x $height um"
+  }
 } elseif {![near [$property getValue] $target_utilization 0.005]} {
   fail "starting utilization [format %.4f [$property getValue]], target $target_utilization"
 }

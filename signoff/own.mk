@@ -1,10 +1,10 @@
 # OWN CHECKS
-OWN_DIR ?= $(dir $(BUILD))own
+OWN_DIR ?= $(dir $(BUILD))own/$(LEVEL)
 OWN_THREADS := 3
 OWN_TIMEOUT := 1800
 
 # The latest layout stage with a database, unless OWN_STAGE is given.
-OWN_STAGE ?= $(firstword $(foreach stage,metal_eco final eco route cts place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
+OWN_STAGE ?= $(firstword $(foreach stage,$(LAYOUT_STAGE) final eco route cts place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
 OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 
 SIMULATE ?= bash tools/simulate.sh
@@ -34,7 +34,7 @@ OWN_XSIM_STIMULUS := tests/cases/reset/stim.hex
 
 own-xsim: $(OWN_CELL_MODELS) synth
 	@export SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)"; status=0; \
-	bash signoff/own/reset_x.sh rtl $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) $(RTL_FILES) || status=1; \
+	bash signoff/own/reset_x.sh rtl $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) $(RTL_DEFINES:%=+define+%) $(RTL_FILES) || status=1; \
 	bash signoff/own/reset_x.sh synth $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(SYNTH_DIR)/$(DESIGN).v || status=1; \
 	bash signoff/own/reset_x.sh $(OWN_STAGE) $(OWN_DIR)/xsim $(OWN_XSIM_STIMULUS) --netlist $(OWN_STAGE_DIR)/$(DESIGN).v \
 	  || status=1; \
@@ -87,7 +87,7 @@ $(OWN_POWER_WINDOWS)/%.txt: tests/cases/%/stim.hex tests/cases/%/expect.hex sign
 $(OWN_POWER_DIR)/%.vcd: $(OWN_POWER_WINDOWS)/%.txt $(OWN_STAGE_DIR)/$(DESIGN).v $(OWN_CELL_MODELS) signoff/own/activity_tb.sv
 	mkdir -p $(@D)
 	timeout $(OWN_TIMEOUT) $(SIMULATE) --netlist activity_tb $(OWN_CELL_MODELS) $(OWN_STAGE_DIR)/$(DESIGN).v \
-	  signoff/own/activity_tb.sv +case=tests/cases/$* +vcd=$@ $$(cat $<) > $(OWN_POWER_DIR)/$*_sim.log 2>&1
+	  signoff/own/activity_tb.sv +case=tests/cases/$* +period_ps=$(CLOCK_PERIOD_PS) +vcd=$@ $$(cat $<) > $(OWN_POWER_DIR)/$*_sim.log 2>&1
 	grep -q '^ACTIVITY PASS' $(OWN_POWER_DIR)/$*_sim.log || { tail -5 $(OWN_POWER_DIR)/$*_sim.log; rm -f $@; exit 1; }
 
 $(OWN_POWER_DIR)/%.power: $(OWN_POWER_DIR)/%.vcd $(OWN_STAGE_DIR)/$(DESIGN).odb $(SDC_FUNC) signoff/own/power.tcl
@@ -103,7 +103,7 @@ own-power:
 	    echo "FAIL power_$${run}_ratio not measured on the $(OWN_STAGE) netlist, see $(OWN_POWER_DIR)/make.log"; \
 	  done; \
 	  exit 1; }
-	@python3 signoff/own/power_ratio.py $(OWN_POWER_WINDOWS) $(OWN_POWER_REPORTS)
+	@python3 signoff/own/power_ratio.py --level $(LEVEL) $(OWN_POWER_WINDOWS) $(OWN_POWER_REPORTS)
 
 # PLACEMENT AND CLOCK FIGURES
 OWN_FIGURES_DIR := $(OWN_DIR)/figures/$(OWN_STAGE)
@@ -126,7 +126,7 @@ own-figures:
 # ALL
 own-checks:
 	@status=0; \
-	for check in scan xsim reset masks power figures; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory OWN_STAGE=$(OWN_STAGE) own-$$check || status=1; \
 	done; \
 	exit $$status

@@ -3,7 +3,8 @@
 module activity_tb;
 
   localparam int MAX_EDGES = 1 << 16;
-  localparam int PERIOD_PS = 909;
+  // The level's clock period, from +period_ps (909 ps for fde_slice, 800 ps for its 1.25 GHz grade).
+  int PERIOD_PS = 909;
 
   logic        clk;
   logic        rst_n;
@@ -30,6 +31,7 @@ module activity_tb;
   );
 
   initial begin
+    void'($value$plusargs("period_ps=%d", PERIOD_PS));
     clk = 1'b0;
     forever begin
       #(PERIOD_PS - PERIOD_PS / 2) clk = 1'b1;

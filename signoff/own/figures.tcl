@@ -3,6 +3,14 @@ source [file join [file dirname [info script]] layout.tcl]
 set slvt_limit_pct 35.0
 set skew_limit_ps 30.0
 set offset_limit_ps 30.0
+# The 1.25 GHz grade drops in where release 1.2 stood: its mean arrival at the registers must lie
+# within 5 ps of release 1.2's at SS and at FF, to which the top balances its tree, and it may add
+# at most 2,500 hold-repair cells.
+if {$::env(LEVEL) eq "fde_slice_1g25"} {
+  set arrival_target {slow 371.1 fast 249.7}
+  set arrival_tolerance_ps 5.0
+  set hold_cells_limit 2500
+}
 set stage $::env(OWN_STAGE)
 
 set report [open $::env(OWN_REPORT) w]
@@ -44,6 +52,17 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {100.0 * $slvt / max(1, $cells)}]
+if {[info exists hold_cells_limit]} {
+  # The hold repair names each buffer that it adds hold<N>.
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_cells
+    }
+  }
+  verdict [expr {$hold_cells <= $hold_cells_limit}] hold_cells \
+    [format "%d hold-repair cells (limit %d)" $hold_cells $hold_cells_limit]
+}
 verdict [expr {$cells > 0 && $share <= $slvt_limit_pct}] slvt_share \
   [format "%.1f%% of %d cells are SLVT (limit %.0f%%)" $share $cells $slvt_limit_pct]
 
@@ -92,6 +111,15 @@ foreach corner $corners {
   set mean($corner) [expr {$sum / max(1, [llength $sinks])}]
   puts $report [format "FIGURE clock_insertion_delay %s: mean %.1f ps, %.1f to %.1f ps over %d registers (%s database%s)" \
     $corner $mean($corner) $earliest $latest [llength $sinks] $stage $conditions]
+}
+if {[info exists arrival_target]} {
+  set text ""
+  set pass [expr {[llength $sinks] > 0}]
+  foreach {corner target} $arrival_target {
+    set pass [expr {$pass && abs($mean($corner) - $target) <= $arrival_tolerance_ps}]
+    append text [format " %s %.1f ps against %.1f ps," $corner $mean($corner) $target]
+  }
+  verdict $pass clock_mean_arrival [format "%s limit %.0f ps either way" [string trimleft $text] $arrival_tolerance_ps]
 }
 
 # SKEW

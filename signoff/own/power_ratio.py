@@ -3,6 +3,9 @@ from pathlib import Path
 
 FULL_LOAD = "workload"
 LIMITS = {"idle": 15.0, "half_load": 62.0}     # percent of full-load standard-cell power
+# The 1.25 GHz grade's full-load standard-cell power at TT: release 1.2's 29.41 mW scaled to 1.25
+# GHz, plus 10%, so that the energy per block stays within 10% of release 1.2's.
+FULL_LOAD_MAX_MW = {"fde_slice_1g25": 36.8}
 MIN_ANNOTATED_PCT = 95.0
 
 
@@ -14,10 +17,15 @@ def read_report(path):
     return fields
 
 
-window_dir = Path(sys.argv[1])
+arguments = sys.argv[1:]
+level = None
+if arguments[:1] == ["--level"]:
+    level = arguments[1]
+    arguments = arguments[2:]
+window_dir = Path(arguments[0])
 reports = {}
 problems = []
-for name in sys.argv[2:]:
+for name in arguments[1:]:
     path = Path(name)
     try:
         reports[path.stem] = read_report(path)
@@ -41,6 +49,8 @@ if not problems and reports[FULL_LOAD]["cells_mw"] <= 0:
 if problems:
     for key in LIMITS:
         print(f"FAIL power_{key}_ratio not measured: {'; '.join(problems)}")
+    if level in FULL_LOAD_MAX_MW:
+        print(f"FAIL power_full_load not measured: {'; '.join(problems)}")
     sys.exit(1)
 
 # RATIOS
@@ -59,4 +69,9 @@ for run, limit in LIMITS.items():
     verdict = "PASS" if ratio <= limit else "FAIL"
     failed += verdict == "FAIL"
     print(f"{verdict} power_{run}_ratio {ratio:.1f}% of full load (limit {limit:.0f}%; {conditions})")
+if level in FULL_LOAD_MAX_MW:
+    limit = FULL_LOAD_MAX_MW[level]
+    verdict = "PASS" if full["cells_mw"] <= limit else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"{verdict} power_full_load {full['cells_mw']:.2f} mW of standard cells (limit {limit:.1f} mW; {conditions})")
 sys.exit(1 if failed else 0)

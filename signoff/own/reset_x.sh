@@ -18,7 +18,10 @@ for file in "$stimulus" $CELL_MODELS; do
   [ -s "$file" ] || fail "cannot read $file"
 done
 for file in "$@"; do
-  [ "$file" = --netlist ] || [ -s "$file" ] || fail "cannot read $file"
+  case $file in
+    --netlist|+define+*) ;;
+    *) [ -s "$file" ] || fail "cannot read $file" ;;
+  esac
 done
 mkdir -p "$out"
 

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
 set target_pct 54.0
 set tolerance_pct 0.5
+# The 1.25 GHz grade takes release 1.2's core, so its starting utilization is a result, bounded
+# from above so that placement stays routable (see the grade's plan).
+set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
+set max_pct 57.0
 
 set report [open $::env(OWN_REPORT) w]
 if {![file readable $::env(OWN_DB)]} {
@@ -35,16 +39,23 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # VERDICT
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; target %.0f%%)" \
-  $utilization $cell_area $macro_area $core_area $target_pct]
+if {$grade} {
+  set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; at most %.0f%%)" \
+    $utilization $cell_area $macro_area $core_area $max_pct]
+  set missed [expr {$utilization > $max_pct}]
+} else {
+  set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; target %.0f%%)" \
+    $utilization $cell_area $macro_area $core_area $target_pct]
+  set missed [expr {abs($utilization - $target_pct) > $tolerance_pct}]
+}
 if {$plain_flops > 0} {
   puts $report "FAIL start_utilization $figure, but $plain_flops flops have no scan yet"
-} elseif {abs($utilization - $target_pct) > $tolerance_pct} {
+} elseif {$missed} {
   puts $report "FAIL start_utilization $figure"
 } else {
   puts $report "PASS start_utilization $figure"
 }
 close $report
-if {$plain_flops > 0 || abs($utilization - $target_pct) > $tolerance_pct} {
+if {$plain_flops > 0 || $missed} {
   error "start utilization missed"
 }
