@@ -94,7 +94,9 @@ export EQUIV_DIR := $(BUILD)/equiv
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/settings_1g25.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
+# The grade's own settings count only for the grade, so that retuning it leaves fde_slice's stages.
+FLOW_COMMON := flow/settings.tcl $(if $(filter fde_slice_1g25,$(LEVEL)),flow/settings_1g25.tcl) flow/setup.tcl \
+  $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(RTL_DEFINES) $(CLOCK_PERIOD_PS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
@@ -323,7 +325,7 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 # make signoff-level signs off the level that LEVEL names.
 SIGNOFF_FLAGS ?=
 LEVELS := fde_slice fde_slice_1g25
-OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks)
+OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks,dropin)
 
 .PHONY: signoff-level
 signoff:

@@ -15,7 +15,11 @@ tables of the causes record, which added C8 to C18. That reader ran nothing.
 For release 1.2 the plan of the metal-only change was read by another reader
 with no part in it, from the plan, the RTL change, the stage's script, the
 sign-off configuration, the run records and the built layout files, which it
-compared read-only. That added E1 to E11. The table keeps each
+compared read-only. That added E1 to E11. The plan of the 1.25 GHz grade
+was read for faults before it was filed, which added G1 to G4, and then by a
+reader with no part in it, from the plan, the configurations, the flow and
+check scripts and the measurement build's reports, which added H1 to H8. The
+table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -369,6 +373,98 @@ failing case, its severity, the fix and the test or run that covers it.
        edges, the plan holds wafers before V1 (M1 is unchanged at the mask),
        and the places are the lower-left corners of the report.
      - Own mask comparison.
+   * - G1
+     - A grade whose mean clock arrival differs from release 1.2's breaks
+       the top: 29 ps later at SS is about 19 ps later at FF, and the input
+       registers, repaired to about 5.5 ps of hold margin, fail by about 14
+       ps in the unchanged top.
+     - high
+     - Root delay buffers at the clock pin bring the grade's mean arrival to
+       release 1.2's, and the grade's arrival must lie within 5 ps of 371.1
+       ps at SS and 249.7 ps at FF.
+     - Own figures check (``clock_mean_arrival``) on the grade's final
+       layout.
+   * - G2
+     - With the outline fixed, deriving the core from 54% utilization either
+       grows the die past the locked outline (2% more cell area gives about
+       23,990 um2) or fails the 0.5-point utilization check.
+     - high
+     - The grade takes release 1.2's core (``CORE_SIZE``), and its starting
+       utilization is bounded at 57% for routability.
+     - Floorplan check, own utilization check, sign-off's die-area goal.
+   * - G3
+     - A parameter cannot select the grade, because the benches instantiate
+       the slice without one, so the grade's RTL runs would test release
+       1.2's RTL while only the netlist carried the change.
+     - medium
+     - A define, ``FDE_1G25``, set in the grade's design description and
+       handed to synthesis, the equivalence reference and every simulation.
+     - The define probe of the grade's run record.
+   * - G4
+     - The grade's current through the top's M8 crossings rises by 14% to
+       23%, which the top's own share of the drop must absorb.
+     - medium
+     - The integration notes give the grade's IR power and current per
+       rail.
+     - Sign-off's ir figures of the grade.
+   * - H1
+     - The arrival loop stopped within half a delay step (9 ps) of its
+       target and trimmed only an added buffer, so a tree that came out 8 ps
+       early would have passed to routing and failed only at sign-off.
+     - medium
+     - Each round adds one buffer and keeps the flavour nearest the target,
+       and the rounds stop at the first that comes no nearer. A late tree is
+       left for the own figures check to fail.
+     - The grade's tree stage log and the own figures check.
+   * - H2
+     - Release 1.2's stages had not been rebuilt at the head, and the
+       grade's settings file was part of every fde_slice key, so each grade
+       retune rebuilt release 1.2.
+     - medium
+     - The grade's settings count only in the grade's keys, and release 1.2
+       is rebuilt and signed off from a clean checkout of the release commit.
+     - The release run of ``fde_slice``.
+   * - H3
+     - No source line tests ``FDE_1G25``, so no run showed the define
+       arriving at any step.
+     - medium
+     - A one-off probe in a scratch copy inverts an output bit under the
+       define and shows which runs see it.
+     - The define probe of the grade's run record.
+   * - H4
+     - Pin places and order, supply pins and memory places were equal to
+       release 1.2's only by a comparison made once, and the floorplan
+       check allows ranges.
+     - medium
+     - An own drop-in check compares the grade's abstract with release
+       1.2's committed one, and its pins, memories and spares with release
+       1.1's final DEF. It is seen to fail on a moved pin shape first.
+     - Own drop-in check.
+   * - H5
+     - The grade's views, its integration notes, its power and hold-cell
+       limits and its spare groups were not planned or checked.
+     - medium
+     - Views committed and held by the rebuilt check, a grade section in the
+       integration notes, the power and hold-cell limits in the own checks,
+       and the spare groups in the drop-in check.
+     - Sign-off's rebuilt check, own power, figures and drop-in checks.
+   * - H6
+     - The 57% utilization bound has not been run.
+     - low
+     - The plan derives it from the cell area outside the memories. A run
+       at the bound is listed as not made.
+     - Not covered by a run.
+   * - H7
+     - The area budget named two root delay buffers where the layout has one.
+     - low
+     - Corrected.
+     - This review.
+   * - H8
+     - The causes table did not say how far the wire class is from 800 ps.
+     - low
+     - Past the 40 ps bar the report classes endpoints until each class has
+       its worst, over all endpoints.
+     - The setup causes reports of the grade.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the

@@ -353,8 +353,8 @@ detailed_placement
 # MEAN ARRIVAL
 # Where the level gives a mean arrival at the registers for the slow corner (the arrival to which
 # the top balances its tree and from which the port budgets count), delay buffers at the pin,
-# ahead of the first trunk buffer, shift every sink alike until the mean lies within half a step of
-# it. Each drives only the next buffer's input beside it, so it adds about one step.
+# ahead of the first trunk buffer, shift every sink alike. Each drives only the next buffer's input
+# beside it.
 proc register_mean {table} {
   upvar #0 $table arrivals
   set sum 0.0
@@ -367,50 +367,72 @@ proc register_mean {table} {
   }
   expr {$count ? $sum / $count : 0.0}
 }
+# Each round adds one delay buffer and keeps the flavour that brings the slow mean nearest the
+# target, and the rounds stop at the first that does not come nearer. A tree that is already late
+# is left as it is: the own figures check then fails the layout.
+proc root_delay_add {index} {
+  global block
+  set trunk [$block findInst clock_trunk_1]
+  set input [[$trunk findITerm A] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_root_delay_$index]
+  set delay_net [odb::dbNet_create $block clock_root_delay_${index}_clk]
+  $delay_net setSigType CLOCK
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $delay_net
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $delay_net
+  lassign [$trunk getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+proc root_delay_remove {delay} {
+  global block
+  set trunk [$block findInst clock_trunk_1]
+  set input [[$delay findITerm A] getNet]
+  set delay_net [[$delay findITerm Y] getNet]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $input
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+}
+
 if {[info exists ::env(CTS_MEAN_ARRIVAL)]} {
+  set target $::env(CTS_MEAN_ARRIVAL)
+  measure_arrivals {estimate_parasitics -placement}
+  set miss [expr {abs($target - [register_mean arrival])}]
+  puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast, no root delay" \
+    [register_mean arrival] [register_mean arrival_fast]]
   set root_delays 0
-  while 1 {
-    measure_arrivals {estimate_parasitics -placement}
-    set mean [register_mean arrival]
-    puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast, %d root delay buffers" \
-      $mean [register_mean arrival_fast] $root_delays]
-    if {$::env(CTS_MEAN_ARRIVAL) - $mean < $::env(CTS_DELAY_STEP) / 2.0} {
-      break
-    }
-    set trunk [$block findInst clock_trunk_1]
-    set input [[$trunk findITerm A] getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_root_delay_$root_delays]
-    set delay_net [odb::dbNet_create $block clock_root_delay_${root_delays}_clk]
-    $delay_net setSigType CLOCK
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect $delay_net
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $delay_net
-    lassign [$trunk getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+  while {[register_mean arrival] < $target} {
+    set delay [root_delay_add $root_delays]
     detailed_placement
-    incr root_delays
-  }
-  # The last delay buffer then takes the trim flavour that brings the slow mean nearest the target.
-  if {$root_delays > 0} {
-    set delay [$block findInst clock_root_delay_[expr {$root_delays - 1}]]
-    set best [[$delay getMaster] getName]
-    set best_miss [expr {abs($::env(CTS_MEAN_ARRIVAL) - $mean)}]
-    foreach {master step} $::env(CTS_DELAY_TRIM) {
+    set best ""
+    set best_miss $miss
+    foreach master [concat $::env(CTS_DELAY_BUFFER) [dict keys $::env(CTS_DELAY_TRIM)]] {
       $delay swapMaster [[ord::get_db] findMaster $master]
       measure_arrivals {estimate_parasitics -placement}
-      set trial [register_mean arrival]
-      puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast with %s as the last root delay" \
-        $trial [register_mean arrival_fast] $master]
-      if {abs($::env(CTS_MEAN_ARRIVAL) - $trial) < $best_miss} {
+      puts [format "clock tree: mean arrival %.1f ps slow and %.1f ps fast with %d root delay buffers, the last %s" \
+        [register_mean arrival] [register_mean arrival_fast] [expr {$root_delays + 1}] $master]
+      if {abs($target - [register_mean arrival]) < $best_miss} {
         set best $master
-        set best_miss [expr {abs($::env(CTS_MEAN_ARRIVAL) - $trial)}]
+        set best_miss [expr {abs($target - [register_mean arrival])}]
       }
     }
+    if {$best eq ""} {
+      root_delay_remove $delay
+      detailed_placement
+      measure_arrivals {estimate_parasitics -placement}
+      break
+    }
     $delay swapMaster [[ord::get_db] findMaster $best]
-    puts "clock tree: the last root delay buffer is $best"
+    measure_arrivals {estimate_parasitics -placement}
+    set miss $best_miss
+    incr root_delays
   }
+  puts [format "clock tree: %d root delay buffers, mean arrival %.1f ps slow and %.1f ps fast" \
+    $root_delays [register_mean arrival] [register_mean arrival_fast]]
 }
 
 # SCAN ORDER

@@ -9,6 +9,7 @@
 # Shift-mode paths form the class scan, judged against the test clock in their own scene.
 set ::causes_skew_ps 15.0
 set ::causes_wire_share 0.25
+set ::causes_search 20000
 
 proc causes_class {end} {
   set start [get_property $end startpoint]
@@ -90,11 +91,23 @@ proc report_causes {dir stage {share 0.05}} {
     set worst($class) 1e9
   }
   set units {}
-  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $near -scenes slow]
+  # Past the bar the endpoints are only classed until every class has its worst, so that a class
+  # with none under the bar still shows how far it is from the period.
+  set ends [find_timing_paths -path_delay max -group_path_count $::causes_search -endpoint_path_count 1 \
+    -sort_by_slack -scenes slow]
   foreach end $ends {
     set class [causes_class $end]
     set slack [get_property $end slack]
+    if {$slack >= $near} {
+      if {$worst($class) > 1e8} {
+        set worst($class) $slack
+        set worst_end($class) $end
+      }
+      if {[llength [lmap class $classes {expr {$worst($class) > 1e8 ? $class : [continue]}}]] == 0} {
+        break
+      }
+      continue
+    }
     set unit [unit_of [get_property $end endpoint]]
     lappend units $unit
     incr count($class)
@@ -114,8 +127,12 @@ proc report_causes {dir stage {share 0.05}} {
   }
   puts $file [format "%-8s %9s %9s %9s %7s %8s %8s %8s  %s" class near failing "worst ps" stages "data ps" "wire ps" "skew ps" "worst path"]
   foreach class $classes {
-    if {$count($class) == 0} {
-      puts $file [format "%-8s %9d %9d %9s" $class 0 0 -]
+    if {![info exists worst_end($class)]} {
+      if {[llength $ends] < $::causes_search} {
+        puts $file [format "%-8s %9d %9d %9s  no endpoint of this class among all %d" $class 0 0 - [llength $ends]]
+      } else {
+        puts $file [format "%-8s %9d %9d %9s  none among the %d worst endpoints" $class 0 0 - $::causes_search]
+      }
       continue
     }
     set end $worst_end($class)

@@ -10,7 +10,7 @@ OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 SIMULATE ?= bash tools/simulate.sh
 export SIM_THREADS := $(OWN_THREADS)
 
-.PHONY: own-scan own-xsim own-reset own-masks own-power own-figures own-checks
+.PHONY: own-scan own-xsim own-reset own-masks own-dropin own-power own-figures own-checks
 
 own-figures: THREADS := $(OWN_THREADS)
 
@@ -70,6 +70,23 @@ own-masks:
 	@timeout $(OWN_TIMEOUT) python3 signoff/own/mask_compare.py $(FINAL_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).gds \
 	  --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(OWN_MASK_LAYERS) --report $(OWN_DIR)/masks/masks.rpt \
 	  || { status=$$?; [ $$status -ne 124 ] || echo "FAIL mask_compare timed out"; exit 1; }
+
+# DROP-IN
+# The grade against release 1.1's layout and release 1.2's committed abstract: the same abstract,
+# pins, memory places and spare groups. A copy of the abstract with one shape moved must fail first.
+OWN_DROPIN_BUILD := $(dir $(BUILD))fde_slice
+OWN_DROPIN_REFERENCE := $(OWN_DROPIN_BUILD)/final/$(DESIGN).def
+
+own-dropin: views
+	@mkdir -p $(OWN_DIR)/dropin
+	@$(MAKE) --no-print-directory LEVEL=fde_slice BUILD=$(OWN_DROPIN_BUILD) final > $(OWN_DIR)/dropin/reference.log 2>&1 \
+	  || { echo "FAIL dropin not measured: release 1.1's layout did not build, see $(OWN_DIR)/dropin/reference.log"; exit 1; }
+	@sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT  1\1 /' views/$(DESIGN).lef > $(OWN_DIR)/dropin/moved.lef
+	@if python3 signoff/own/dropin.py --lef views/$(DESIGN).lef $(OWN_DIR)/dropin/moved.lef \
+	    --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def > $(OWN_DIR)/dropin/selftest.txt; then \
+	  echo "FAIL dropin_selftest a moved pin shape passed"; exit 1; fi
+	@python3 signoff/own/dropin.py --lef views/$(DESIGN).lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
+	  --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def | tee $(OWN_DIR)/dropin/dropin.txt
 
 # POWER RATIOS
 # Each run's activity is simulated on the stage's netlist over a window of its steady part.
