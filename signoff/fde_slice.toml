@@ -7,7 +7,7 @@ synth = "build/fde_slice/synth/fde_slice.v"
 def = "build/fde_slice/metal_eco/fde_slice.def"
 gds = "build/fde_slice/metal_eco/fde_slice.gds"
 
-# Release 1.2 is a metal-only change on release 1.1's final layout, rebuilt from its netlist. The
+# Release 1.2 is a metal-only change on release 1.1's final layout, rebuilt from its RTL. The
 # layers named here are kept as released, so the change may touch only M1, V1, M2, V2 and M3.
 [frozen]
 start = "build/fde_slice/final/fde_slice.def"
@@ -55,8 +55,16 @@ committed = "views/fde_slice.lef"
 built = "build/fde_slice/views/fde_slice.lef"
 
 [[rebuilt]]
-committed = "views/fde_slice_*.lib"
-built = "build/fde_slice/views/fde_slice_*.lib"
+committed = "views/fde_slice_SS.lib"
+built = "build/fde_slice/views/fde_slice_SS.lib"
+
+[[rebuilt]]
+committed = "views/fde_slice_TT.lib"
+built = "build/fde_slice/views/fde_slice_TT.lib"
+
+[[rebuilt]]
+committed = "views/fde_slice_FF.lib"
+built = "build/fde_slice/views/fde_slice_FF.lib"
 
 [power]
 workload = "test=workload"
