@@ -20,7 +20,7 @@ proc handoff_lines {mode commands} {
   global views design view
   set kept {}
   foreach line [split [read_text $views/${view}_$mode.sdc] \n] {
-    if {[lindex [regexp -inline {^\w+} $line] 0] in $commands} {
+    if {[lindex [regexp -inline {^\w+} $line] 0] in $commands || [string match "set clock_period *" $line]} {
       lappend kept $line
     }
   }
