@@ -243,7 +243,14 @@ cells. Both layouts grew by 3.9 points from their start to the repaired tree
 overflow at a placement density of 0.66. The grade's cells then fill 9,815
 um2 of the free area, 57%. At a 57% start the same growth gives about 10,330
 um2 of cells, 60% of the free area, which keeps six points under the
-placement density. No run at the bound has been made.
+placement density.
+
+A scratch build stood in for a 57% start: 40 by 12 spare groups instead of
+16 by 3 added 4,536 unused cells (564 um2, 2.6 points, so a start of about
+57.2%). It placed at 58.6%, routed with no DRC violation at 61.4%, and met
+setup on the routed wires with +0.7 ps and hold with +7.6 ps in the flow's
+own timing, after a tree stage at -42.8 ps that the global-route repair
+recovered. It ran at four threads and was not signed off.
 
 Area budget
 -----------
@@ -297,3 +304,12 @@ Drop-in
      - own figures check
    * - one reset edge
      - own reset clocking check on the grade's netlists
+
+Outcome
+-------
+
+The plan was built as written, with no RTL change. At commit 93b046f, built
+from a clean checkout, the grade gave SIGNOFF PASS with setup +12.9 ps at SS
+and hold +8.3 ps at FF, and its mean arrival came to 370.5 ps at SS and
+249.5 ps at FF. The record of the release keeps the attempts and the figures
+of both grades.

@@ -18,6 +18,85 @@ and M3 are those of release 1.1. For the top this means:
   must be simulated again (see Scan).
 * Four spares are used, and 500 remain (see Spare cells).
 
+Speed grades
+------------
+
+The block comes in two grades of one RTL, with one cell name
+(``fde_slice``) and one set of ports. ``fde_slice`` is release 1.2, signed off
+at 909 ps. ``fde_slice_1g25`` is the 1.25 GHz grade, signed off at 800 ps. The
+top chooses a grade by the views that it reads, and nothing else in the top
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - abstract
+     - timing models
+   * - ``fde_slice`` (909 ps)
+     - ``views/fde_slice.lef``
+     - ``views/fde_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``fde_slice_1g25`` (800 ps)
+     - ``views/fde_slice_1g25.lef``
+     - ``views/fde_slice_1g25_SS.lib``, ``_TT.lib``, ``_FF.lib``
+
+The two abstracts are the same file byte for byte: size, pins and their
+order, the M7 supply pins and the obstructions. The die, core, memory places
+and pin places are release 1.2's, and the own drop-in check holds the grade
+to them on every build. The grade's spares are the same 504 cells in the same
+48 groups, each within 3.67 um of its place in release 1.1, and
+all of them are free.
+
+The grades differ in timing, power and scan order only. The grade's 16
+chains are stitched on its own placement, so its chain order and its test
+patterns are its own (``fde_slice_1g25_scan_order.txt`` in its hand-off
+folder). The port budgets are the same
+330 ps in and 360 ps out, so at 800 ps the top times the front end's output
+registers to the block with 800 - 330 = 470 ps and the block's outputs into
+the decoder with 800 - 360 = 440 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice``
+     - ``fde_slice_1g25``
+   * - period at SS
+     - 909 ps
+     - 800 ps
+   * - mean clock arrival at the registers, SS and FF
+     - 371.1 and 249.7 ps
+     - 370.5 and 249.5 ps
+   * - setup slack at SS, hold slack at FF
+     - +15.0 and +6.9 ps
+     - +12.9 and +8.3 ps
+   * - standard-cell power at TT, full load
+     - 29.41 mW
+     - 33.91 mW
+   * - idle and half-load ratios
+     - 10.5% and 57.1%
+     - 10.6% and 57.1%
+   * - power for the drop analysis (cells and memory allowances, TT)
+     - 63.5 mW
+     - 72.4 mW
+   * - supply current per rail at 0.7 V
+     - 90.7 mA
+     - 103.4 mA
+   * - static IR drop inside the block, VDD and VSS
+     - 1.96% and 2.22%
+     - 2.27% and 2.01%
+
+The grade's clock tree is built as release 1.2's, with one more buffer
+(``BUFx2_ASAP7_75t_L``) between the pin and the trunk, which brings its mean
+arrival at the registers to release 1.2's. A top balanced to release 1.2
+therefore takes the grade with its tree unchanged.
+
+The grade draws 14% more current through the top's M8
+crossings, which the top's own share of the drop must absorb. The memories'
+allowances are 1.14 mW for each single-port and 1.82 mW for each two-port
+memory at 1.25 GHz. The figures of ``fde_slice`` are release 1.2's record,
+those of the grade come from its record run (93b046f).
+
 Outline
 -------
 
@@ -204,7 +283,9 @@ Release 1.2 uses the inverter and the OR gate of groups 18 and 26 for the
 one-edge reset (see the description of the metal-only change). Those two
 groups keep their AND2, AOI22, BUF, NAND2, NOR2, OAI22, flop and clock gate,
 and the other 46 groups are complete, 500 cells in all. The metal-only stage
-lists the free cells of every group in ``metal_eco/spares.rpt``.
+lists the free cells of every group in ``metal_eco/spares.rpt``. The 1.25 GHz
+grade carries the same 504 cells in the same groups, all free, each within
+3.67 um of its place in the table.
 
 =====  =======  ======  ====  =====  =======  ======  ====
 group  x, um    y, um   gate  group  x, um    y, um   gate

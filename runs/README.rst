@@ -210,6 +210,65 @@ column.
      - 0
      - 12,650
      - 53,169
-
+   * - ``release-1.3``, grade, measurement
+     - a1bbb40
+     - clock tree, setup causes
+     - +9.4
+     - 0
+     - +6.3
+     -
+     -
+     - 12,835
+     - 53,908
+   * - ``release-1.3``, grade, attempt 4
+     - a1bbb40
+     - whole sign-off, SIGNOFF FAIL on rebuilt and record only
+     - +11.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 12,766
+     - 54,288
+   * - ``release-1.3``, grade at the utilization bound (scratch)
+     - 02c9b5b
+     - routed, flow's timing
+     - +0.7
+     - 0
+     - +7.6
+     -
+     - 0
+     - 13,451
+     - 58,758
+   * - ``release-1.3``, ``fde_slice``, development build
+     - 02c9b5b
+     - whole sign-off, SIGNOFF FAIL on rebuilt only (a view glob)
+     - +15.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
+   * - ``release-1.3``, ``fde_slice``
+     - 93b046f
+     - whole sign-off with record and release run, clean checkout, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
+   * - ``release-1.3``, ``fde_slice_1g25``
+     - 93b046f
+     - whole sign-off with record and release run, clean checkout, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,765
+     - 54,278
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -121,6 +121,43 @@ Attempts
 
 No attempt missed 800 ps at sign-off.
 
+Utilization bound
+-----------------
+
+The grade's floorplan and utilization checks allow a start of at most 57%.
+A scratch build of commit 02c9b5b stood in for it, with 40 by 12 spare groups
+in place of 16 by 3 (4,536 more unused cells, 564 um2, about 2.6 points of the
+core), at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - grade
+     - at the bound
+   * - utilization after placement
+     - 56.1%
+     - 58.6%
+   * - setup after placement, ideal clock
+     - +13.1 ps
+     - +10.9 ps
+   * - setup after the tree's repair
+     - +9.4 ps
+     - -42.8 ps
+   * - setup at global route
+     - +6.8 ps
+     - -42.0 ps
+   * - setup and hold on the routed wires (flow)
+     - +5.9 and +8.1 ps
+     - +0.7 and +7.6 ps
+   * - utilization routed, DRC
+     - 58.7%, none
+     - 61.4%, none
+
+It routed clean, and the global-route repair recovered what the tree's
+repair left. It was not signed off, and the tree stage's miss at the bound
+is not explained.
+
 Define probe
 ------------
 
@@ -184,3 +221,375 @@ locked after them::
                    tests/cases/README.rst, tests/cases/reset_one_edge/expect.hex,
                    tests/cases/reset_one_edge/length.hex, tests/cases/reset_one_edge/stim.hex
     57d9a93 (1.0)  the same five files as 1.1
+
+Release run
+-----------
+
+Release 1.3 is commit 93b046f. A clean checkout of it beside the
+specification's lock, with an empty build folder, was built and signed off
+with ``make signoff SIGNOFF_FLAGS=--record`` (both levels, 43 minutes), and
+then each level's release run was made with its own output folder::
+
+    make signoff SIGNOFF_FLAGS=--record
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       21 of 21 items passed, 188 s
+    PASS  equiv        6 of 6 items passed, 202 s
+    PASS  gatesim      24 of 24 items passed, 476 s
+    PASS  rtl          7 of 7 items passed, 698 s
+    SIGNOFF PASS fde_slice: 30 passed; not applicable: antenna, levels, faults, record
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  slack        36 of 36 items passed, 178 s
+    PASS  gatesim      24 of 24 items passed, 446 s
+    PASS  rtl          7 of 7 items passed, 731 s
+    SIGNOFF PASS fde_slice_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    signoff run signoff/fde_slice.toml --release
+    PASS  frozen       21 of 21 items passed, 238 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+
+    signoff run signoff/fde_slice_1g25.toml --release
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of both levels passed in the same run, among them the
+grade's::
+
+    PASS clock_mean_arrival slow 370.5 ps against 371.1 ps, fast 249.5 ps against 249.7 ps, limit 5 ps either way
+    PASS hold_cells 1440 hold-repair cells (limit 2500)
+    PASS power_full_load 33.91 mW of standard cells (limit 36.8 mW)
+    PASS dropin_abstract 0 lines of 2922 differ from views/fde_slice.lef
+    PASS dropin_spares 504 spare cells against 504, 0 missing or of another master, 0 driving a net, each within 3.67 um of its place in the reference (limit 10 um)
+
+The record of ``fde_slice`` came out unchanged and the grade's rows were
+added to ``runs/signoff.csv``. The grade's final DEF was the same file in
+this checkout, in an earlier clean checkout and in the development build
+(sha256 0a31063e...). The earlier clean checkout, of the same commit, lost
+its ``fde_slice`` sign-off to files that a stopped run had left in the
+output folder (SIGNOFF ERROR), and was not used for the record.
+
+The two grades
+--------------
+
+Release 1.2's figures are its record (development build of commit 1352580,
+unchanged at the head); the grade's are from ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 93b046f with an empty
+build folder, and from the own checks of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice`` (1.2)
+     - ``fde_slice_1g25``
+   * - period at SS
+     - 909 ps
+     - 800 ps
+   * - setup at SS and hold at FF, functional
+     - +14.955 and +6.948 ps
+     - +12.856 and +8.291 ps
+   * - setup at SS and hold at FF, shift
+     - +3,161.0 and +6.9 ps
+     - +3,075.3 and +8.3 ps
+   * - mean clock insertion at the registers, SS and FF
+     - 371.1 and 249.7 ps
+     - 370.5 and 249.5 ps
+   * - local skew, both senses, worst (own); sign-off's clock skew
+     - 23.7 ps; 20.9 ps
+     - 20.1 ps; 18.3 ps
+   * - clock slew at TT
+     - 50.0 ps
+     - 44.2 ps
+   * - synthesized cells, placed cells
+     - 46,373; 53,169
+     - 48,422; 54,278
+   * - hold-repair cells
+     - 1,994
+     - 1,440
+   * - utilization, start and final
+     - 54.00%, 58.16%
+     - 54.58%, 58.68%
+   * - SLVT share
+     - 7.6%
+     - 8.1%
+   * - standard-cell power at TT: full load, idle, half load
+     - 29.41 mW, 10.5%, 57.1%
+     - 33.91 mW, 10.6%, 57.1%
+   * - power for the drop analysis, IR drop VDD and VSS
+     - 63.5 mW; 1.96% and 2.22%
+     - 72.4 mW; 2.27% and 2.01%
+   * - wire length, vias
+     - 289,256 um; 477,651
+     - 293,028 um; 488,413
+
+The grade's full-load power is 15.3% above release 1.2's for 13.6% more
+clock edges, so its energy per block is 1.5% above release 1.2's, within the
+10% that the 36.8 mW limit allows. The grade's layout needed 554 fewer
+hold-repair cells; the causes of that difference were not analysed.
+
+Worst paths
+-----------
+
+The five worst setup paths at SS and hold paths at FF of each mode at 800 ps,
+from the grade's record run (``flow/paths_table.py`` on its timing folder).
+Times are in ps. The launch clock is the arrival at the start, the capture
+clock the arrival at the end less the edge, and CRPR the common-path credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - start
+     - end
+     - units
+     - slack
+     - launch clock
+     - data
+     - capture clock
+     - CRPR
+     - uncertainty
+     - library
+   * - func
+     - setup SS
+     - u_inv_fft.u_rank5.out_re[1]$_DFF_P_
+     - u_inv_fft.u_rank6.out_re[12]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 12.9
+     - 397.9
+     - 711.6
+     - 335.2
+     - 40.7
+     - -27.0
+     - -26.6
+   * - func
+     - setup SS
+     - u_fdstage.coef_center[9]$_DFF_P_
+     - u_fdstage.u_taps.part_high[0][3][13]$_DFF_P_
+     - u_fdstage to u_fdstage
+     - 14.9
+     - 394.8
+     - 706.3
+     - 336.8
+     - 34.6
+     - -27.0
+     - -28.5
+   * - func
+     - setup SS
+     - u_phase.u_cordic.y_input[9]$_DFF_P_
+     - u_phase.u_cordic.g_stage[0].x[25]$_DFF_P_
+     - u_phase to u_phase
+     - 15.3
+     - 394.1
+     - 714.6
+     - 332.9
+     - 41.1
+     - -27.0
+     - -23.0
+   * - func
+     - setup SS
+     - u_inv_fft.u_rank2.out_im[2]$_DFF_P_
+     - u_inv_fft.u_twiddle2.real_sum_q[10]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 15.7
+     - 398.5
+     - 703.0
+     - 336.6
+     - 29.0
+     - -27.0
+     - -21.5
+   * - func
+     - setup SS
+     - u_fdstage.sample_center[15]$_DFF_P_
+     - u_fdstage.u_taps.part_high[0][1][12]$_DFF_P_
+     - u_fdstage to u_fdstage
+     - 15.7
+     - 398.8
+     - 710.3
+     - 334.2
+     - 44.4
+     - -27.0
+     - -26.7
+   * - func
+     - hold FF
+     - u_phase.u_cordic.g_stage[1].g_control.valid$_SDFF_PP0_
+     - u_phase.u_cordic.g_stage[0].g_control.valid$_SDFF_PP0_
+     - u_phase to u_phase
+     - 8.3
+     - 222.7
+     - 31.0
+     - 260.3
+     - -29.5
+     - 8.0
+     - 6.5
+   * - func
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[39].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[38].word[3]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.4
+     - 229.1
+     - 29.7
+     - 266.7
+     - -31.1
+     - 8.0
+     - 6.8
+   * - func
+     - hold FF
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[13].word[3]$_DFF_P_
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[12].word[3]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 8.5
+     - 226.0
+     - 31.4
+     - 264.9
+     - -30.5
+     - 8.0
+     - 6.5
+   * - func
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[27].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[28].word[3]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.6
+     - 226.3
+     - 29.1
+     - 263.3
+     - -30.3
+     - 8.0
+     - 5.7
+   * - func
+     - hold FF
+     - u_inv_fft.u_rank3.g_regfile.u_delay.g_word[26].word[21]$_DFF_P_
+     - u_inv_fft.u_rank3.g_regfile.u_delay.g_word[24].word[21]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.9
+     - 222.6
+     - 29.9
+     - 259.7
+     - -30.3
+     - 8.0
+     - 6.1
+   * - shift
+     - setup SS
+     - scan_en
+     - u_inv_fft.g_segment[1].u_gate.u_icg
+     - port to u_inv_fft
+     - 3075.3
+     - 1407.1
+     - 587.7
+     - 190.0
+     - 0.0
+     - -27.0
+     - -92.9
+   * - shift
+     - setup SS
+     - scan_en
+     - u_output.u_write_gate.u_icg
+     - port to u_output
+     - 3111.5
+     - 1407.1
+     - 606.5
+     - 253.1
+     - 0.0
+     - -27.0
+     - -100.9
+   * - shift
+     - setup SS
+     - scan_en
+     - u_inv_fft.g_segment[3].u_gate.u_icg
+     - port to u_inv_fft
+     - 3119.2
+     - 1407.1
+     - 566.2
+     - 210.2
+     - 0.0
+     - -27.0
+     - -90.7
+   * - shift
+     - setup SS
+     - scan_en
+     - u_output.g_channel[1].u_channel_gate.u_icg
+     - port to u_output
+     - 3125.6
+     - 1407.1
+     - 605.9
+     - 265.5
+     - 0.0
+     - -27.0
+     - -100.0
+   * - shift
+     - setup SS
+     - scan_en
+     - u_output.g_channel[0].u_channel_gate.u_icg
+     - port to u_output
+     - 3126.3
+     - 1407.1
+     - 605.5
+     - 266.4
+     - 0.0
+     - -27.0
+     - -100.5
+   * - shift
+     - hold FF
+     - u_phase.u_cordic.g_stage[1].g_control.valid$_SDFF_PP0_
+     - u_phase.u_cordic.g_stage[0].g_control.valid$_SDFF_PP0_
+     - u_phase to u_phase
+     - 8.3
+     - 222.7
+     - 31.0
+     - 260.3
+     - -29.5
+     - 8.0
+     - 6.5
+   * - shift
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[39].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[38].word[3]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.4
+     - 229.1
+     - 29.7
+     - 266.7
+     - -31.1
+     - 8.0
+     - 6.8
+   * - shift
+     - hold FF
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[13].word[3]$_DFF_P_
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[12].word[3]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 8.5
+     - 226.0
+     - 31.4
+     - 264.9
+     - -30.5
+     - 8.0
+     - 6.5
+   * - shift
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[27].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[28].word[3]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.6
+     - 226.3
+     - 29.1
+     - 263.3
+     - -30.3
+     - 8.0
+     - 5.7
+   * - shift
+     - hold FF
+     - u_inv_fft.u_rank3.g_regfile.u_delay.g_word[26].word[21]$_DFF_P_
+     - u_inv_fft.u_rank3.g_regfile.u_delay.g_word[24].word[21]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 8.9
+     - 222.6
+     - 29.9
+     - 259.7
+     - -30.3
+     - 8.0
+     - 6.1

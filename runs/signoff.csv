@@ -13,3 +13,17 @@ fde_slice,setup_slack_ns,0.014955
 fde_slice,synth_cells,46373
 fde_slice,timed_endpoints,70723
 fde_slice,wire_length_um,289256
+fde_slice_1g25,bench_block_interval_cycles,512
+fde_slice_1g25,bench_latency_cycles,1649
+fde_slice_1g25,cell_area_um2,9745.51
+fde_slice_1g25,core_area_um2,21921.8
+fde_slice_1g25,die_area_um2,23653.2
+fde_slice_1g25,excepted_endpoints,0
+fde_slice_1g25,exceptions,1
+fde_slice_1g25,hold_slack_ns,0.008291
+fde_slice_1g25,period_ns,0.8
+fde_slice_1g25,power_mw,72.3765
+fde_slice_1g25,setup_slack_ns,0.012856
+fde_slice_1g25,synth_cells,48422
+fde_slice_1g25,timed_endpoints,70723
+fde_slice_1g25,wire_length_um,293028

@@ -2,29 +2,40 @@
 
 `fde_slice` is one slice of the D-band backhaul modem's equalizer. It takes
 288-symbol blocks (unique word, 224 data symbols, next unique word) on an
-AXI4-Stream input at 1.1 GHz, transforms each 256-symbol window with a
+AXI4-Stream input, transforms each 256-symbol window with a
 256-point single-path delay feedback FFT, applies the unique-word phase and a
 per-bin MMSE weight, transforms back, slices, estimates the residual phase
 noise from the decisions with a Wiener interpolator, and runs a second pass
 with the refined phase. The 224 equalized symbols of each block leave in
 order with their decisions, one block every 512 cycles. The block is hardened
-flat on ASAP7 at 909 ps with nine memory macros in a 5:1 strip.
+flat on ASAP7 with nine memory macros in a 5:1 strip.
 
-Release 1.2 is release 1.1 with a metal-only change: one edge of `rst_n`
-now resets the block from any power-up state. Its layout is release 1.1's,
-rebuilt from that release's netlist, with four spare cells joined on V1, M2,
-V2 and M3 (`doc/metal_eco.rst`).
+Two levels build from the same RTL:
+
+| level | clock at SS | layout | configuration |
+|---|---|---|---|
+| `fde_slice` (release 1.2) | 909 ps, 1.1 GHz | release 1.1's layout with a metal-only change: one edge of `rst_n` resets the block from any power-up state (`doc/metal_eco.rst`) | `signoff/fde_slice.toml` |
+| `fde_slice_1g25` (release 1.3) | 800 ps, 1.25 GHz | laid out afresh in release 1.2's die and core, a drop-in for release 1.2 at the top (`doc/grade_1g25.rst`) | `signoff/fde_slice_1g25.toml` |
+
+The grade is the same RTL synthesized at 800 ps, with the define `FDE_1G25`
+in its design description (`design_1g25.json`). No RTL line differs between
+the grades, because the measured setup causes called for physical work only
+(`runs/release-1.3.rst`). The top chooses a grade by the views it reads.
 
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
-Final layout of release 1.2, drawn by `flow/picture.py` (`make picture`)
-from the patched DEF; the placement is release 1.1's. West to east: the forward transform
-(blue) with its delay memory on the south edge, the input stage and decoder
-(red, green) in the north rows under the input pins, the spectrum and weight
-memories on the south edge, the inverse transform (cyan) with its delay
-memory on the north edge, the frequency-domain stage (purple), and the phase
-estimator (magenta) and output buffer (lime) beside the output memories.
-Grey cells are clock, scan, hold, repair and spare cells.
+![Final layout of fde_slice_1g25, cells coloured by unit](doc/placement_1g25.png)
+
+Final layouts of release 1.2 (top) and of the 1.25 GHz grade (bottom), drawn
+by `flow/picture.py` (`make picture`, `make LEVEL=fde_slice_1g25 picture`)
+from the final DEFs; release 1.2's placement is release 1.1's. West to east:
+the forward transform (blue) with its delay memory on the south edge, the
+input stage and decoder (red, green) in the north rows under the input pins,
+the spectrum and weight memories on the south edge, the inverse transform
+(cyan) with its delay memory on the north edge, the frequency-domain stage
+(purple), and the phase estimator (magenta) and output buffer (lime) beside
+the output memories. Grey cells are clock, scan, hold, repair and spare
+cells. The grade's memories, pins and supply pins are in the same places.
 
 ![The forward transform's edit](doc/metal_eco_forward.png)
 
@@ -38,11 +49,14 @@ and their vias black.
 
 ## Targets and results
 
+### fde_slice, release 1.2
+
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on the layout of
 release 1.2 and from the project's own checks on that layout
 (`runs/release-1.2.rst`), at commit 1352580. On a clean checkout of the
 release commit d055370 with an empty build folder, `make signoff` and the
-command's release run both gave SIGNOFF PASS on the same patched DEF.
+command's release run both gave SIGNOFF PASS on the same patched DEF. At
+release 1.3 the same patched DEF is rebuilt from release 1.1's RTL.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -69,10 +83,6 @@ command's release run both gave SIGNOFF PASS on the same patched DEF.
 The power and IR figures rest on the memories' typical-only views and the
 allowances of 1.0 and 1.6 mW per memory, so they are estimates.
 
-`make signoff` from an empty build folder gives **SIGNOFF PASS** and every
-own check passes, so the block is **signed off**. Nothing stands in
-`tb/pending` or `signoff/pending`.
-
 Freeze note. The RTL was frozen as of commit 5e84862, and its assertions
 changed in commit cb3cd16. Release 1.2 changes it at one place, for a failing
 test and a report: the bench case `reset_one_edge` failed on release 1.1's
@@ -82,10 +92,55 @@ not reach (`runs/reset-one-edge-1.1.rst`, `runs/reset-clocking-1.1-final.rpt`).
 Commit ca817f0 makes the control gate's enable `control_enable || !rst_n`,
 and commit 6e983d3 starts the RTL checks three edges after the first reset
 edge. The layout is frozen too: release 1.2's is release 1.1's final layout,
-rebuilt from release 1.1's netlist in `release/1.1`, with the metal-only
-change of the `metal_eco` stage. The bench and its ten original vectors are
-locked with the specification's limits, and `signoff lock` holds them
-unchanged; the vectors of `reset_one_edge` are new.
+rebuilt from release 1.1's RTL (`rtl/` with `eco/release-1.1.patch`
+applied to a copy, `release/README.rst`), with the metal-only
+change of the `metal_eco` stage. The bench and all eleven cases' vectors
+are locked with both levels' limits, and `signoff lock` holds them
+unchanged.
+
+### fde_slice_1g25, release 1.3
+
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit 93b046f with an empty build folder, and from the project's own
+checks on that layout (`runs/release-1.3.rst`).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 800 ps | setup slack +12.9 ps (SS), hold +8.3 ps (FF), both modes | sign-off slack |
+| sustained rate, latency | one block per 512 cycles, 1,700 cycles | 512, 1,649, as release 1.2 on every port edge | bench, all twelve runs on RTL, synthesis and final netlists |
+| mean clock arrival at the registers | within 5 ps of 371.1 ps (SS) and 249.7 ps (FF) | 370.5 and 249.5 ps | own figures |
+| abstract, pins, memories, spare groups | release 1.2's | the same LEF byte for byte; pins and memories unchanged; 504 spares in the same groups, all free | own drop-in check |
+| full-load standard-cell power, TT | 36.8 mW | 33.91 mW | own power check |
+| idle and half-load power | 15% and 62% of full load | 10.6% and 57.1% | own power check |
+| static IR drop per rail | 3% | 2.27% VDD, 2.01% VSS (estimate) | sign-off ir |
+| SLVT share | 35% of cells | 8.1% | own figures |
+| starting utilization | at most 57% (routability) | 54.58% | own utilization check |
+| outline | 23,653 to 23,654 um2 | 23,653 um2 | sign-off goals |
+| hold-repair cells | 2,500 | 1,440 | own figures |
+| local clock skew, both senses | 30 ps | 20.1 ps | own figures |
+| port registers from the mean clock arrival | 30 ps | 5.6 ps | own figures |
+| scan | 16 chains at 200 MHz | 16 chains, all shift | own scan check |
+| reset | one edge from any power-up state | all 568 registers that the reset clears are clocked on its first edge | own reset clocking check |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+
+### The grade against release 1.2
+
+| figure | fde_slice (1.2) | fde_slice_1g25 |
+|---|---|---|
+| setup at SS, hold at FF | +15.0, +6.9 ps | +12.9, +8.3 ps |
+| mean clock insertion at SS and FF | 371.1, 249.7 ps | 370.5, 249.5 ps |
+| local skew, worst | 23.7 ps | 20.1 ps |
+| placed cells, hold-repair cells | 53,169, 1,994 | 54,278, 1,440 |
+| utilization, start and final | 54.00%, 58.16% | 54.58%, 58.68% |
+| SLVT share | 7.6% | 8.1% |
+| full-load power, idle and half-load ratios | 29.41 mW, 10.5%, 57.1% | 33.91 mW, 10.6%, 57.1% |
+| IR drop, worst rail | 2.22% | 2.27% |
+| wire length | 289,256 um | 293,028 um |
+
+`make signoff` signs off both levels, one after the other. From an empty
+build folder both give **SIGNOFF PASS** and every own check passes, so both
+levels are **signed off**. Nothing stands in `tb/pending` or
+`signoff/pending`.
 
 ### Release 1.2 against release 1.1
 
@@ -130,6 +185,7 @@ and supply pins are unchanged, and so is the abstract.
 | 1.0 | 57d9a93 | 2026-12-20 | first signed-off release: RTL, bench, constraints of both modes, flow, views |
 | 1.1 | 3a02c3e | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
 | 1.2 | d055370 | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
+| 1.3 | 93b046f | 2026-12-21 | the 1.25 GHz grade `fde_slice_1g25` beside release 1.2: same RTL synthesized at 800 ps, laid out afresh in release 1.2's die and core, mean clock arrival held to release 1.2's, its own views; release 1.2's layout rebuilt from release 1.1's RTL instead of a committed netlist |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
@@ -139,30 +195,31 @@ its commit alone, with an empty build folder, for example for release 1.1:
     mkdir -p /var/cache/fde_1.1 && ln -sfn /var/cache/fde_1.1 build
     make signoff
 
-and likewise with 57d9a93 for release 1.0. Done so on 2026-12-21, beside
-the specification's lock as it stands for release 1.2, release 1.1 gave
-SIGNOFF PASS with 30 checks and every own check of its commit, on the same
-final DEF as its release build. Release 1.0, rebuilt so at the end of release 1.1's work, gave
-SIGNOFF PASS with 30 checks and every own check on the same final DEF as its
-record (`runs/release-1.0.rst`), and its lock check passes beside the
-current lock. Release
-1.2 needs no older commit: `release/1.1` holds release 1.1's netlist, and its
-final stage rebuilds release 1.1's DEF, whose sha256 the metal-only stage
-checks before it starts.
+and likewise with d055370 for release 1.2 and 57d9a93 for release 1.0.
+Done so on 2026-12-21, beside the specification's lock as it stood for
+release 1.2, release 1.1 gave SIGNOFF PASS with 30 checks and every own check
+of its commit, on the same final DEF as its release build, and release 1.0
+gave SIGNOFF PASS with 30 checks on the same final DEF as its record
+(`runs/release-1.0.rst`). Beside the lock as it stands for release 1.3, the
+older commits' lock checks fail on the files locked after them, and on those
+alone: release 1.2's on the grade's limits, and release 1.1's and 1.0's also
+on the vectors of `reset_one_edge` and the case description
+(`runs/release-1.3.rst`). Their sign-off verdict is then SIGNOFF FAIL for
+the lock check alone.
+
+At the head, release 1.2 needs no older commit: the `released` stage
+synthesizes release 1.1's RTL from `rtl/` and the patch in `eco/`, the
+stages up to `final` rebuild release 1.1's DEF, and the metal-only stage
+checks its sha256 before it starts (`release/README.rst`).
 
 ## Open items and known weaknesses
 
-- The placed design holds 53,169 cells, 504 of them spares, against the
-  planned 52,000, with one deconvolution tap, the nearest of the three
-  counts. The phase estimator is about twice the plan's size.
-- Of the 1,994 hold-repair cells, about 800 serve the memories' inputs,
-  whose hold time no clock change removes, and about 170 the input ports,
-  whose budget allows a zero minimum delay at the mean clock arrival.
-- Setup slack at SS is +15.0 ps, against 27.0 ps in release 1.0.
-- The ECO's hold margin of 5.5 ps covers the largest difference between the
-  flow's extraction and sign-off measured on three layouts (5.03 ps). A
-  layout with a larger outlier would fail hold at sign-off and need the
-  margin raised.
+Both levels:
+
+- The placed design holds 53,169 cells (release 1.2) and 54,278 (the
+  grade), 504 of them spares, against the planned 52,000, with one
+  deconvolution tap, the nearest of the three counts. The phase estimator is
+  about twice the plan's size.
 - The clock tree below the taps is SLVT and its trims use LVT and RVT
   versions of the same buffers; the clock gates are LVT.
 - Five mutants in control logic survive (`runs/mutants.rst`: 30 of 30
@@ -172,25 +229,55 @@ checks before it starts.
   the same, an enable that only saves power, and the zero fill of a block
   cut inside its window, which the transform does not need because it keeps
   its frame timing from its own count. These are arguments and random
-  simulation, not proofs.
+  simulation, not proofs. The grade has the same RTL and draws the same
+  mutants.
 - Capture in the test mode runs at the 200 MHz test clock; there is no
   capture at speed.
 - The hand-off constraints' budgets reference one register chosen at SS.
+- The ECO's hold margin of 5.5 ps covers the largest difference between the
+  flow's extraction and sign-off measured on three layouts of release 1.1
+  (5.03 ps). It has not been measured again on the grade.
+- The RTL checks start three edges after the first reset edge, and the
+  random-start bench run uses one seed; the reset clocking check, which
+  covers every power-up state, stands for the reset.
+- The block has no revision register, so a top cannot tell release 1.1,
+  release 1.2 and the grade apart, and a top that may carry release 1.1 must
+  keep giving two reset edges.
+- The vectoring CORDIC always returns an even angle, so bit 0 of every phase
+  is constant.
+
+`fde_slice`, release 1.2:
+
+- Of the 1,994 hold-repair cells, about 800 serve the memories' inputs,
+  whose hold time no clock change removes, and about 170 the input ports,
+  whose budget allows a zero minimum delay at the mean clock arrival.
+- Setup slack at SS is +15.0 ps, against 27.0 ps in release 1.0.
 - Release 1.1's test patterns load and unload unchanged in release 1.2,
   but their expected responses must be simulated again (integration notes,
   Scan).
 - The forward transform's edit takes about 90 um of new wire, because the
   spare group beside its gate has its tie net on M4.
-- The RTL checks start three edges after the first reset edge, and the
-  random-start bench run uses one seed; the reset clocking check, which
-  covers every power-up state, stands for the reset.
 - Equivalence and the RTL check start from a reset of several edges, so they
   prove release 1.2's netlist to be the new design but do not tell it from
   release 1.1's.
-- The block has no revision register, so a top that may carry release 1.1
-  must keep giving two reset edges.
-- The vectoring CORDIC always returns an even angle, so bit 0 of every phase
-  is constant.
+
+`fde_slice_1g25`, release 1.3:
+
+- The define `FDE_1G25` selects no RTL line, because no path called for an
+  RTL change. A probe in a scratch copy showed it reaching synthesis, the
+  bench, coverage, mutants and the own X check. Without the define,
+  equivalence of the probed netlist ended with no answer (exit 2) instead of
+  a proven difference (`runs/release-1.3.rst`).
+- The 57% bound on the starting utilization is derived, and one scratch
+  build that stood in for it (extra spare groups) routed clean with +0.7 ps
+  of setup in the flow's timing; it was not signed off.
+- The root delay buffers bring the slow corner's mean arrival to its target,
+  and the fast one follows (it lands 0.2 ps under from release 1.2's). A
+  tree that comes out late cannot be corrected by them; the own figures
+  check would then fail the layout.
+- The grade's test patterns are its own: its scan chains are stitched on its
+  own placement and differ from release 1.2's.
+- Setup slack at SS is +12.9 ps, against +15.0 ps in release 1.2 at 909 ps.
 
 ## Layout
 
@@ -200,8 +287,8 @@ checks before it starts.
 | core | 330.048 x 66.420 um |
 | memories | 7 x fakeram7_256x32, 2 x fakeregfile_128x64 |
 | deconvolution taps (`ICI_TAPS`) | 1, chosen from the trial synthesis (`runs/size-trial.rst`) |
-| clock latency at SS | 371 ps mean at the registers (362 to 380) |
-| spare cells | 504 in 48 groups, listed in the integration notes; 500 free after release 1.2 |
+| clock latency at SS | 371 ps mean at the registers (362 to 380) in release 1.2, 370.5 ps in the grade |
+| spare cells | 504 in 48 groups, listed in the integration notes; 500 free after release 1.2, all 504 free in the grade |
 | flops | 13,795 |
 
 ## Using the repository
@@ -213,16 +300,19 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-test and vectors, bench with coverage and mutants, the whole layout with the metal-only change, floorplan and constraint checks, equivalence of the patched netlist, the reset clocking check on both layouts, early sign-off |
-| `make final` | release 1.1's layout from its netlist: every stage to the routed database, DEF and GDS |
+| `make ci` | the test command that CI runs, for both levels side by side: model self-test and vectors, bench with coverage and mutants, the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
+| `make signoff` | both levels' whole sign-off runs and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make LEVEL=... signoff-level` | the same for one level |
+| `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
 | `make metal_eco` | the metal-only change on that layout: patched database, DEF, GDS, netlist and SPEF |
-| `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of both modes, power reports |
+| `make LEVEL=fde_slice_1g25 final` | the grade's layout from synthesis to the final database, DEF and GDS |
+| `make views` | a level's hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of both modes, power reports |
 | `make views-check` | the views read as the top reads them, against the block's own timing |
-| `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits |
-| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, mask comparison, power ratios, layout figures |
+| `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 |
+| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`) or the drop-in check (the grade) |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
+`LEVEL` is `fde_slice` by default. Each level builds under `build/LEVEL/`.
 `build/` is a link to a folder outside the checkout. Each stage is rebuilt
 only when the content of its inputs changes.
 
@@ -233,7 +323,11 @@ only when the content of its inputs changes.
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: pins, clock, power, scan and spare cells for the top
 - `doc/metal_eco.rst`: the metal-only change of release 1.2
-- `release/`: release 1.1's netlist, from which the layout is rebuilt
+- `doc/grade_1g25.rst`: the 1.25 GHz grade, its measured causes, plan and
+  drop-in checks
+- `release/README.rst` and `eco/`: how release 1.1's RTL is rebuilt for
+  release 1.2's layout
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract and the Liberty models of the signed-off layout, as
-  `make views` writes them; sign-off holds them equal to the rebuilt ones
+- `views/`: the abstract and the Liberty models of each level's signed-off
+  layout, as `make views` writes them; sign-off holds them equal to the
+  rebuilt ones
