@@ -199,9 +199,16 @@ define in ``fde_output``, to show which runs see it.
      - the simulator's line carries ``+define+FDE_1G25``; the check looks
        for unknowns only, so it cannot show the inverted bit
 
-The run without the define ended without a verdict, so equivalence is shown
-to read the define only by the proof with it: the probed netlist matched the
-reference only because the reference carried the inversion.
+The run without the define ended without a verdict, because the first
+differing beat reaches the port only 2,192 edges after reset. A second probe
+(commit 107666f, not committed either) set the idle value of the same bit to 1
+under the define, so that the port differs from the first edge after reset.
+The grade's synthesis of it was then proven equal to the RTL with the define
+(EQUIVALENT, exit 0) and found different from the RTL without it in 93 s::
+
+    diagnosis: suspect: u_output.m_axis_tdata[0]$_SDFF_PP1_ (DFFHQNx1_ASAP7_75t_L) net at its data,
+      should be the complement of the golden's _4370_[0]; a change here can mend all
+    Verdict: NOT-EQUIVALENT (exit 1)
 
 Rebuilds of older releases
 --------------------------

@@ -264,10 +264,10 @@ Both levels:
 `fde_slice_1g25`, release 1.3:
 
 - The define `FDE_1G25` selects no RTL line, because no path called for an
-  RTL change. A probe in a scratch copy showed it reaching synthesis, the
-  bench, coverage, mutants and the own X check. Without the define,
-  equivalence of the probed netlist ended with no answer (exit 2) instead of
-  a proven difference (`runs/release-1.3.rst`).
+  RTL change. Probes in scratch copies showed it reaching synthesis, the
+  bench, coverage, mutants, equivalence (a probed netlist proven equal with
+  the define and different without it) and the own X check
+  (`runs/release-1.3.rst`). No committed run shows it.
 - The 57% bound on the starting utilization is derived, and one scratch
   build that stood in for it (extra spare groups) routed clean with +0.7 ps
   of setup in the flow's timing; it was not signed off.
