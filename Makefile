@@ -1,9 +1,11 @@
 DESIGN := fde_slice
 
 # LEVELS
-# Two levels build from the same RTL. fde_slice is release 1.2: release 1.1's layout, rebuilt from
+# Three levels build from the same RTL. fde_slice is release 1.2: release 1.1's layout, rebuilt from
 # release 1.1's RTL, with the metal-only change on it. fde_slice_1g25 is the 1.25 GHz speed grade:
-# the RTL with the define FDE_1G25, laid out afresh in release 1.2's die and core. LEVEL selects one.
+# the RTL with the define FDE_1G25, laid out afresh in release 1.2's die and core. fde_slice_2to1 is
+# the 2:1 derivative for the compact top: the RTL at 909 ps, laid out afresh in a 216 x 108 um die.
+# LEVEL selects one.
 LEVEL ?= fde_slice
 ifeq ($(LEVEL),fde_slice)
 DESIGN_JSON := design.json
@@ -13,11 +15,19 @@ else ifeq ($(LEVEL),fde_slice_1g25)
 DESIGN_JSON := design_1g25.json
 FLOORPLAN_FROM := synth
 LAYOUT_STAGE := final
+else ifeq ($(LEVEL),fde_slice_2to1)
+DESIGN_JSON := design_2to1.json
+FLOORPLAN_FROM := synth
+LAYOUT_STAGE := final
 else
-$(error LEVEL is fde_slice or fde_slice_1g25, not $(LEVEL))
+$(error LEVEL is fde_slice, fde_slice_1g25 or fde_slice_2to1, not $(LEVEL))
 endif
 export LEVEL
 BUILD := build/$(LEVEL)
+# The derivative's floorplan, A or B, which its plan compares; A by default.
+ifeq ($(LEVEL),fde_slice_2to1)
+export FLOORPLAN_PLAN ?= A
+endif
 
 export DESIGN_NAME := $(DESIGN)
 export THREADS := 8
@@ -95,7 +105,8 @@ export EQUIV_DIR := $(BUILD)/equiv
 include tools/tools.mk
 
 # The grade's own settings count only for the grade, so that retuning it leaves fde_slice's stages.
-FLOW_COMMON := flow/settings.tcl $(if $(filter fde_slice_1g25,$(LEVEL)),flow/settings_1g25.tcl) flow/setup.tcl \
+FLOW_COMMON := flow/settings.tcl $(if $(filter fde_slice_1g25,$(LEVEL)),flow/settings_1g25.tcl) \
+  $(if $(filter fde_slice_2to1,$(LEVEL)),flow/settings_2to1.tcl) flow/setup.tcl \
   $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
@@ -111,7 +122,7 @@ RELEASED_KEY := $(call key,$(RELEASED_PATCH) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SC
 FLOORPLAN_FROM_KEY := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_KEY),$(SYNTH_KEY))
 export FLOORPLAN_NETLIST := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_DIR)/synth,$(SYNTH_DIR))/$(DESIGN).v
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/supply_pins.tcl flow/scan_swap.tcl,$(FLOORPLAN_FROM_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS) $(LEVEL))
+  flow/supply_pins.tcl flow/scan_swap.tcl,$(FLOORPLAN_FROM_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS) $(LEVEL) $(FLOORPLAN_PLAN))
 PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
   flow/report_timing.tcl flow/report_causes.tcl,$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl \
@@ -284,15 +295,27 @@ causes:
 	  --signoff $(dir $(CAUSES_BUILD))signoff/$(DESIGN)/timing > $(CAUSES_DIR)/tables.rst
 	cat $(CAUSES_DIR)/tables.rst
 
+# FLOORPLAN PLANS
+# The derivative's floorplans are compared on the built tree by a global route alone, before any
+# repair after the tree: FLOORPLAN_PLAN picks the plan, and each plan wants a build folder of its own.
+export PLAN_DIR := $(BUILD)/plan
+
+.PHONY: plan-compare
+plan-compare: cts
+	rm -rf $(PLAN_DIR) && mkdir -p $(PLAN_DIR)
+	$(call run_pnr,flow/plan_compare.tcl,$(PLAN_DIR)/plan.log)
+	python3 flow/plan_figures.py $(BUILD) $(SC_LEFS) $(MACRO_LEFS) | tee $(PLAN_DIR)/figures.txt
+
 # PICTURE
 # The final placement, coloured by unit.
 PICTURE_WIDTH := 1200
+PICTURE_HEIGHT := $(if $(filter fde_slice_2to1,$(LEVEL)),620)
 
 picture: $(LAYOUT_DIR)/layout.png
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_STAMP) flow/picture.py
 	klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
-	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	  -rd png=$@ -rd width_px=$(PICTURE_WIDTH) $(PICTURE_HEIGHT:%=-rd height_px=%) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The two edits of the metal-only change, close up: the spares and the gate in orange, the
 # rerouted nets' M2 in blue, M3 in red and vias in black.
@@ -321,11 +344,11 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 	sed 's|build/$(LEVEL)/|$(BUILD)/|' $< > $@
 
 # The own checks run whatever the verdict, which is kept for the end. SIGNOFF_FLAGS passes
-# --record or --release to the command. make signoff signs off both levels, one after the other;
+# --record or --release to the command. make signoff signs off every level, one after the other;
 # make signoff-level signs off the level that LEVEL names.
 SIGNOFF_FLAGS ?=
-LEVELS := fde_slice fde_slice_1g25
-OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks,dropin)
+LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1
+OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks,$(if $(filter fde_slice_2to1,$(LEVEL)),spares,dropin))
 
 .PHONY: signoff-level
 signoff:
@@ -376,9 +399,9 @@ ifeq ($(LAYOUT_STAGE),metal_eco)
 	grep -q '^FAIL reset_clocking .* final netlist$$' $(BUILD)/ci/reset_final.txt
 endif
 
-# Both levels' bench, coverage and mutants run beside their layouts, which they do not read.
+# Every level's bench, coverage and mutants run beside the layouts, which they do not read.
 ci: tools model-check
-	$(MAKE) --no-print-directory -j4 $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-layout-%)
+	$(MAKE) --no-print-directory -j6 $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-layout-%)
 
 ci-signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* ci-signoff

@@ -56,16 +56,57 @@ proc band_centre {x} {
   expr {($low + $high) / 2}
 }
 
-proc add_clock_buffer {name x input} {
+# A buffer stands at x in the free band, or at x and y where the level gives its places.
+proc add_clock_buffer {name x input {y ""}} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  $inst setLocation [dbu $x] [dbu [band_centre $x]]
+  $inst setLocation [dbu $x] [dbu [expr {$y eq "" ? [band_centre $x] : $y}]]
   $inst setPlacementStatus PLACED
   return $output
+}
+
+# No trunk, branch or tap buffer may stand within a macro's halo or in the channel on its pin
+# side, where the memory's signal wires run. The stage stops on the first that does.
+proc check_clock_places {when} {
+  global block macro_halo macro_channel
+  set halo [dbu $macro_halo]
+  set channel [dbu $macro_channel]
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk|branch|tap)_} [$inst getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set box [$macro getBBox]
+      set left [expr {[$box xMin] - $halo}]
+      set right [expr {[$box xMax] + $halo}]
+      # The pins face west in R0 and east in MY.
+      if {[$macro getOrient] eq "MY"} {
+        set right [expr {max($right, [$box xMax] + $channel)}]
+      } else {
+        set left [expr {min($left, [$box xMin] - $channel)}]
+      }
+      if {[$cell xMin] < $right && [$cell xMax] > $left
+          && [$cell yMin] < [$box yMax] + $halo && [$cell yMax] > [$box yMin] - $halo} {
+        lappend faults "[$inst getName] at [format {%.3f %.3f} [um [$cell xMin]] [um [$cell yMin]]] um within the halo or pin channel of [$macro getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "clock tree: $fault ($when)"
+  }
+  if {[llength $faults]} {
+    error "clock tree: [llength $faults] trunk, branch or tap buffers within a macro's halo or pin channel ($when)"
+  }
+  puts "clock tree: no trunk, branch or tap buffer within a macro's halo or pin channel ($when)"
 }
 
 # TRUNK
@@ -74,30 +115,68 @@ proc add_clock_buffer {name x input} {
 # it feeds a branch buffer in the middle of each half. Each branch buffer drives the four taps of its half
 # on one wire, a tap in the middle of each eighth of the length. The branch wires reach 3/16 of the
 # length either way; the taps' arrivals differ by their wire and are balanced with the rest below.
+# A level whose core is not a strip gives every place instead: CTS_TRUNK_PLACES, x and y of each
+# trunk buffer from the pin on, and CTS_TAPS, for each branch its x and y and the x and y of its
+# taps, all in um from the die's origin. Every sink then joins its nearest tap.
 set net $clock_net
-set steps $::env(CTS_TRUNK_STAGES)
-for {set step 1} {$step <= $steps} {incr step} {
-  set net [add_clock_buffer clock_trunk_$step [expr {$core_left + 0.5 * $core_width * ($step - 1) / ($steps - 1)}] $net]
-}
-set level_nets {}
-foreach half {0 1} {
-  set branch [add_clock_buffer clock_branch_1_$half [expr {$core_left + (0.25 + 0.5 * $half) * $core_width}] $net]
-  foreach quarter {0 1 2 3} {
-    set tap [expr {4 * $half + $quarter}]
-    lappend level_nets [add_clock_buffer clock_tap_$tap [expr {$core_left + (2 * $tap + 1) / 16.0 * $core_width}] $branch]
+set tap_places {}
+if {[info exists ::env(CTS_TAPS)]} {
+  set step 0
+  foreach {x y} $::env(CTS_TRUNK_PLACES) {
+    incr step
+    set net [add_clock_buffer clock_trunk_$step $x $net $y]
+  }
+  set level_nets {}
+  set branch_index 0
+  foreach {x y taps} $::env(CTS_TAPS) {
+    set branch [add_clock_buffer clock_branch_1_$branch_index $x $net $y]
+    foreach {tap_x tap_y} $taps {
+      lappend level_nets [add_clock_buffer clock_tap_[llength $level_nets] $tap_x $branch $tap_y]
+      lappend tap_places $tap_x $tap_y
+    }
+    incr branch_index
+  }
+} else {
+  set steps $::env(CTS_TRUNK_STAGES)
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [add_clock_buffer clock_trunk_$step [expr {$core_left + 0.5 * $core_width * ($step - 1) / ($steps - 1)}] $net]
+  }
+  set level_nets {}
+  foreach half {0 1} {
+    set branch [add_clock_buffer clock_branch_1_$half [expr {$core_left + (0.25 + 0.5 * $half) * $core_width}] $net]
+    foreach quarter {0 1 2 3} {
+      set tap [expr {4 * $half + $quarter}]
+      lappend level_nets [add_clock_buffer clock_tap_$tap [expr {$core_left + (2 * $tap + 1) / 16.0 * $core_width}] $branch]
+    }
   }
 }
 set tap_nets $level_nets
+check_clock_places "as placed"
 
 # SINKS TO TAPS
-# Every register and clock gate on the pin's net moves to the tap of its eighth of the length.
+# Every register and clock gate on the pin's net moves to the tap of its eighth of the length, or
+# to the nearest tap where the places are given.
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clock_trunk_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set index [expr {min(7, max(0, int(([um $x] - $core_left) / ($core_width / 8))))}]
+  if {[llength $tap_places]} {
+    set index 0
+    set distance 1e30
+    set tap 0
+    foreach {tap_x tap_y} $tap_places {
+      set d [expr {abs([um $x] - $tap_x) + abs([um $y] - $tap_y)}]
+      if {$d < $distance} {
+        set index $tap
+        set distance $d
+      }
+      incr tap
+    }
+  } else {
+    set index [expr {min(7, max(0, int(([um $x] - $core_left) / ($core_width / 8))))}]
+  }
   $iterm disconnect
   $iterm connect [lindex $tap_nets $index]
 }
@@ -455,5 +534,6 @@ report_clock_skew > $out/clock_skew_repaired.rpt
 report_stage_timing $out cts_repaired
 report_clock_latency $out cts_repaired
 report_stage_cells $out cts_repaired
+check_clock_places "legalized"
 
 save_stage $out $::env(DESIGN_NAME)

@@ -69,4 +69,6 @@ for layer_index, colour in list(zip(range(len(units)), colours)) + [(len(units),
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image_with_options(png, int(width_px), int(int(width_px) * 0.23), 0, 0, 0, pya.DBox(), False)
+# A strip's picture is 0.23 as high as wide unless a height is given.
+height = int(height_px) if "height_px" in globals() else int(int(width_px) * 0.23)
+view.save_image_with_options(png, int(width_px), height, 0, 0, 0, pya.DBox(), False)

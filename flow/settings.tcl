@@ -131,7 +131,10 @@ set ::env(ECO_SETUP_MARGIN) 0.0                  ;# ps
 set ::env(ECO_HOLD_MARGIN) 5.5                   ;# ps
 
 # LEVEL
-# The 1.25 GHz grade takes these settings and then its own.
+# The 1.25 GHz grade and the 2:1 derivative take these settings and then their own.
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_1g25"} {
   source [file join [file dirname [info script]] settings_1g25.tcl]
+}
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_2to1"} {
+  source [file join [file dirname [info script]] settings_2to1.tcl]
 }

@@ -44,12 +44,33 @@ proc region_group {x y} {
   return ""
 }
 
+# Where SPARE_MIN_GAP is set, a group that lands nearer than that to an earlier one, as two grid
+# points moved off one macro do, steps on away from the macro by twice the gap.
+proc nearest_group {x y} {
+  global group_places
+  set nearest 1e30
+  foreach {other_x other_y} $group_places {
+    set nearest [expr {min($nearest, abs($x - $other_x) + abs($y - $other_y))}]
+  }
+  return $nearest
+}
+
 set group 0
 set spare_cells 0
+set group_places {}
 for {set row 0} {$row < $::env(SPARE_ROWS)} {incr row} {
   for {set column 0} {$column < $::env(SPARE_COLUMNS)} {incr column} {
     set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $::env(SPARE_COLUMNS))}]
-    set y [free_height $x [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $::env(SPARE_ROWS))}]]
+    set grid_y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $::env(SPARE_ROWS))}]
+    set y [free_height $x $grid_y]
+    if {[info exists ::env(SPARE_MIN_GAP)]} {
+      set gap [expr {round($::env(SPARE_MIN_GAP) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+      set step [expr {$y < $grid_y ? -2 * $gap : 2 * $gap}]
+      while {[nearest_group $x $y] < $gap} {
+        set y [expr {$y + $step}]
+      }
+    }
+    lappend group_places $x $y
     set region [region_group $x $y]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_TIE)] spare_${group}_tie]
     set low [odb::dbNet_create $block spare_${group}_low]
