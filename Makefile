@@ -123,7 +123,7 @@ FLOORPLAN_FROM_KEY := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_KEY),
 export FLOORPLAN_NETLIST := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_DIR)/synth,$(SYNTH_DIR))/$(DESIGN).v
 FLOORPLAN_KEY := $(call key,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/supply_pins.tcl flow/scan_swap.tcl,$(FLOORPLAN_FROM_KEY) $(PNR_SETTINGS) $(DONT_USE_CELLS) $(LEVEL) $(FLOORPLAN_PLAN))
-PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
+PLACE_KEY := $(call key,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/stage_places.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl \
   flow/report_timing.tcl flow/report_causes.tcl,$(FLOORPLAN_KEY))
 CTS_KEY := $(call key,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/report_timing.tcl \
   flow/report_causes.tcl,$(PLACE_KEY))

@@ -66,16 +66,28 @@ proc add_clock_buffer {name x input {y ""}} {
   [$inst findITerm Y] connect $output
   $inst setLocation [dbu $x] [dbu [expr {$y eq "" ? [band_centre $x] : $y}]]
   $inst setPlacementStatus PLACED
+  if {$y ne ""} {
+    set ::given_place($name) [list $x $y]
+  }
   return $output
 }
 
 # No trunk, branch or tap buffer may stand within a macro's halo or in the channel on its pin
-# side, where the memory's signal wires run. The stage stops on the first that does.
+# side, where the memory's signal wires run, nor more than 2 um from a place that the level gives.
+# The stage stops if one does.
 proc check_clock_places {when} {
   global block macro_halo macro_channel
   set halo [dbu $macro_halo]
   set channel [dbu $macro_channel]
   set faults {}
+  foreach {name place} [array get ::given_place] {
+    lassign $place x y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set moved [expr {abs([um $placed_x] - $x) + abs([um $placed_y] - $y)}]
+    if {$moved > 2.0} {
+      lappend faults "$name at [format {%.3f %.3f} [um $placed_x] [um $placed_y]] um, [format %.1f $moved] um from its place"
+    }
+  }
   foreach inst [$block getInsts] {
     if {![regexp {^clock_(trunk|branch|tap)_} [$inst getName]]} {
       continue
@@ -104,9 +116,9 @@ proc check_clock_places {when} {
     puts "clock tree: $fault ($when)"
   }
   if {[llength $faults]} {
-    error "clock tree: [llength $faults] trunk, branch or tap buffers within a macro's halo or pin channel ($when)"
+    error "clock tree: [llength $faults] trunk, branch or tap buffers within a macro's halo or pin channel or off their places ($when)"
   }
-  puts "clock tree: no trunk, branch or tap buffer within a macro's halo or pin channel ($when)"
+  puts "clock tree: no trunk, branch or tap buffer within a macro's halo or pin channel or off its place ($when)"
 }
 
 # TRUNK

@@ -23,9 +23,23 @@ set before [measure_violations]
 report_stage_timing $out routed
 puts "eco: before [dict map {key value} $before {format %.1f $value}]"
 
+# ROUTER VIOLATIONS
+# Signal nets that the router left in a violation are routed again with the edits.
+set violation_nets {}
+set report [open $::env(ROUTE_DIR)/drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && $name ni $violation_nets} {
+    lappend violation_nets $name
+  }
+}
+close $report
+puts "eco: [llength $violation_nets] nets in router violations"
+
 # REPAIR
 set clean [expr {[dict get $before setup] >= $::env(ECO_SETUP_MARGIN) && [dict get $before hold] >= $::env(ECO_HOLD_MARGIN)
-  && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0}]
+  && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0
+  && [llength $violation_nets] == 0}]
 if {$clean} {
   puts "eco: nothing to repair"
 } else {
@@ -37,6 +51,13 @@ if {$clean} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set changed [legalize_edits]
   set unwired [unwire_edits]
+  foreach name $violation_nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
   puts "eco: $changed new or resized cells, $unwired nets to route again"
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

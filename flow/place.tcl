@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] regions.tcl]
 # A quick placement gives the flops the places by which the chains are stitched.
 global_placement -density $::env(PLACE_DENSITY)
 
+# BUS STAGES
+if {[info exists ::env(STAGE_PLACES)]} {
+  source [file join [file dirname [info script]] stage_places.tcl]
+}
+
 # SCAN STITCH
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -22,6 +27,9 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -skip_initial_place -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {[info exists ::env(STAGE_PLACES)]} {
+  stage_places_release
+}
 estimate_parasitics -placement
 report_stage_timing $out global
 report_causes $out global
@@ -48,5 +56,21 @@ report_stage_timing $out repaired
 report_causes $out repaired
 report_stage_cells $out repaired
 report_design_area > $out/area.rpt
+
+# Where a level keeps its unit regions for the global placement only, they go here, so that clock
+# and repair buffers are legalized beside their sinks rather than outside the regions.
+if {[info exists ::env(KEEP_UNIT_REGIONS)] && !$::env(KEEP_UNIT_REGIONS)} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "unit regions: removed after placement"
+}
 
 save_stage $out $::env(DESIGN_NAME)

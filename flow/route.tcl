@@ -6,6 +6,13 @@ load_stage $::env(CTS_DIR)/$::env(DESIGN_NAME).odb 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# SPARE TIES
+# Where a level asks for it, the spare groups' tie nets keep to the layers that a metal-only change
+# may cut and join again.
+if {[info exists ::env(SPARE_TIE_LAYERS)]} {
+  set_net_routing -layers $::env(SPARE_TIE_LAYERS) [get_nets spare_*_low]
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $out/congestion.rpt

@@ -21,7 +21,7 @@ set ::env(CORE_ASPECT_RATIO) 0.5
 switch $plan {
   A {
     set macro_rows {
-      south 0.08 {FWD_DLY}
+      south 0.0803 {FWD_DLY}
       south 0.465 {SPEC0 SPEC1 SPEC2 WGT0 WGT1}
       north 0.70 {INV_DLY}
       north 1.00 {OUT0 OUT1}
@@ -50,10 +50,34 @@ switch $plan {
 }
 
 # PLACEMENT
-# A group of spares at each point of a 12 by 4 grid, 48 groups as in the strip.
+# The bus stages between units, which the placer gathers at one end of their bus, are placed along
+# it, each in a block of rows whose lower-left corner is given here in um. The last stages of the
+# output stage's buses stay in its region, by the memories and the output pins. The hops that
+# remain are given in the derivative's design note.
+set ::env(STAGE_PLACES) {
+  {^u_config\.g_cfg_stage\[0\]\.}             92.0 86.0
+  {^u_config\.g_cfg_stage\[1\]\.}            120.0 74.0
+  {^u_config\.g_cfg_stage\[2\]\.}            150.0 60.0
+  {^u_config\.g_weight_stage\[0\]\.}          72.0 76.0
+  {^u_config\.g_weight_stage\[1\]\.}         108.0 50.0
+  {^u_output\.(drop|reject)_stage\[0\]}        95.0 80.0
+  {^u_output\.(drop|reject)_stage\[1\]}       125.0 62.0
+  {^u_output\.(drop|reject)_stage\[2\]}       158.0 40.0
+  {^u_output\.g_command_stage\[0\]\.}        102.0 70.0
+  {^u_output\.g_command_stage\[1\]\.}        140.0 64.0
+  {^u_sched\.flush_stage\[0\]}                 98.0 66.0
+  {^u_sched\.flush_stage\[1\]}                130.0 70.0
+  {^u_input\.uw_}                              116.0 80.0
+  {^u_reset\.port_rst_n}                       100.0 52.0
+}
+# The regions steer the global placement only, so that clock and repair buffers stand by their sinks.
+set ::env(KEEP_UNIT_REGIONS) 0
+# A group of spares at each point of a 12 by 4 grid, 48 groups as in the strip. A point on a macro
+# moves beside it where that is nearer than across the core.
 set ::env(SPARE_COLUMNS) 12
 set ::env(SPARE_ROWS) 4
 set ::env(SPARE_MIN_GAP) 5.0                  ;# um between groups
+set ::env(SPARE_SIDEWAYS) 1
 
 # CLOCK TREE
 # Places in um from the die's origin. The pin is at mid-height on the west edge; the first trunk
@@ -77,3 +101,7 @@ switch $plan {
     }
   }
 }
+
+# ROUTING
+# The spare groups' tie nets keep to M2 and M3, which a metal-only change may cut and join again.
+set ::env(SPARE_TIE_LAYERS) M2-M3

@@ -32,6 +32,44 @@ proc free_height {x y} {
   return $y
 }
 
+# Where SPARE_SIDEWAYS is set, a point on a macro moves to the nearest free place beside it, east
+# or west, or across the core as above, so that the rows beside a macro keep their group.
+proc macro_at {x y} {
+  global block margin
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc free_place {x y} {
+  global core margin
+  set box [macro_at $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach side_x [list [expr {[$box xMin] - 2 * $margin}] [expr {[$box xMax] + 2 * $margin}]] {
+    if {$side_x >= [$core xMin] && $side_x <= [$core xMax] && [macro_at $side_x $y] eq ""} {
+      lappend best [list [expr {abs($side_x - $x)}] $side_x $y]
+    }
+  }
+  set across_y [free_height $x $y]
+  if {[macro_at $x $across_y] eq ""} {
+    lappend best [list [expr {abs($across_y - $y)}] $x $across_y]
+  }
+  if {[llength $best] == 0} {
+    error "spares: no free place near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+  }
+  lrange [lindex [lsort -real -index 0 $best] 0] 1 2
+}
+
 proc region_group {x y} {
   global block
   foreach region [$block getRegions] {
@@ -62,12 +100,32 @@ for {set row 0} {$row < $::env(SPARE_ROWS)} {incr row} {
   for {set column 0} {$column < $::env(SPARE_COLUMNS)} {incr column} {
     set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $::env(SPARE_COLUMNS))}]
     set grid_y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $::env(SPARE_ROWS))}]
-    set y [free_height $x $grid_y]
+    if {[info exists ::env(SPARE_SIDEWAYS)] && $::env(SPARE_SIDEWAYS)} {
+      lassign [free_place $x $grid_y] x y
+    } else {
+      set y [free_height $x $grid_y]
+    }
+    # A step that would land on a macro goes the other way, or east or west, instead.
     if {[info exists ::env(SPARE_MIN_GAP)]} {
       set gap [expr {round($::env(SPARE_MIN_GAP) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
       set step [expr {$y < $grid_y ? -2 * $gap : 2 * $gap}]
+      set steps 0
       while {[nearest_group $x $y] < $gap} {
-        set y [expr {$y + $step}]
+        if {[incr steps] > 20} {
+          error "spares: group $group finds no place clear of the others"
+        }
+        set moved 0
+        foreach {dx dy} [list 0 $step 0 [expr {-$step}] [expr {2 * $gap}] 0 [expr {-2 * $gap}] 0] {
+          if {[macro_at [expr {$x + $dx}] [expr {$y + $dy}]] eq ""} {
+            set x [expr {$x + $dx}]
+            set y [expr {$y + $dy}]
+            set moved 1
+            break
+          }
+        }
+        if {!$moved} {
+          error "spares: group $group has no free step near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+        }
       }
     }
     lappend group_places $x $y
