@@ -37,6 +37,26 @@ set target_macros {
   OUT0    fakeram7_256x32    *u_output*u_out0*     north east span   0.88 1.00
   OUT1    fakeram7_256x32    *u_output*u_out1*     north west span   0.88 1.00
 }
+# The 2:1 derivative fills the compact top's slot, so its die is fixed and its macros take their own
+# places. Its starting utilization is a result, within a point of the strip's.
+set derivative [expr {$::env(LEVEL) eq "fde_slice_2to1"}]
+if {$derivative} {
+  set target_die {216.000 108.000}
+  set target_core {211.680 103.680}
+  set target_die_aspect 2.0                    ;# width over height
+  set target_utilization_tolerance 0.01
+  set target_macros {
+    FWD_DLY fakeregfile_128x64 *u_fwd_fft*u_dly128*  south west centre 0.05 0.11
+    SPEC0   fakeram7_256x32    *u_store*u_spec0*     south east span   0.28 0.65
+    SPEC1   fakeram7_256x32    *u_store*u_spec1*     south west span   0.28 0.65
+    SPEC2   fakeram7_256x32    *u_store*u_spec2*     south east span   0.28 0.65
+    WGT0    fakeram7_256x32    *u_store*u_wgt0*      south west span   0.28 0.65
+    WGT1    fakeram7_256x32    *u_store*u_wgt1*      south east span   0.28 0.65
+    INV_DLY fakeregfile_128x64 *u_inv_fft*u_dly128*  north west centre 0.67 0.73
+    OUT0    fakeram7_256x32    *u_output*u_out0*     north east span   0.86 1.00
+    OUT1    fakeram7_256x32    *u_output*u_out1*     north west span   0.86 1.00
+  }
+}
 
 read_physical
 read_db $db
@@ -52,7 +72,7 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # SETTINGS
 set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
-if {$grade} {
+if {$grade || $derivative} {
   if {![info exists ::env(CORE_SIZE)] || $::env(CORE_SIZE) ne $target_core} {
     fail "flow core [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : "from utilization"}], target $target_core"
   }
@@ -81,10 +101,28 @@ if {$property eq "NULL"} {
   if {![near $core_width $width 0.001] || ![near $core_height $height 0.001]} {
     fail "core [format "%.3f x %.3f" $core_width $core_height] um, target $width x $height um"
   }
+} elseif {$derivative} {
+  if {![near [$property getValue] $target_utilization $target_utilization_tolerance]} {
+    fail "starting utilization [format %.4f [$property getValue]], target $target_utilization within $target_utilization_tolerance"
+  }
 } elseif {![near [$property getValue] $target_utilization 0.005]} {
   fail "starting utilization [format %.4f [$property getValue]], target $target_utilization"
 }
-if {![near [expr {$core_width / $core_height}] $target_aspect [expr {0.02 * $target_aspect}]]} {
+if {$derivative} {
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  lassign $target_die width height
+  if {![near $die_width $width 0.001] || ![near $die_height $height 0.001]} {
+    fail "die [format "%.3f x %.3f" $die_width $die_height] um, target $width x $height um"
+  }
+  lassign $target_core width height
+  if {![near $core_width $width 0.001] || ![near $core_height $height 0.001]} {
+    fail "core [format "%.3f x %.3f" $core_width $core_height] um, target $width x $height um"
+  }
+  if {![near [expr {$die_width / $die_height}] $target_die_aspect 0.001]} {
+    fail "die aspect [format %.3f [expr {$die_width / $die_height}]], target $target_die_aspect"
+  }
+} elseif {![near [expr {$core_width / $core_height}] $target_aspect [expr {0.02 * $target_aspect}]]} {
   fail "core aspect [format %.3f [expr {$core_width / $core_height}]], target $target_aspect"
 }
 
@@ -98,6 +136,7 @@ foreach {name master pattern edge pins rule from to} $target_macros {
   set inst [lindex $insts 0]
   set box [$inst getBBox]
   set macro($name) $inst
+  set macro_side($name) $pins
   set left [um [$box xMin]]
   set right [um [$box xMax]]
   set bottom [um [$box yMin]]
@@ -163,6 +202,36 @@ foreach {name master pattern edge pins rule from to} $target_macros {
     }
     if {$pins eq "east" && [$far xMin] >= [$box xMax] && [$far xMin] < [$box xMax] + $channel} {
       fail "macro $other_name lies in the pin channel of $name"
+    }
+  }
+}
+
+# MACRO SPACING
+# Macros in one row stand two halos apart, with a channel in place of the halo on each pin edge that
+# faces the other macro. Macros on opposite edges that overlap in x leave the band between them.
+set names [lsort [array names macro]]
+foreach first_name $names {
+  foreach second_name $names {
+    if {$first_name eq $second_name} {
+      continue
+    }
+    set first [$macro($first_name) getBBox]
+    set second [$macro($second_name) getBBox]
+    if {[$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+      if {[$first xMin] > [$second xMin] || ([$first xMin] == [$second xMin] && [string compare $first_name $second_name] > 0)} {
+        continue
+      }
+      set need [expr {($macro_side($first_name) eq "east" ? $target_channel : $target_halo) \
+        + ($macro_side($second_name) eq "west" ? $target_channel : $target_halo)}]
+      set gap [um [expr {[$second xMin] - [$first xMax]}]]
+      if {$gap < $need - 0.001} {
+        fail "macros $first_name and $second_name stand [format %.3f $gap] um apart, target $need um"
+      }
+    } elseif {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMax] <= [$second yMin]} {
+      set gap [um [expr {[$second yMin] - [$first yMax]}]]
+      if {$gap < $target_band} {
+        fail "macros $first_name and $second_name leave [format %.1f $gap] um between them, target $target_band um"
+      }
     }
   }
 }

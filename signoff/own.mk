@@ -10,7 +10,7 @@ OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 SIMULATE ?= bash tools/simulate.sh
 export SIM_THREADS := $(OWN_THREADS)
 
-.PHONY: own-scan own-xsim own-reset own-masks own-dropin own-power own-figures own-checks
+.PHONY: own-scan own-xsim own-reset own-masks own-dropin own-spares own-power own-figures own-checks
 
 own-figures: THREADS := $(OWN_THREADS)
 
@@ -87,6 +87,28 @@ own-dropin: views
 	  echo "FAIL dropin_selftest a moved pin shape passed"; exit 1; fi
 	@python3 signoff/own/dropin.py --lef views/$(DESIGN).lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
 	  --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def | tee $(OWN_DIR)/dropin/dropin.txt
+
+# SPARES
+# A level without a reference layout has its spare groups checked on their own: cells, free pins,
+# tie wiring and spread. A copy of the DEF with one spare's output joined to its tie net must fail
+# first; the copy is removed after.
+OWN_SPARES_DIR := $(OWN_DIR)/spares
+OWN_SPARES_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+own-spares:
+	@mkdir -p $(OWN_SPARES_DIR)
+	@[ -r $(LAYOUT_DIR)/$(DESIGN).def ] || { echo "FAIL spares not measured: cannot read $(LAYOUT_DIR)/$(DESIGN).def"; exit 1; }
+	@sed 's/^\( *- spare_0_low \)/\1( spare_0_AND2x2 Y ) /' $(LAYOUT_DIR)/$(DESIGN).def > $(OWN_SPARES_DIR)/fault.def
+	@if cmp -s $(LAYOUT_DIR)/$(DESIGN).def $(OWN_SPARES_DIR)/fault.def; then \
+	  echo "FAIL spare_selftest no fault put in: the DEF has no net spare_0_low"; rm -f $(OWN_SPARES_DIR)/fault.def; exit 1; fi
+	@python3 signoff/own/spares.py --def $(OWN_SPARES_DIR)/fault.def --lef $(OWN_SPARES_LEFS) > $(OWN_SPARES_DIR)/selftest.txt; \
+	  rm -f $(OWN_SPARES_DIR)/fault.def; \
+	  if grep -q '^FAIL spare_free .*spare_0_AND2x2/Y on spare_0_low' $(OWN_SPARES_DIR)/selftest.txt; then \
+	    echo "PASS spare_selftest spare_0_AND2x2/Y joined to spare_0_low fails spare_free"; \
+	  else \
+	    echo "FAIL spare_selftest spare_0_AND2x2/Y joined to spare_0_low was not found, see $(OWN_SPARES_DIR)/selftest.txt"; exit 1; \
+	  fi
+	@python3 signoff/own/spares.py --def $(LAYOUT_DIR)/$(DESIGN).def --lef $(OWN_SPARES_LEFS) | tee $(OWN_SPARES_DIR)/spares.txt
 
 # POWER RATIOS
 # Each run's activity is simulated on the stage's netlist over a window of its steady part.

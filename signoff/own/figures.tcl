@@ -11,6 +11,14 @@ if {$::env(LEVEL) eq "fde_slice_1g25"} {
   set arrival_tolerance_ps 5.0
   set hold_cells_limit 2500
 }
+# The 2:1 derivative is held to limits of its own, and its whole clock network to a slew limit at
+# TT, which sign-off takes at the registers only.
+if {$::env(LEVEL) eq "fde_slice_2to1"} {
+  set insertion_limit_ps 340.0
+  set hold_cells_limit 2500
+  set placed_cells_limit 54500
+  set clock_slew_limit_ps 60.0
+}
 set stage $::env(OWN_STAGE)
 
 set report [open $::env(OWN_REPORT) w]
@@ -26,14 +34,32 @@ proc verdict {pass key text} {
 }
 
 if {![file readable $::env(OWN_DB)]} {
-  foreach key {slvt_share clock_skew port_register_offset} {
+  set keys {slvt_share clock_skew port_register_offset}
+  foreach {key limit} {hold_cells hold_cells_limit placed_cells placed_cells_limit clock_insertion insertion_limit_ps
+      clock_slew clock_slew_limit_ps} {
+    if {[info exists $limit]} {
+      lappend keys $key
+    }
+  }
+  foreach key $keys {
     verdict 0 $key "not measured: cannot read $::env(OWN_DB)"
   }
   close $report
   error "figures: no database"
 }
 read_physical
-read_corners
+# The typical corner is read only where the clock slew is measured. It is a corner of its own, so
+# the slow and fast figures are the same with or without it.
+if {[info exists clock_slew_limit_ps]} {
+  define_corners slow fast typical
+  foreach {corner libs} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) typical $::env(TYPICAL_LIB_FILES)] {
+    foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_corners
+}
 read_db $::env(OWN_DB)
 set block [ord::get_db_block]
 
@@ -65,12 +91,21 @@ if {[info exists hold_cells_limit]} {
 }
 verdict [expr {$cells > 0 && $share <= $slvt_limit_pct}] slvt_share \
   [format "%.1f%% of %d cells are SLVT (limit %.0f%%)" $share $cells $slvt_limit_pct]
+if {[info exists placed_cells_limit]} {
+  verdict [expr {$cells > 0 && $cells <= $placed_cells_limit}] placed_cells \
+    [format "%d cells, spares included (limit %d)" $cells $placed_cells_limit]
+}
 
 # CLOCK TREE
 set direct [sinks_on_clock_port]
 if {$direct > 0} {
   verdict 0 clock_skew "not measured: no clock tree, the clock port drives $direct registers and clock gates"
   verdict 0 port_register_offset "not measured: no clock tree"
+  foreach {key limit} {clock_insertion insertion_limit_ps clock_slew clock_slew_limit_ps} {
+    if {[info exists $limit]} {
+      verdict 0 $key "not measured: no clock tree"
+    }
+  }
   close $report
   error "figures: $failures failed"
 }
@@ -120,6 +155,10 @@ if {[info exists arrival_target]} {
     append text [format " %s %.1f ps against %.1f ps," $corner $mean($corner) $target]
   }
   verdict $pass clock_mean_arrival [format "%s limit %.0f ps either way" [string trimleft $text] $arrival_tolerance_ps]
+}
+if {[info exists insertion_limit_ps]} {
+  verdict [expr {[llength $sinks] > 0 && $mean(slow) <= $insertion_limit_ps}] clock_insertion \
+    [format "slow mean %.1f ps over %d registers (limit %.0f ps)" $mean(slow) [llength $sinks] $insertion_limit_ps]
 }
 
 # SKEW
@@ -174,6 +213,99 @@ foreach pin $sinks {
 verdict [expr {$port_registers > 0 && $outside == 0}] port_register_offset \
   [format "%.1f ps worst from the mean arrival at %s, %d of %d port registers beyond %.0f ps" \
     $worst_offset $worst_register $outside $port_registers $offset_limit_ps]
+
+# CLOCK SLEW
+# The network is followed from the clock port through buffers, inverters and clock gates. The
+# limit holds at the registers' clock pins, as the specification states it; the worst of the other
+# inputs on the network (memories, gates and buffers) is reported beside it.
+if {[info exists clock_slew_limit_ps]} {
+  set nets [list [[$block findBTerm clk] getNet]]
+  set seen [dict create]
+  set clock_pins {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      lappend clock_pins $iterm
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $cell] || ([string match ICG* $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set register_pins [dict create]
+  foreach pin $sinks {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  set reached [dict create]
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  set other_slew 0.0
+  set other_pin ""
+  set other_over 0
+  set unmeasured {}
+  foreach iterm $clock_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    set name [get_full_name $pin]
+    dict set reached $name 1
+    with_output_to_variable text [list report_slews -scenes typical -digits 3 $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      lappend unmeasured $name
+      continue
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {[dict exists $register_pins $name]} {
+      if {$slew > $clock_slew_limit_ps} {
+        incr over
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+      }
+    } else {
+      if {$slew > $clock_slew_limit_ps} {
+        incr other_over
+      }
+      if {$slew > $other_slew} {
+        set other_slew $slew
+        set other_pin $name
+      }
+    }
+  }
+  # A register that the walk misses would go unmeasured, so every one must have been reached.
+  set missed 0
+  foreach pin $sinks {
+    if {![dict exists $reached [get_full_name $pin]]} {
+      incr missed
+    }
+  }
+  set gaps {}
+  if {[llength $unmeasured]} {
+    lappend gaps "no typical slew at [llength $unmeasured] of [llength $clock_pins] clock network pins, the first [lindex $unmeasured 0]"
+  }
+  if {$missed || [llength $sinks] == 0} {
+    lappend gaps "$missed of [llength $sinks] registers not reached from the clock port"
+  }
+  if {[llength $gaps]} {
+    verdict 0 clock_slew "not measured: [join $gaps {, }]"
+  } else {
+    verdict [expr {$over == 0}] clock_slew [format "%.1f ps worst at TT at %s, %d of %d register clock pins beyond %.0f ps" \
+      $worst_slew $worst_pin $over [dict size $register_pins] $clock_slew_limit_ps]
+    puts $report [format "FIGURE clock_network_slew %.1f ps worst at TT at %s, %d of %d other clock network inputs beyond %.0f ps (%s database%s)" \
+      $other_slew $other_pin $other_over [expr {[llength $clock_pins] - [dict size $register_pins]}] $clock_slew_limit_ps $stage $conditions]
+  }
+}
 
 close $report
 if {$failures} {

@@ -6,6 +6,11 @@ set tolerance_pct 0.5
 # from above so that placement stays routable (see the grade's plan).
 set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
 set max_pct 57.0
+# The 2:1 derivative has a fixed core, so its starting utilization may lie a point either way.
+set derivative [expr {$::env(LEVEL) eq "fde_slice_2to1"}]
+if {$derivative} {
+  set tolerance_pct 1.0
+}
 
 set report [open $::env(OWN_REPORT) w]
 if {![file readable $::env(OWN_DB)]} {
@@ -44,8 +49,12 @@ if {$grade} {
     $utilization $cell_area $macro_area $core_area $max_pct]
   set missed [expr {$utilization > $max_pct}]
 } else {
-  set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; target %.0f%%)" \
-    $utilization $cell_area $macro_area $core_area $target_pct]
+  set target [format "target %.0f%%" $target_pct]
+  if {$derivative} {
+    append target [format " within %.0f point" $tolerance_pct]
+  }
+  set figure [format "%.2f%% (cells %.1f um2 and macros %.1f um2 over a core of %.1f um2; %s)" \
+    $utilization $cell_area $macro_area $core_area $target]
   set missed [expr {abs($utilization - $target_pct) > $tolerance_pct}]
 }
 if {$plain_flops > 0} {
