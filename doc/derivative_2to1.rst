@@ -118,7 +118,7 @@ Lower-left corners in um from the die's origin, as placed by ``flow/macros.tcl``
      - share of the core width
    * - ``FWD_DLY``
      - fakeregfile_128x64
-     - 14.904
+     - 14.958
      - 2.160
      - west
      - centre 0.080
@@ -171,10 +171,18 @@ Lower-left corners in um from the die's origin, as placed by ``flow/macros.tcl``
      - west
      - 0.961 to 1.000
 
-Every macro leaves a band of at least 59 um of rows across the core. The placer keeps the input
-stage and configuration decoder in the north-west region under the input pins (4% to 30% of the
-width, 84% to 100% of the height) and the phase estimator and output stage in the east (78% to
-100% of the width), as in the strip. The floorplan check holds the spans above with some room:
+``FWD_DLY`` stands one site east of its share's place (``0.0803``), so that its x is an odd
+number of sites from the core's edge, as in the strip, and its pins meet the M3 tracks as there.
+One site west, three spacing faults on M4 stood at one of its pins after routing, and routing the
+net again repeated them.
+
+Every macro leaves a band of at least 59 um of rows across the core. The global placement keeps
+the input stage and configuration decoder in a north-west region under the input pins (4% to 30%
+of the width, 84% to 100% of the height) and the phase estimator and output stage in the east
+(78% to 100% of the width), as in the strip. The regions are removed once the cells are placed
+(``KEEP_UNIT_REGIONS``), so that the clock tree's buffers and the repair's cells stand by their
+sinks. With the regions kept, the legalizer had pushed every clock buffer of the east out of it,
+and one tap 28 um from its place. The floorplan check holds the spans above with some room:
 ``FWD_DLY`` centred within 0.05 to 0.11, the stores within 0.28 to 0.65, ``INV_DLY`` centred within
 0.67 to 0.73 and the output memories within 0.86 to 1.00.
 
@@ -259,7 +267,8 @@ Each tap stands at the median of one of eight clusters of the registers in the p
 placement, moved out of the macros' halos and pin channels where it fell in one, and every
 register and clock gate joins its nearest tap. The strip's tap placement, one height for each x,
 cannot serve a core this square. The tree stage stops if a trunk, branch or tap buffer stands
-within a macro's halo or in the channel on its pin side, both as placed and after legalization.
+within a macro's halo or in the channel on its pin side, or more than 2 um from its place, both
+as placed and after legalization.
 Below the taps the tree is the strip's: trees per gated clock and per tap, a leaf buffer per
 word gate, the memories on the register tree, balance by delay chains and the leaf trims.
 
@@ -295,21 +304,63 @@ Bus registers
 -------------
 
 Buses between units stay registered at least every 100 um, and the tap bus from the phase
-estimator back to the frequency-domain stage twice, as the RTL has them. The RTL does not change
-for this level, so the rule is met or missed by the floorplan alone. On plan A's placement, 96
-registers reach another register more than 100 um away (``runs/plans-2to1.rst``, Long hops).
-Most are single hops that the RTL has between units at opposite ends of any floorplan of this
-outline: the unique-word samples and flags from the input stage in the north-west to the phase
-estimator in the east (138 to 169 um), the reject and drop flags from the configuration decoder
-and the scheduler to the output stage (158 and 139 um) and the last reset-tree branch (155 um).
-One is inside the frequency-domain stage (160 um), whose registers the placer spread from the
-stores to the inverse transform. Every one meets timing at global route. They are a miss of the
-plan's 100 um rule, which no floorplan of this outline removes without a change to the RTL.
+estimator back to the frequency-domain stage twice, with the stages that the RTL has for the
+strip. The RTL does not change for this level, so the rule is met by placement alone. Left to
+itself, the placer gathers a bus's stages at one end of the bus, since the wire is the same
+wherever they lie between its ends: on plan A's first placement 96 registers reached another
+more than 100 um away, 38 of them configuration stages and 51 the unique-word registers of the
+input stage. The stages are therefore placed along their buses (``STAGE_PLACES``). Each group
+stands in a block of rows from the given corner and is held there through the timing-driven
+placement, then legalized and repaired with the rest.
+
+.. list-table:: Stage places, lower-left corners in um
+   :header-rows: 1
+
+   * - registers
+     - from, to
+     - places
+   * - configuration stages 0, 1, 2 (39 each)
+     - configuration decoder, phase estimator
+     - (92, 86), (120, 74), (150, 60)
+   * - weight stages 0, 1 (43 each)
+     - configuration decoder, ``WGT0`` and ``WGT1``
+     - (72, 76), (108, 50)
+   * - status stages 0, 1, 2 (drop and reject)
+     - scheduler and decoder, ``m_status_*`` pins
+     - (95, 80), (125, 62), (158, 40)
+   * - command stages 0, 1
+     - scheduler, output stage
+     - (102, 70), (140, 64)
+   * - flush stages 0, 1
+     - scheduler, inverse transform
+     - (98, 66), (130, 70)
+   * - unique-word registers (51)
+     - input stage, phase estimator
+     - (116, 80)
+   * - reset port register
+     - ``rst_n``, the eight reset branches
+     - (100, 52)
+
+The last status and command stages stay in the output stage's placement, by its memories and the
+output pins. The unique-word registers have no stage between the input stage and the phase
+estimator, so they stand half way, about 90 um from either end.
+
+On the final layout 14 registers reach more than 100 um, none of them on a bus between units
+(``runs/release-1.4.rst``, Long hops): the stores' eight weight-write address and three data
+registers, which the placer put by the configuration decoder, 100.0 to 107.1 um from the weight
+memories; one control register of the frequency-domain stage (160 um); and three unit reset
+registers, whose fan-out spans their unit (109 to 123 um). Every one meets timing. The stage
+blocks cost wire: a build without them had 262,883 um after global route against 290,163 um
+with them, 10% less, and no overflow.
 
 Test and spares
 ---------------
 
 Sixteen chains are stitched by clock group after the tree, as in release 1.1. 504 spare cells
-stand in 48 groups on a 12 x 4 grid over the core. A grid point on a macro moves to the nearest
-free rows, and where two points move to one place the second steps on by 10 um
-(``SPARE_MIN_GAP``), so that no two groups stand within 5 um.
+stand in 48 groups on a 12 x 4 grid over the core. A grid point on a macro moves beside it
+(``SPARE_SIDEWAYS``) or across the core, whichever is nearer, and where two points move to one
+place the second steps on by 10 um, away from macros (``SPARE_MIN_GAP``), so that no two groups
+stand within 5 um. Every placed cell is then within 24.3 um of a spare tie. The tie nets are
+routed on M2 and M3 only (``SPARE_TIE_LAYERS``), so that a metal-only change can cut a spare's
+input from its tie and join it elsewhere on the layers that it may change. In the strip, 24 of
+the 48 tie nets use M4.

@@ -19,7 +19,10 @@ compared read-only. That added E1 to E11. The plan of the 1.25 GHz grade
 was read for faults before it was filed, which added G1 to G4, and then by a
 reader with no part in it, from the plan, the configurations, the flow and
 check scripts and the measurement build's reports, which added H1 to H8. The
-table keeps each
+plan of the 2:1 derivative was read for faults before it was filed, which
+added D1 to D5, and its floorplan plan, settings and scripts were then read,
+with the built databases of both floorplans, by a reader with no part in
+them, before detailed routing, which added D6 to D10. The table keeps each
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -466,6 +469,98 @@ failing case, its severity, the fix and the test or run that covers it.
      - Past the 40 ps bar the report classes endpoints until each class has
        its worst, over all endpoints.
      - The setup causes reports of the grade.
+   * - D1
+     - The outline followed the netlist: the core was cell and macro area
+       over 0.54, so the starting utilization was 54.00% by construction and
+       the die moved with each synthesis. A netlist 1.07% larger gives a
+       23,536 um2 die, past the window, and the top's slot is fixed.
+     - high
+     - The die is the top's slot, set by size (216.000 x 108.000 um, core
+       211.680 x 103.680 um); the starting utilization is a result, held
+       within one point of 54%.
+     - Sign-off goals (die area 23,327 to 23,329 um2); own utilization
+       check on the derivative's floorplan.
+   * - D2
+     - A 2:1 core with a 2.16 um margin gives a 213.570 x 109.080 um die
+       (1.958:1), so both neighbours cannot abut it.
+     - high
+     - The die itself is 2:1, ten M8 pitches high and twenty M7 pitches
+       wide.
+     - Floorplan check of the die's width, height and aspect.
+   * - D3
+     - The strip's shares cannot hold plan A's macro rows: the five stores
+       with channels and halos need about 70 um, but 34% to 58% of the core
+       is 50 um, and the output memories need 27 um against 25 um.
+     - medium
+     - Plan A is stated from the rows that fit (stores at 30% to 63%, the
+       output memories at the east end), and the floorplan check takes the
+       derivative's own spans, places and aspect.
+     - Floorplan check on the chosen floorplan.
+   * - D4
+     - The block takes the whole 3% IR limit, so a top that feeds two
+       slices has no share left if each drops 2.9%.
+     - medium
+     - No change: the requirements give the block 3% per rail with M8 and
+       M9 the top's. The integration notes give the block's drop, current
+       per rail and current per crossing.
+     - Sign-off ir; integration notes, compact top.
+   * - D5
+     - An example tap layout of two rows of four put three taps on macros
+       and one in a pin channel, and the strip's tap placement, one height
+       for each x, folds both rows onto one.
+     - medium
+     - Taps by explicit x and y in the rows that the macros leave free; the
+       tree stage stops on a tap within a halo or channel. The insertion
+       ceiling is 340 ps, with an estimate made before the tree.
+     - Tree stage check, seen to stop on a tap in ``WGT1``'s channel
+       (``runs/release-1.4.rst``); own clock figures.
+   * - D6
+     - Most of the 96 registers that reached more than 100 um had RTL stages
+       that the placer gathered at one end of their bus: the three
+       configuration stages (38 hops of 104 to 130 um), the two weight
+       stages, the four status and three command stages of the output
+       stage, and 51 unique-word hops across the 102 um between the two
+       unit regions. The note had called them single hops that no
+       floorplan of the outline could remove.
+     - high
+     - The bus stages are placed along their buses (``STAGE_PLACES``), and
+       the unique-word registers half way to the phase estimator. Three
+       registers reach more than 100 um: a control register inside the
+       frequency-domain stage and two unit resets.
+     - ``make plan-compare`` on the final settings (``runs/plans-2to1.rst``).
+   * - D7
+     - Plan A's spare grid left 759 cells more than 30 um from a tie (46 um
+       at worst), by the output memories and between ``SPEC2`` and ``WGT0``,
+       because a grid point on a macro moved across the core.
+     - high
+     - A point on a macro moves beside it where that is nearer
+       (``SPARE_SIDEWAYS``).
+     - Own spares check (24 um at worst on the tree stage's database).
+   * - D8
+     - Taps 6 and 7 stood in the east unit region, which is not theirs, so
+       legalization moved tap 7 28 um west of its place, and the place check
+       did not see it. No clock cell stood inside the east region.
+     - medium
+     - The unit regions steer the global placement only and are removed
+       after it (``KEEP_UNIT_REGIONS``); the tree stage also stops on a
+       trunk, branch or tap buffer more than 2 um from its place.
+     - Tree stage check, as placed and legalized.
+   * - D9
+     - The floorplan check could not fail on the spacing between macros: a
+       copy with ``SPEC1`` 5 um from ``SPEC0`` and ``SPEC2`` touching
+       ``SPEC1`` gave the same result as the original.
+     - medium
+     - The check tests every pair of macros against two halos, facing pin
+       edges against two channels, and south against north macros that
+       overlap in x.
+     - Floorplan check, seen to fail on the moved copy.
+   * - D10
+     - The spare groups' step away from each other never looked for macros,
+       so in plan B group 42 stepped into the 4 um gap between two stores and
+       was split 25.5 um across ``SPEC1``.
+     - low
+     - A step that would land on a macro goes the other way, or sideways.
+     - Own spares check on the chosen plan; plan B was not rebuilt with it.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the
@@ -476,4 +571,10 @@ The reading of the metal-only change found sound its logic against the RTL
 and the netlist (both reset nets are their units' own, with the right
 polarity), the confinement of the layout change to ten nets on V1 to M3, the
 unchanged LEF and reset port path, the absence of glitches on the gated
-clocks, and the spares left in groups 18 and 26.
+clocks, and the spares left in groups 18 and 26. The reading of the 2:1 plan
+found sound the outline (3,920 sites by 384 rows, 53.74% starting
+utilization), the macro places and bands, the pin pitches (1.49, 1.41 and
+2.44 um, ``clk`` at 54.0 um), the 200 VDD and 180 VSS supply crossings, the
+tap places against the register clusters, the trunk estimate (72.7 ps at the
+centre buffer against about 72 ps) and the tap bus of the phase estimator,
+whose longest hop is 15 um.

@@ -97,6 +97,143 @@ allowances are 1.14 mW for each single-port and 1.82 mW for each two-port
 memory at 1.25 GHz. The figures of ``fde_slice`` are release 1.2's record,
 those of the grade come from its record run (93b046f).
 
+Compact top
+-----------
+
+The compact single-polarization top carries two slices, each in a 2:1 slot
+with the front end north and the decoder south. ``fde_slice_2to1`` is the
+slice for that slot: the same RTL, ports, port budgets, clock and modes as
+``fde_slice``, laid out afresh in a 216.000 x 108.000 um die. It is not a
+drop-in for the strip. Its views carry the cell name ``fde_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``views/fde_slice_2to1.lef``
+   * - timing models
+     - ``views/fde_slice_2to1_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - layout, netlist, parasitics, constraints of both modes, power
+       reports, scan order
+     - ``build/fde_slice_2to1/views/`` after ``make LEVEL=fde_slice_2to1
+       views``
+
+The figures below are from the layout of commit 66036ae, on which the
+sign-off run and the own checks passed.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 216.000 x 108.000 um and the core 211.680 x 103.680 um, at the
+strip's 2.16 um margin. The pins keep the strip's edges, order and layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - span
+     - pins in order
+   * - north, M5
+     - x 12.7 to 63.6 um (5 to 29% of the core), about 1.49 um apart
+     - west to east: ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tvalid``,
+       ``s_axis_tuser[0]``, ``s_axis_tuser[1]``
+   * - south, M5
+     - x 152.5 to 203.3 um (71 to 95%), about 1.41 um apart
+     - west to east: ``m_axis_tdata[0]`` to ``[31]``, ``m_axis_tvalid``,
+       ``m_axis_tuser``, ``m_axis_tlast``, ``m_status_drop``,
+       ``m_status_reject``
+   * - west, M4
+     - y 12.5 to 95.5 um (10 to 90%), about 2.44 um apart
+     - south to north as the strip's, ``clk`` at y = 54.0 um
+
+Supply
+~~~~~~
+
+The block assumes the strip's top grid: M8 straps east to west, 1.6 um wide,
+VDD centred 5.4 um above the die's south edge and VSS 10.8 um above it, each
+net every 10.8 um. The block's M7 straps (0.544 um, every 10.8 um for each
+net) are its supply pins, cut to the 200 VDD and 180 VSS crossings with those
+straps. The tenth VSS strap runs on the die's north edge, where no block
+strap reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice_2to1``
+     - ``fde_slice`` (release 1.2)
+   * - power for the drop analysis (cells at full load and memory
+       allowances, TT)
+     - 63.1 mW
+     - 63.5 mW
+   * - supply current per rail at 0.7 V
+     - 90.1 mA
+     - 90.7 mA
+   * - mean current per crossing, VDD and VSS
+     - 0.45 and 0.50 mA
+     - 0.49 mA each
+   * - static IR drop inside the block, VDD and VSS
+     - 1.55% and 1.31%
+     - 1.96% and 2.22%
+
+A top with two slices draws about 180 mA per rail through them. The block's
+drop is its share of the 3% that the specification allows, measured from the
+crossings; the top's M8 and M9 grid and bumps come on top.
+
+Clock
+~~~~~
+
+``clk`` enters at the west edge at mid-height. Two trunk buffers, at the pin
+and at the core's centre, feed a branch buffer in each half and eight taps
+placed at the register clusters; the trees below the taps are the strip's.
+The mean arrival at the registers is 329.3 ps at SS and 216.4 ps at FF, from
+the own checks on extracted parasitics (the strip's: 371.1 and 249.7 ps).
+A top that balanced its tree to the strip must therefore give the derivative
+about 42 ps more insertion of its own at SS and 33 ps at FF, or read the
+models, which give the arrival at every corner. Local skew is 21.4 ps and the
+slowest register clock edge 38.5 ps at TT.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the strip's 504 spare cells in 48 groups, on a grid of
+12 columns and 4 rows over the core, all free. Every placed cell is within
+24.3 um of a group. The tie nets run on M2 and M3 only, so that a
+metal-only change can take a spare's input off its tie on the layers that it
+may change. The places are the lower-left corners of each group's cells, as
+the final stage reports them (``final/spares.rpt``):
+
+=====  =======  ======  ====  =====  =======  ======  ====
+group  x, um    y, um   gate  group  x, um    y, um   gate
+=====  =======  ======  ====  =====  =======  ======  ====
+0      10.530   14.580  yes   24     10.206   66.690  yes
+1      28.134   14.580  no    25     28.350   66.420  no
+2      45.738   14.580  yes   26     45.738   66.420  yes
+3      60.912   14.580  no    27     63.180   66.960  no
+4      80.352   14.580  yes   28     80.784   66.690  yes
+5      108.432  14.580  no    29     98.712   66.150  no
+6      110.106  24.840  yes   30     116.424  66.420  yes
+7      139.050  14.580  no    31     133.812  66.420  no
+8      151.740  14.310  yes   32     151.362  66.420  yes
+9      169.398  14.580  no    33     169.074  66.420  no
+10     186.516  14.580  yes   34     182.034  66.420  yes
+11     204.444  14.580  no    35     200.772  66.150  no
+12     10.476   40.500  yes   36     10.746   92.340  yes
+13     28.026   39.150  no    37     28.080   92.340  no
+14     45.630   40.500  yes   38     45.576   92.340  yes
+15     61.128   40.500  no    39     62.694   92.340  no
+16     80.298   40.230  yes   40     80.622   92.610  yes
+17     98.766   47.790  no    41     98.604   92.340  no
+18     109.890  40.500  yes   42     116.154  91.800  yes
+19     138.942  40.500  no    43     133.704  92.340  no
+20     150.930  40.500  yes   44     158.004  92.340  yes
+21     169.020  40.230  no    45     169.290  92.340  no
+22     186.786  40.500  yes   46     182.034  92.340  yes
+23     204.174  40.770  no    47     201.042  92.340  no
+=====  =======  ======  ====  =====  =======  ======  ====
+
 Outline
 -------
 
