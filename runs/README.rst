@@ -270,5 +270,66 @@ column.
      - 0
      - 12,765
      - 54,278
+   * - ``plans-2to1``, plan A
+     - 4617efe
+     - tree and global route
+     - +8.2
+     - 0
+     - +6.4
+     - 0
+     -
+     - 12,631
+     - 51,890
+   * - ``plans-2to1``, plan B
+     - 4617efe
+     - tree and global route
+     - +7.1
+     - 0
+     - +6.1
+     - 0
+     -
+     - 12,637
+     - 51,857
+   * - ``release-1.4``, run 2, derivative
+     - draft of 66036ae
+     - routed, flow's timing
+     - +1.0
+     - 0
+     - +5.5
+     - 8 report lines
+     - 3
+     - 12,677
+     - 52,464
+   * - ``release-1.4``, run 3, derivative (6 threads)
+     - draft of 66036ae
+     - tree and global route
+     - +6.0
+     - 0
+     -
+     - 4 gcells
+     -
+     - 12,640
+     - 52,051
+   * - ``release-1.4``, run 4, derivative without stage places (scratch, 6 threads)
+     - draft of 66036ae
+     - tree and global route
+     - -2.4
+     - -2.4
+     -
+     - 0
+     -
+     - 12,626
+     - 51,658
+   * - ``release-1.4``, run 5, derivative, development build
+     - 66036ae
+     - whole sign-off, SIGNOFF FAIL on record only (no record yet)
+     - +15.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,649
+     - 52,319
+
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -127,3 +127,16 @@ first measured every input of the clock network; it now judges the registers and
 rest as a figure. On run 5 the registers' worst is 38.5 ps, and three leaf buffers behind one of
 the inverse transform's clock gates see 63.3 ps at their inputs. On release 1.2's layout the same
 figure is 100.7 ps, at ``OUT1``'s clock pin.
+
+Older releases beside today's lock
+----------------------------------
+
+``signoff lock`` was run in a checkout of each earlier release beside the specification's lock as
+it stands for release 1.4. Each lists as missing or changed only files locked after it:
+
+.. code-block:: text
+
+    93b046f (1.3)  1 of 39: signoff/fde_slice_2to1.limits.toml
+    d055370 (1.2)  2 of 39: signoff/fde_slice_1g25.limits.toml, signoff/fde_slice_2to1.limits.toml
+    3a02c3e (1.1)  6 of 39: the two above, tests/cases/README.rst and the three files of reset_one_edge
+    57d9a93 (1.0)  the same six as 1.1

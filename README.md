@@ -8,26 +8,34 @@ per-bin MMSE weight, transforms back, slices, estimates the residual phase
 noise from the decisions with a Wiener interpolator, and runs a second pass
 with the refined phase. The 224 equalized symbols of each block leave in
 order with their decisions, one block every 512 cycles. The block is hardened
-flat on ASAP7 with nine memory macros in a 5:1 strip.
+flat on ASAP7 with nine memory macros in a 5:1 strip, and in a 2:1 outline for
+the compact modem top.
 
-Two levels build from the same RTL:
+Three levels build from the same RTL:
 
 | level | clock at SS | layout | configuration |
 |---|---|---|---|
 | `fde_slice` (release 1.2) | 909 ps, 1.1 GHz | release 1.1's layout with a metal-only change: one edge of `rst_n` resets the block from any power-up state (`doc/metal_eco.rst`) | `signoff/fde_slice.toml` |
 | `fde_slice_1g25` (release 1.3) | 800 ps, 1.25 GHz | laid out afresh in release 1.2's die and core, a drop-in for release 1.2 at the top (`doc/grade_1g25.rst`) | `signoff/fde_slice_1g25.toml` |
+| `fde_slice_2to1` (release 1.4) | 909 ps, 1.1 GHz | laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid and clock tree (`doc/derivative_2to1.rst`) | `signoff/fde_slice_2to1.toml` |
 
 The grade is the same RTL synthesized at 800 ps, with the define `FDE_1G25`
 in its design description (`design_1g25.json`). No RTL line differs between
 the grades, because the measured setup causes called for physical work only
 (`runs/release-1.3.rst`). The top chooses a grade by the views it reads.
+The 2:1 derivative is the RTL at the head with no define, at 909 ps
+(`design_2to1.json`); only its layout and views differ, and it is not a
+drop-in for the strip.
 
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
 ![Final layout of fde_slice_1g25, cells coloured by unit](doc/placement_1g25.png)
 
-Final layouts of release 1.2 (top) and of the 1.25 GHz grade (bottom), drawn
-by `flow/picture.py` (`make picture`, `make LEVEL=fde_slice_1g25 picture`)
+![Final layout of fde_slice_2to1, cells coloured by unit](doc/placement_2to1.png)
+
+Final layouts of release 1.2 (top), of the 1.25 GHz grade (middle) and of
+the 2:1 derivative (bottom), drawn by `flow/picture.py` (`make picture`,
+`make LEVEL=fde_slice_1g25 picture`, `make LEVEL=fde_slice_2to1 picture`)
 from the final DEFs; release 1.2's placement is release 1.1's. West to east:
 the forward transform (blue) with its delay memory on the south edge, the
 input stage and decoder (red, green) in the north rows under the input pins,
@@ -36,6 +44,11 @@ the spectrum and weight memories on the south edge, the inverse transform
 (purple), and the phase estimator (magenta) and output buffer (lime) beside
 the output memories. Grey cells are clock, scan, hold, repair and spare
 cells. The grade's memories, pins and supply pins are in the same places.
+In the derivative the forward transform fills the west, the stores stand on
+the south edge in the centre with the frequency-domain stage east of them,
+the inverse transform is north of the stores, and the phase estimator and
+output stage take the east beside the output memories; the small blocks in
+the inverse transform's area are the bus stages, placed along their buses.
 
 ![The forward transform's edit](doc/metal_eco_forward.png)
 
@@ -137,10 +150,57 @@ checks on that layout (`runs/release-1.3.rst`).
 | IR drop, worst rail | 2.22% | 2.27% |
 | wire length | 289,256 um | 293,028 um |
 
-`make signoff` signs off both levels, one after the other. From an empty
-build folder both give **SIGNOFF PASS** and every own check passes, so both
-levels are **signed off**. Nothing stands in `tb/pending` or
-`signoff/pending`.
+### fde_slice_2to1, release 1.4
+
+Figures are from the sign-off run and the own checks of the development
+build of commit 66036ae (`runs/release-1.4.rst`, run 5), whose layout the
+release commit builds unchanged.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +15.7 ps (SS), hold +8.0 ps (FF), both modes | sign-off slack |
+| sustained rate, latency | one block per 512 cycles, 1,700 cycles | 512, 1,649 | bench, all twelve runs on RTL, synthesis and final netlists |
+| outline | 216.000 x 108.000 um, 23,327 to 23,329 um2 | 23,328 um2 | sign-off goals, own floorplan check |
+| starting utilization | 54% within one point | 53.74% | own utilization check |
+| mean clock insertion at SS | 340 ps | 329.3 ps (216.4 ps at FF) | own figures |
+| local clock skew, both senses, SS and FF | 30 ps | 21.4 ps | own figures |
+| clock slew at the registers, TT | 60 ps | 38.5 ps; sign-off's own figure 33.8 ps | own figures, sign-off clocks |
+| port registers from the mean clock arrival | 30 ps | 5.0 ps | own figures |
+| hold-repair cells | 2,500 | 1,364 | own figures |
+| placed cells | 54,500 | 52,319, of them 504 spare cells | own figures |
+| SLVT share | 35% of cells | 8.6% | own figures |
+| idle and half-load power | 15% and 62% of full load | 10.8% and 57.2% (full load 28.92 mW) | own power check |
+| static IR drop per rail | 3% | 1.55% VDD, 1.31% VSS (estimate) | sign-off ir |
+| scan | 16 chains ordered by clock group | 16 chains of 862 or 863 flops, all shift | own scan check |
+| reset | one edge from any power-up state | all 568 registers that the reset clears are clocked on its first edge | own reset clocking check |
+| spare cells | 504 in groups over the core, free, ties on M2 or M3 | 504 in 48 groups, all free, every cell within 24.3 um of a tie, tie nets on M1 to M3 | own spares check |
+| routing layers | M1 to M7 | M2 to M7, no violation | sign-off routing |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 100% and 75% of mutants | sign-off coverage and mutants |
+
+### The derivative against release 1.2
+
+| figure | fde_slice (1.2) | fde_slice_2to1 |
+|---|---|---|
+| die | 334.368 x 70.740 um | 216.000 x 108.000 um |
+| setup at SS, hold at FF | +15.0, +6.9 ps | +15.7, +8.0 ps |
+| mean clock insertion at SS and FF | 371.1, 249.7 ps | 329.3, 216.4 ps |
+| local skew, worst | 23.7 ps | 21.4 ps |
+| placed cells, hold-repair cells | 53,169, 1,994 | 52,319, 1,364 |
+| utilization, start and final | 54.00%, 58.16% | 53.74%, 57.64% |
+| SLVT share | 7.6% | 8.6% |
+| full-load power, idle and half-load ratios | 29.41 mW, 10.5%, 57.1% | 28.92 mW, 10.8%, 57.2% |
+| IR drop, VDD and VSS | 1.96%, 2.22% | 1.55%, 1.31% |
+| supply current per rail, supply crossings | 90.7 mA, 186 and 186 | 90.1 mA, 200 and 180 |
+| wire length | 289,256 um | 286,615 um |
+
+The comparison with its run and commit for each figure is in
+`runs/release-1.4.rst`.
+
+`make signoff` signs off every level, one after the other. From an empty
+build folder `fde_slice` and `fde_slice_1g25` give **SIGNOFF PASS** and
+every own check passes, so both are **signed off**. Nothing stands in
+`tb/pending` or `signoff/pending`.
 
 ### Release 1.2 against release 1.1
 
@@ -204,7 +264,9 @@ gave SIGNOFF PASS with 30 checks on the same final DEF as its record
 older commits' lock checks fail on the files locked after them, and on those
 alone: release 1.2's on the grade's limits, and release 1.1's and 1.0's also
 on the vectors of `reset_one_edge` and the case description
-(`runs/release-1.3.rst`). Their sign-off verdict is then SIGNOFF FAIL for
+(`runs/release-1.3.rst`). Beside the lock as it stands for release 1.4 they
+list the derivative's limits as well, and release 1.3 lists those alone
+(`runs/release-1.4.rst`). Their sign-off verdict is then SIGNOFF FAIL for
 the lock check alone.
 
 At the head, release 1.2 needs no older commit: the `released` stage
@@ -214,10 +276,10 @@ checks its sha256 before it starts (`release/README.rst`).
 
 ## Open items and known weaknesses
 
-Both levels:
+Every level:
 
-- The placed design holds 53,169 cells (release 1.2) and 54,278 (the
-  grade), 504 of them spares, against the planned 52,000, with one
+- The placed design holds 53,169 cells (release 1.2), 54,278 (the
+  grade) and 52,319 (the derivative), 504 of them spares, against the planned 52,000, with one
   deconvolution tap, the nearest of the three counts. The phase estimator is
   about twice the plan's size.
 - The clock tree below the taps is SLVT and its trims use LVT and RVT
@@ -229,14 +291,14 @@ Both levels:
   the same, an enable that only saves power, and the zero fill of a block
   cut inside its window, which the transform does not need because it keeps
   its frame timing from its own count. These are arguments and random
-  simulation, not proofs. The grade has the same RTL and draws the same
-  mutants.
+  simulation, not proofs. The grade and the derivative have the same RTL
+  and draw the same mutants.
 - Capture in the test mode runs at the 200 MHz test clock; there is no
   capture at speed.
 - The hand-off constraints' budgets reference one register chosen at SS.
 - The ECO's hold margin of 5.5 ps covers the largest difference between the
   flow's extraction and sign-off measured on three layouts of release 1.1
-  (5.03 ps). It has not been measured again on the grade.
+  (5.03 ps). It has not been measured again on the grade or the derivative.
 - The RTL checks start three edges after the first reset edge, and the
   random-start bench run uses one seed; the reset clocking check, which
   covers every power-up state, stands for the reset.
@@ -279,16 +341,35 @@ Both levels:
   own placement and differ from release 1.2's.
 - Setup slack at SS is +12.9 ps, against +15.0 ps in release 1.2 at 909 ps.
 
+`fde_slice_2to1`, release 1.4:
+
+- 14 registers reach another more than 100 um away, against the plan's
+  rule of a register every 100 um on the buses between units: the stores'
+  weight-write registers (100.0 to 107.1 um to the weight memories, inside
+  their unit), one control register of the frequency-domain stage (160 um)
+  and three unit reset registers, whose fan-out spans their unit. All meet
+  timing. The bus stages are held to their places by settings in um, which
+  a changed netlist or floorplan must revisit.
+- The placed bus stages cost about 10% of the wire (262,883 against
+  290,163 um at global route in two scratch builds) and left four gcells of
+  overflow at global route, which detailed routing cleared.
+- Three leaf buffers behind one of the inverse transform's clock gates see
+  63.3 ps of slew at TT, over the 60 ps that the specification sets at the
+  registers; the registers see at most 38.5 ps.
+- The floorplan check's test of south against north macros that overlap in
+  x has not been seen to fail; no layout of the chosen plan has such a pair.
+- Its test patterns are its own.
+
 ## Layout
 
 | item | value |
 |---|---|
-| die | 334.368 x 70.740 um (23,653 um2) |
-| core | 330.048 x 66.420 um |
+| die | 334.368 x 70.740 um (23,653 um2); 216.000 x 108.000 um (23,328 um2) for the derivative |
+| core | 330.048 x 66.420 um; 211.680 x 103.680 um for the derivative |
 | memories | 7 x fakeram7_256x32, 2 x fakeregfile_128x64 |
 | deconvolution taps (`ICI_TAPS`) | 1, chosen from the trial synthesis (`runs/size-trial.rst`) |
-| clock latency at SS | 371 ps mean at the registers (362 to 380) in release 1.2, 370.5 ps in the grade |
-| spare cells | 504 in 48 groups, listed in the integration notes; 500 free after release 1.2, all 504 free in the grade |
+| clock latency at SS | 371 ps mean at the registers (362 to 380) in release 1.2, 370.5 ps in the grade, 329.3 ps in the derivative |
+| spare cells | 504 in 48 groups, listed in the integration notes; 500 free after release 1.2, all 504 free in the grade and in the derivative |
 | flops | 13,795 |
 
 ## Using the repository
@@ -300,16 +381,17 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, for both levels side by side: model self-test and vectors, bench with coverage and mutants, the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
-| `make signoff` | both levels' whole sign-off runs and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors, bench with coverage and mutants, the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
+| `make signoff` | every level's whole sign-off run and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make LEVEL=... signoff-level` | the same for one level |
 | `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
 | `make metal_eco` | the metal-only change on that layout: patched database, DEF, GDS, netlist and SPEF |
-| `make LEVEL=fde_slice_1g25 final` | the grade's layout from synthesis to the final database, DEF and GDS |
+| `make LEVEL=fde_slice_1g25 final` | the grade's layout from synthesis to the final database, DEF and GDS; likewise `LEVEL=fde_slice_2to1` |
+| `make LEVEL=fde_slice_2to1 plan-compare` | one of the derivative's floorplans (`FLOORPLAN_PLAN=A` or `B`, each in a build folder of its own, `BUILD=...`) through the tree and a global route, with the comparison figures and congestion map |
 | `make views` | a level's hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of both modes, power reports |
 | `make views-check` | the views read as the top reads them, against the block's own timing |
 | `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 |
-| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`) or the drop-in check (the grade) |
+| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`), the drop-in check (the grade) or the spares check (the derivative) |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `LEVEL` is `fde_slice` by default. Each level builds under `build/LEVEL/`.
@@ -325,6 +407,8 @@ only when the content of its inputs changes.
 - `doc/metal_eco.rst`: the metal-only change of release 1.2
 - `doc/grade_1g25.rst`: the 1.25 GHz grade, its measured causes, plan and
   drop-in checks
+- `doc/derivative_2to1.rst`: the 2:1 derivative, its outline, floorplans,
+  stage places, clock plan and spares
 - `release/README.rst` and `eco/`: how release 1.1's RTL is rebuilt for
   release 1.2's layout
 - `runs/`: the table of runs and a record of each run that decided something
