@@ -364,3 +364,40 @@ stand within 5 um. Every placed cell is then within 24.3 um of a spare tie. The 
 routed on M2 and M3 only (``SPARE_TIE_LAYERS``), so that a metal-only change can cut a spare's
 input from its tie and join it elsewhere on the layers that it may change. In the strip, 24 of
 the 48 tie nets use M4.
+
+Outcome
+-------
+
+The layout of commit 66036ae (``runs/release-1.4.rst``, run 5) routed without a violation and
+needed no repair after routing. On it the sign-off run passed every check but the record, which
+a first run cannot have, and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - setup at SS, hold at FF
+     - 0
+     - +15.7 ps, +8.0 ps
+   * - mean clock insertion at SS, at FF
+     - 340 ps
+     - 329.3 ps, 216.4 ps
+   * - local skew, both senses, SS and FF
+     - 30 ps
+     - 21.4 ps
+   * - clock slew at the registers, TT
+     - 60 ps
+     - 38.5 ps
+   * - hold-repair cells, placed cells
+     - 2,500, 54,500
+     - 1,364, 52,319
+   * - utilization, start and final
+     - 54% within a point
+     - 53.74%, 57.64%
+   * - static IR drop, VDD and VSS
+     - 3%
+     - 1.55%, 1.31%
+
+The estimate of 331 ps before the tree came within 2 ps of the extracted mean.
