@@ -369,8 +369,8 @@ Outcome
 -------
 
 The layout of commit 66036ae (``runs/release-1.4.rst``, run 5) routed without a violation and
-needed no repair after routing. On it the sign-off run passed every check but the record, which
-a first run cannot have, and every own check passed:
+needed no repair after routing. Release 1.4 (commit 0bf9f4e) builds the same final DEF from an
+empty build folder, and on it the record run, the release run and every own check passed:
 
 .. list-table::
    :header-rows: 1

@@ -120,8 +120,9 @@ drop-in for the strip. Its views carry the cell name ``fde_slice``:
      - ``build/fde_slice_2to1/views/`` after ``make LEVEL=fde_slice_2to1
        views``
 
-The figures below are from the layout of commit 66036ae, on which the
-sign-off run and the own checks passed.
+The figures below are from the layout of release 1.4 (commit 0bf9f4e), the
+same final DEF as the development build of commit 66036ae, on which the
+record run, the release run and the own checks passed.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

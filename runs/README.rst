@@ -330,6 +330,36 @@ column.
      - 0
      - 12,649
      - 52,319
+   * - ``release-1.4``, ``fde_slice``
+     - 0bf9f4e
+     - whole sign-off with record and release run, clean checkout, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,650
+     - 53,169
+   * - ``release-1.4``, ``fde_slice_1g25``
+     - 0bf9f4e
+     - whole sign-off with record and release run, clean checkout, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,765
+     - 54,278
+   * - ``release-1.4``, ``fde_slice_2to1``
+     - 0bf9f4e
+     - whole sign-off with record and release run, clean checkout, SIGNOFF PASS
+     - +15.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,649
+     - 52,319
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -55,6 +55,376 @@ In run 2 the ECO stage, taught to route again the nets of router violations, rer
 ``FWD_DLY`` stood at x = 14.904 um, a whole number of M3 pitches; the strip's stands at 24.354 um,
 half a pitch off, as does run 5's at 14.958 um.
 
+Release run
+-----------
+
+Release 1.4 is commit 0bf9f4e. A clean checkout of it beside the specification's lock, with an
+empty build folder, built the three levels' layouts and views side by side (6 minutes), was
+signed off with ``make signoff SIGNOFF_FLAGS=--record`` (45 minutes, the three levels one after
+the other), and then each level's release run was made with its own output folder::
+
+    make signoff SIGNOFF_FLAGS=--record
+    SIGNOFF PASS fde_slice: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS fde_slice_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS fde_slice_2to1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    signoff run signoff/fde_slice.toml --release
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+
+    signoff run signoff/fde_slice_1g25.toml --release
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/fde_slice_2to1.toml --release
+    SIGNOFF PASS fde_slice_2to1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of the three levels passed in the same run (88 lines), among them the
+derivative's::
+
+    PASS clock_insertion slow mean 329.3 ps over 13795 registers (limit 340 ps)
+    PASS clock_skew 21.4 ps worst (slow setup 21.4 ps, slow hold -20.7 ps, fast setup 18.2 ps, fast hold -16.2 ps, limit 30 ps)
+    PASS clock_slew 38.5 ps worst at TT at u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[23].word[19]$_DFF_P_/CLK, 0 of 13795 register clock pins beyond 60 ps
+    PASS hold_cells 1364 hold-repair cells (limit 2500)
+    PASS placed_cells 52319 cells, spares included (limit 54500)
+    PASS start_utilization 53.74% (cells 8774.5 um2 and macros 3019.6 um2 over a core of 21947.0 um2; target 54% within 1 point)
+    PASS spare_spread 52319 placed cells within 24.25 um of a tie at worst (u_inv_fft._17346_), 0 beyond 30 um, 0 not placed; 48 ties at least 11.66 um apart
+
+The final DEFs are the files of the development builds: ``fde_slice`` e6421cfe... (release
+1.1's, checked by the metal-only stage) and c705cc16... after the metal-only change,
+``fde_slice_1g25`` 0a31063e... (release 1.3's), ``fde_slice_2to1`` 6c819ee1... (run 5's, and
+the CI clone's). The records of ``fde_slice`` and the grade came out unchanged, and the
+derivative's rows were added to ``runs/signoff.csv``. CI from a fresh clone with an empty HOME
+passed at commit fa4f3ce in 9 min 24 s.
+
+The derivative beside the strip
+-------------------------------
+
+The strip's figures are release 1.2's record (development build of commit 1352580, unchanged at
+the head and rebuilt by this release run); the derivative's are from this release run (commit
+0bf9f4e) and the own checks in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice``
+     - ``fde_slice_2to1``
+   * - die, core
+     - 334.368 x 70.740 um, 330.048 x 66.420 um
+     - 216.000 x 108.000 um, 211.680 x 103.680 um
+   * - setup at SS, hold at FF
+     - +15.0, +6.9 ps
+     - +15.7, +8.0 ps
+   * - mean clock insertion at SS, FF
+     - 371.1, 249.7 ps
+     - 329.3, 216.4 ps
+   * - local skew, worst of both senses and corners
+     - 23.7 ps
+     - 21.4 ps
+   * - hold-repair cells, placed cells
+     - 1,994, 53,169
+     - 1,364, 52,319
+   * - utilization, start and final
+     - 54.00%, 58.16%
+     - 53.74%, 57.64%
+   * - SLVT share
+     - 7.6%
+     - 8.6%
+   * - standard-cell power at full load, idle and half-load ratios (TT)
+     - 29.41 mW, 10.5%, 57.1%
+     - 28.92 mW, 10.8%, 57.2%
+   * - power for the drop analysis, current per rail
+     - 63.5 mW, 90.7 mA
+     - 63.1 mW, 90.1 mA
+   * - static IR drop, VDD and VSS
+     - 1.96%, 2.22%
+     - 1.55%, 1.31%
+   * - wire length
+     - 289,256 um
+     - 286,615 um
+
+Worst paths
+-----------
+
+The five worst paths of each check, mode and corner of the derivative's record run
+(``flow/paths_table.py`` on its timing folder). Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - start
+     - end
+     - units
+     - slack
+     - launch clock
+     - data
+     - capture clock
+     - CRPR
+     - uncertainty
+     - library
+   * - func
+     - setup SS
+     - u_fwd_fft.u_rank6.out_re[6]$_DFF_P_
+     - u_fwd_fft.u_twiddle6.real_sum_q[21]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 15.7
+     - 350.6
+     - 805.0
+     - 297.3
+     - 20.6
+     - -27.0
+     - -28.7
+   * - func
+     - setup SS
+     - u_fwd_fft.u_rank4.out_im[13]$_DFF_P_
+     - u_fwd_fft.u_twiddle4.imag_sum_q[23]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 17.1
+     - 353.5
+     - 805.3
+     - 299.5
+     - 27.5
+     - -27.0
+     - -33.1
+   * - func
+     - setup SS
+     - u_fwd_fft.u_rank6.out_im[0]$_DFF_P_
+     - u_fwd_fft.u_twiddle6.imag_sum_q[19]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 17.7
+     - 352.9
+     - 805.8
+     - 298.9
+     - 20.6
+     - -27.0
+     - -25.2
+   * - func
+     - setup SS
+     - u_fdstage.u_weight.part_low[0][1][17]$_DFF_P_
+     - u_fdstage.u_weight.sum_re[26]$_DFF_P_
+     - u_fdstage to u_fdstage
+     - 18.5
+     - 351.2
+     - 805.8
+     - 303.1
+     - 15.0
+     - -27.0
+     - -24.6
+   * - func
+     - setup SS
+     - u_fwd_fft.u_rank6.out_im[0]$_DFF_P_
+     - u_fwd_fft.u_twiddle6.real_sum_q[18]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 19.2
+     - 352.9
+     - 799.2
+     - 297.3
+     - 20.6
+     - -27.0
+     - -28.7
+   * - func
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[48].word[21]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[41].word[25]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 7.9
+     - 196.5
+     - 31.2
+     - 231.7
+     - -25.8
+     - 8.0
+     - 5.9
+   * - func
+     - hold FF
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[42].word[4]$_DFF_P_
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[43].word[13]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 8.8
+     - 196.7
+     - 29.3
+     - 231.1
+     - -28.1
+     - 8.0
+     - 6.2
+   * - func
+     - hold FF
+     - u_fdstage.spec_rd_buf[1]$_DFFE_PP_
+     - u_fdstage.read_pending$_SDFF_PP0_
+     - u_fdstage to u_fdstage
+     - 8.9
+     - 196.8
+     - 28.4
+     - 228.2
+     - -24.7
+     - 8.0
+     - 4.8
+   * - func
+     - hold FF
+     - u_input.term_enable$_SDFF_PP0_
+     - u_input.beat_count[4]$_SDFF_PP0_
+     - u_input to u_input
+     - 8.9
+     - 197.0
+     - 29.7
+     - 230.3
+     - -25.1
+     - 8.0
+     - 4.6
+   * - func
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[42].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[43].word[19]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 9.1
+     - 196.6
+     - 30.3
+     - 229.3
+     - -25.8
+     - 8.0
+     - 6.4
+   * - shift
+     - setup SS
+     - scan_en
+     - u_inv_fft.g_segment[1].u_gate.u_icg
+     - port to u_inv_fft
+     - 3198.6
+     - 1367.9
+     - 477.5
+     - 162.1
+     - 0.0
+     - -27.0
+     - -91.1
+   * - shift
+     - setup SS
+     - scan_en
+     - u_inv_fft.g_segment[3].u_gate.u_icg
+     - port to u_inv_fft
+     - 3200.1
+     - 1367.9
+     - 475.7
+     - 161.4
+     - 0.0
+     - -27.0
+     - -90.8
+   * - shift
+     - setup SS
+     - scan_en
+     - u_store.weight_read[0].u_gate.u_icg
+     - port to u_store
+     - 3211.0
+     - 1367.9
+     - 518.7
+     - 217.3
+     - 0.0
+     - -27.0
+     - -92.7
+   * - shift
+     - setup SS
+     - scan_en
+     - u_fdstage.u_hold_gate.u_icg
+     - port to u_fdstage
+     - 3215.4
+     - 1367.9
+     - 516.7
+     - 220.9
+     - 0.0
+     - -27.0
+     - -93.9
+   * - shift
+     - setup SS
+     - scan_en
+     - u_inv_fft.g_segment[4].u_gate.u_icg
+     - port to u_inv_fft
+     - 3228.9
+     - 1367.9
+     - 480.7
+     - 198.8
+     - 0.0
+     - -27.0
+     - -94.3
+   * - shift
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[48].word[21]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[41].word[25]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 7.9
+     - 196.5
+     - 31.2
+     - 231.7
+     - -25.8
+     - 8.0
+     - 5.9
+   * - shift
+     - hold FF
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[42].word[4]$_DFF_P_
+     - u_fwd_fft.u_rank2.g_regfile.u_delay.g_word[43].word[13]$_DFF_P_
+     - u_fwd_fft to u_fwd_fft
+     - 8.8
+     - 196.7
+     - 29.3
+     - 231.1
+     - -28.1
+     - 8.0
+     - 6.2
+   * - shift
+     - hold FF
+     - u_fdstage.spec_rd_buf[1]$_DFFE_PP_
+     - u_fdstage.read_pending$_SDFF_PP0_
+     - u_fdstage to u_fdstage
+     - 8.9
+     - 196.8
+     - 28.4
+     - 228.2
+     - -24.7
+     - 8.0
+     - 4.8
+   * - shift
+     - hold FF
+     - u_input.term_enable$_SDFF_PP0_
+     - u_input.beat_count[4]$_SDFF_PP0_
+     - u_input to u_input
+     - 8.9
+     - 197.0
+     - 29.7
+     - 230.3
+     - -25.1
+     - 8.0
+     - 4.6
+   * - shift
+     - hold FF
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[42].word[3]$_DFF_P_
+     - u_inv_fft.u_rank2.g_regfile.u_delay.g_word[43].word[19]$_DFF_P_
+     - u_inv_fft to u_inv_fft
+     - 9.1
+     - 196.6
+     - 30.3
+     - 229.3
+     - -25.8
+     - 8.0
+     - 6.4
+
+Long hops
+---------
+
+Registers that reach another register more than 100 um away on the final layout, between cell
+centres (``flow/plan_figures.py``'s measure, on the final DEF)::
+
+    159.8 um  u_fdstage.tag_pass_two -> u_fdstage.hold_center[12]
+    123.3 um  u_reset.unit_rst_n[1] -> u_config.g_cfg_stage[2].valid_q
+    123.1 um  u_reset.unit_rst_n[4] -> u_store.weight_select[0]
+    108.9 um  u_reset.unit_rst_n[8] -> u_output.m_axis_tuser
+    107.1 um  u_store.weight_write_addr[4] -> u_store.weight_channel[0].addr[4]
+    106.4 um  u_store.weight_write_addr[2] -> u_store.weight_channel[0].addr[2]
+    102.6 um  u_store.weight_wdata[21] -> u_store.u_wgt1.u_ram
+    102.5 um  u_store.weight_wdata[28] -> u_store.u_wgt1.u_ram
+    102.3 um  u_store.weight_write_addr[6] -> u_store.weight_channel[0].addr[6]
+    101.6 um  u_store.weight_write_addr[3] -> u_store.weight_channel[0].addr[3]
+    101.4 um  u_store.weight_wdata[10] -> u_store.u_wgt1.u_ram
+    101.0 um  u_store.weight_write_addr[5] -> u_store.weight_channel[0].addr[5]
+    100.7 um  u_store.weight_write_addr[0] -> u_store.weight_channel[0].addr[0]
+    100.0 um  u_store.weight_write_addr[1] -> u_store.weight_channel[0].addr[1]
+
 Tap check
 ---------
 

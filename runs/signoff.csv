@@ -27,3 +27,17 @@ fde_slice_1g25,setup_slack_ns,0.012856
 fde_slice_1g25,synth_cells,48422
 fde_slice_1g25,timed_endpoints,70723
 fde_slice_1g25,wire_length_um,293028
+fde_slice_2to1,bench_block_interval_cycles,512
+fde_slice_2to1,bench_latency_cycles,1649
+fde_slice_2to1,cell_area_um2,9521.82
+fde_slice_2to1,core_area_um2,21947
+fde_slice_2to1,die_area_um2,23328
+fde_slice_2to1,excepted_endpoints,0
+fde_slice_2to1,exceptions,1
+fde_slice_2to1,hold_slack_ns,0.00795
+fde_slice_2to1,period_ns,0.909
+fde_slice_2to1,power_mw,63.0958
+fde_slice_2to1,setup_slack_ns,0.015666
+fde_slice_2to1,synth_cells,46373
+fde_slice_2to1,timed_endpoints,70723
+fde_slice_2to1,wire_length_um,286615

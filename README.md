@@ -152,9 +152,10 @@ checks on that layout (`runs/release-1.3.rst`).
 
 ### fde_slice_2to1, release 1.4
 
-Figures are from the sign-off run and the own checks of the development
-build of commit 66036ae (`runs/release-1.4.rst`, run 5), whose layout the
-release commit builds unchanged.
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit 0bf9f4e (release 1.4) with an empty build folder, and from the
+project's own checks on that layout (`runs/release-1.4.rst`). The layout is
+that of the development build of commit 66036ae (run 5), the same final DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -198,9 +199,10 @@ The comparison with its run and commit for each figure is in
 `runs/release-1.4.rst`.
 
 `make signoff` signs off every level, one after the other. From an empty
-build folder `fde_slice` and `fde_slice_1g25` give **SIGNOFF PASS** and
-every own check passes, so both are **signed off**. Nothing stands in
-`tb/pending` or `signoff/pending`.
+build folder all three give **SIGNOFF PASS** and every own check passes, and
+each level's release run passes, so all three levels are **signed off**
+(release 1.4, `runs/release-1.4.rst`). Nothing stands in `tb/pending` or
+`signoff/pending`.
 
 ### Release 1.2 against release 1.1
 
@@ -246,6 +248,7 @@ and supply pins are unchanged, and so is the abstract.
 | 1.1 | 3a02c3e | 2026-12-21 | clock tree, scan order, hold margins and spare cells reworked at their causes; views renewed in timing only |
 | 1.2 | d055370 | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
 | 1.3 | 93b046f | 2026-12-21 | the 1.25 GHz grade `fde_slice_1g25` beside release 1.2: same RTL synthesized at 800 ps, laid out afresh in release 1.2's die and core, mean clock arrival held to release 1.2's, its own views; release 1.2's layout rebuilt from release 1.1's RTL instead of a committed netlist |
+| 1.4 | 0bf9f4e | 2026-12-21 | the 2:1 derivative `fde_slice_2to1` beside releases 1.2 and 1.3: the RTL at 909 ps laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid, tap places, bus stage places and views; the strip and the grade rebuild unchanged |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
