@@ -18,9 +18,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have a typical view only, so they take twice the standard-cell derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+# The memories have a typical view only, so they take twice the standard-cell derate. The pattern
+# takes the 32-bit single-port memory of every level and the parity derivative's 34-bit one.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x*]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 

@@ -84,6 +84,33 @@ foreach inst $macros {
 if {[llength $macros] != 9} {
   fail "[llength $macros] macros, not 9"
 }
+
+# MEMORY DERATE
+# The memories have a typical view only, so every one of them must take the SDC's cell derate on its
+# library cell, both early and late.
+set sdc_file [open $sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+foreach sense {early late} {
+  set derated_masters {}
+  foreach {line pattern} [regexp -all -inline -line "^set_timing_derate -$sense \\S+ -cell_delay \\\[get_lib_cells (\\S+)\\\]" $sdc_text] {
+    foreach cell [get_lib_cells -quiet $pattern] {
+      lappend derated_masters [get_name $cell]
+    }
+  }
+  set derated {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] in $derated_masters} {
+      lappend derated [$inst getName]
+    } else {
+      fail "$sdc: memory [$inst getName] ([[$inst getMaster] getName]) takes no $sense cell derate"
+    }
+  }
+  puts "memories with the $sense cell derate: [llength $derated] of [llength $macros]"
+  foreach name [lsort $derated] {
+    puts "  $name"
+  }
+}
 if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }

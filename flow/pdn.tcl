@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRID
 # M5 straps over each macro land on its M4 supply bars and meet the core's M6 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+set macro_masters [lsort -unique [lmap {name master pattern pins} $macros {set master}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
