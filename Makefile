@@ -5,6 +5,8 @@ DESIGN := fde_slice
 # release 1.1's RTL, with the metal-only change on it. fde_slice_1g25 is the 1.25 GHz speed grade:
 # the RTL with the define FDE_1G25, laid out afresh in release 1.2's die and core. fde_slice_2to1 is
 # the 2:1 derivative for the compact top: the RTL at 909 ps, laid out afresh in a 216 x 108 um die.
+# fde_slice_par is the strip with parity on the weight tables: the RTL with the define
+# FDE_WGT_PARITY, laid out afresh in the strip's die and core with one more output pin.
 # LEVEL selects one.
 LEVEL ?= fde_slice
 ifeq ($(LEVEL),fde_slice)
@@ -19,8 +21,12 @@ else ifeq ($(LEVEL),fde_slice_2to1)
 DESIGN_JSON := design_2to1.json
 FLOORPLAN_FROM := synth
 LAYOUT_STAGE := final
+else ifeq ($(LEVEL),fde_slice_par)
+DESIGN_JSON := design_par.json
+FLOORPLAN_FROM := synth
+LAYOUT_STAGE := final
 else
-$(error LEVEL is fde_slice, fde_slice_1g25 or fde_slice_2to1, not $(LEVEL))
+$(error LEVEL is fde_slice, fde_slice_1g25, fde_slice_2to1 or fde_slice_par, not $(LEVEL))
 endif
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -52,11 +58,14 @@ corner_libs = $(foreach vt,$(VT_LIST),\
 export SLOW_LIB_FILES := $(strip $(call corner_libs,SS))
 export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
 export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
-export MACRO_LIB_FILES := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
+# The parity derivative's weight tables are the 34-bit macro, which only that level loads.
+PARITY_MACRO := $(if $(filter fde_slice_par,$(LEVEL)),fakeram7_256x34)
+export MACRO_LIB_FILES := $(LIB_DIR)/fakeram7_256x32.lib $(PARITY_MACRO:%=$(LIB_DIR)/%.lib) $(LIB_DIR)/fakeregfile_128x64.lib
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARITY_MACRO:%=$(PLATFORM_DIR)/lef/%.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -106,7 +115,8 @@ include tools/tools.mk
 
 # The grade's own settings count only for the grade, so that retuning it leaves fde_slice's stages.
 FLOW_COMMON := flow/settings.tcl $(if $(filter fde_slice_1g25,$(LEVEL)),flow/settings_1g25.tcl) \
-  $(if $(filter fde_slice_2to1,$(LEVEL)),flow/settings_2to1.tcl) flow/setup.tcl \
+  $(if $(filter fde_slice_2to1,$(LEVEL)),flow/settings_2to1.tcl) \
+  $(if $(filter fde_slice_par,$(LEVEL)),flow/settings_par.tcl) flow/setup.tcl \
   $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
@@ -284,15 +294,15 @@ views-check: views
 # Tables of hold repair, clock insertion and scan order on a build's final database, with its own
 # power reports and its sign-off run's timing: CAUSES_BUILD names the build, this one by default.
 CAUSES_BUILD ?= $(BUILD)
-CAUSES_DIR := $(dir $(CAUSES_BUILD))causes
+CAUSES_DIR ?= $(dir $(CAUSES_BUILD))causes/$(LEVEL)
 
 .PHONY: causes
 causes:
 	rm -rf $(CAUSES_DIR) && mkdir -p $(CAUSES_DIR)
 	CAUSES_DIR=$(CAUSES_DIR) CAUSES_DB=$(CAUSES_BUILD)/final/$(DESIGN).odb \
 	  $(call run_pnr,flow/causes.tcl,$(CAUSES_DIR)/causes.log)
-	python3 flow/causes_tables.py $(CAUSES_DIR) --power $(dir $(CAUSES_BUILD))own/power/final \
-	  --signoff $(dir $(CAUSES_BUILD))signoff/$(DESIGN)/timing > $(CAUSES_DIR)/tables.rst
+	python3 flow/causes_tables.py $(CAUSES_DIR) --power $(dir $(CAUSES_BUILD))own/$(LEVEL)/power/final \
+	  --signoff $(dir $(CAUSES_BUILD))signoff/$(LEVEL)/timing > $(CAUSES_DIR)/tables.rst
 	cat $(CAUSES_DIR)/tables.rst
 
 # FLOORPLAN PLANS
@@ -347,8 +357,9 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 # --record or --release to the command. make signoff signs off every level, one after the other;
 # make signoff-level signs off the level that LEVEL names.
 SIGNOFF_FLAGS ?=
-LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1
-OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks,$(if $(filter fde_slice_2to1,$(LEVEL)),spares,dropin))
+LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1 fde_slice_par
+OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks) \
+  $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par,$(LEVEL)),spares)
 
 .PHONY: signoff-level
 signoff:
@@ -366,6 +377,7 @@ check-flow: place
 	mkdir -p $(CHECK_DIR)
 	CHECK_SDC=$(SDC_FUNC) $(call run_pnr,flow/check_flow.tcl,$(CHECK_DIR)/check_flow_func.log)
 	CHECK_SDC=$(SDC_SHIFT) $(call run_pnr,flow/check_flow.tcl,$(CHECK_DIR)/check_flow_shift.log)
+	grep -h '^memories with the' $(CHECK_DIR)/check_flow_func.log $(CHECK_DIR)/check_flow_shift.log
 
 check-floorplan: place
 	mkdir -p $(CHECK_DIR)

@@ -311,8 +311,13 @@ foreach inst $hold_cells {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {![$iterm isOutputSignal]} {
+      # A load may be kept from repair, as the scan-enable buffers are; it is joined again all the same.
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $kept
     }
   }
   foreach bterm [$output getBTerms] {

@@ -24,7 +24,8 @@ set core_width [expr {$core_right - $core_left}]
 # stand up to one pitch below the core edge.
 set pin_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 
-# Each row is laid out west to east and slid to stay inside the core.
+# Each row is laid out west to east from its centre, or from its west x where one is given, and
+# slid to stay inside the core.
 foreach {edge centre names} $macro_rows {
   set row_width 0.0
   set previous ""
@@ -36,7 +37,11 @@ foreach {edge centre names} $macro_rows {
     set row_width [expr {$row_width + [um [$master getWidth]]}]
     set previous $name
   }
-  set x [expr {$core_left + $centre * $core_width - $row_width / 2}]
+  if {[dict exists $macro_row_west [lindex $names 0]]} {
+    set x [dict get $macro_row_west [lindex $names 0]]
+  } else {
+    set x [expr {$core_left + $centre * $core_width - $row_width / 2}]
+  }
   set x [expr {min(max($x, $core_left), $core_right - $row_width)}]
   set x [expr {$core_left + $site_width * floor(($x - $core_left) / $site_width)}]
 

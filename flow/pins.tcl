@@ -1,6 +1,6 @@
 # Pins are spread evenly over a span of their edge, in list order (west to east or south to north),
-# each on a track of its layer.
-proc place_edge_pins {names edge span} {
+# each on a track of its layer. Pins beyond the span follow the last at the same step.
+proc place_edge_pins {names edge span {beyond {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set die [$block getDieArea]
@@ -26,7 +26,7 @@ proc place_edge_pins {names edge span} {
   set step [expr {[llength $names] > 1 ? ($end - $start) / ([llength $names] - 1) : 0}]
 
   set index 0
-  foreach name $names {
+  foreach name [concat $names $beyond] {
     set along [expr {$start + $index * $step}]
     set along [expr {$origin + $pitch * round(($along - $origin) / $pitch)}]
     switch $edge {
@@ -52,7 +52,7 @@ place_edge_pins [concat [bits s_axis_tdata 32] s_axis_tvalid [bits s_axis_tuser 
 
 # DECODER, SOUTH
 place_edge_pins [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tuser m_axis_tlast \
-  m_status_drop m_status_reject] south $output_pin_span
+  m_status_drop m_status_reject] south $output_pin_span $output_pins_beyond
 
 # CLOCK, RESET AND SCAN, WEST
 # Each chain's input and output pins sit side by side, chain 0 lowest; the clock is at mid-height.

@@ -34,6 +34,7 @@ set macro_rows {
   north 0.64 {INV_DLY}
   north 1.00 {OUT0 OUT1}
 }
+set macro_row_west {}                          ;# first macro of a row and the row's west x in um, in place of its centre
 
 # Pins by edge, as shares of the core: inputs on the north edge's western third and outputs on
 # the south edge's eastern third, both west to east in the neighbours' bit order.
@@ -41,6 +42,7 @@ set ::env(IO_PLACER_H) M4
 set ::env(IO_PLACER_V) M5
 set input_pin_span {0.05 0.29}
 set output_pin_span {0.71 0.95}
+set output_pins_beyond {}                     ;# outputs placed east of the span at the same step
 set west_pin_span {0.10 0.90}
 
 # POWER GRID
@@ -137,4 +139,7 @@ if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_1g25"} {
 }
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_2to1"} {
   source [file join [file dirname [info script]] settings_2to1.tcl]
+}
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "fde_slice_par"} {
+  source [file join [file dirname [info script]] settings_par.tcl]
 }

@@ -58,6 +58,28 @@ if {$derivative} {
   }
 }
 
+# The parity derivative drops into the strip's slot: the strip's die and core, and the strip's macro
+# places, lower-left corners in um, but for the 34-bit weight tables, of which only WGT1 moves, by
+# WGT0's extra 0.57 um. Its starting utilization is a result, within a point of the strip's.
+set parity [expr {$::env(LEVEL) eq "fde_slice_par"}]
+if {$parity} {
+  set target_die {334.368 70.740}
+  set target_utilization_tolerance 0.01
+  set target_macros [string map {"WGT0    fakeram7_256x32" "WGT0    fakeram7_256x34" "WGT1    fakeram7_256x32"
+    "WGT1    fakeram7_256x34"} $target_macros]
+  set target_places {
+    FWD_DLY  24.354  2.160
+    SPEC0   119.070  2.160
+    SPEC1   137.430  2.160
+    SPEC2   149.790  2.160
+    WGT0    168.150  2.160
+    WGT1    181.080  2.160
+    INV_DLY 209.196 34.944
+    OUT0    305.478 26.544
+    OUT1    323.838 26.544
+  }
+}
+
 read_physical
 read_db $db
 set block [ord::get_db_block]
@@ -72,7 +94,7 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # SETTINGS
 set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
-if {$grade || $derivative} {
+if {$grade || $derivative || $parity} {
   if {![info exists ::env(CORE_SIZE)] || $::env(CORE_SIZE) ne $target_core} {
     fail "flow core [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : "from utilization"}], target $target_core"
   }
@@ -101,14 +123,14 @@ if {$property eq "NULL"} {
   if {![near $core_width $width 0.001] || ![near $core_height $height 0.001]} {
     fail "core [format "%.3f x %.3f" $core_width $core_height] um, target $width x $height um"
   }
-} elseif {$derivative} {
+} elseif {$derivative || $parity} {
   if {![near [$property getValue] $target_utilization $target_utilization_tolerance]} {
     fail "starting utilization [format %.4f [$property getValue]], target $target_utilization within $target_utilization_tolerance"
   }
 } elseif {![near [$property getValue] $target_utilization 0.005]} {
   fail "starting utilization [format %.4f [$property getValue]], target $target_utilization"
 }
-if {$derivative} {
+if {$derivative || $parity} {
   set die_width [um [$die dx]]
   set die_height [um [$die dy]]
   lassign $target_die width height
@@ -119,10 +141,11 @@ if {$derivative} {
   if {![near $core_width $width 0.001] || ![near $core_height $height 0.001]} {
     fail "core [format "%.3f x %.3f" $core_width $core_height] um, target $width x $height um"
   }
-  if {![near [expr {$die_width / $die_height}] $target_die_aspect 0.001]} {
+  if {$derivative && ![near [expr {$die_width / $die_height}] $target_die_aspect 0.001]} {
     fail "die aspect [format %.3f [expr {$die_width / $die_height}]], target $target_die_aspect"
   }
-} elseif {![near [expr {$core_width / $core_height}] $target_aspect [expr {0.02 * $target_aspect}]]} {
+}
+if {!$derivative && ![near [expr {$core_width / $core_height}] $target_aspect [expr {0.02 * $target_aspect}]]} {
   fail "core aspect [format %.3f [expr {$core_width / $core_height}]], target $target_aspect"
 }
 
@@ -160,6 +183,13 @@ foreach {name master pattern edge pins rule from to} $target_macros {
   }
   if {$rule eq "centre" && ($centre < $from || $centre > $to)} {
     fail "macro $name is centred at [format %.3f $centre] of the width, target $from-$to"
+  }
+  if {[info exists target_places]} {
+    foreach {place_name x y} $target_places {
+      if {$place_name eq $name && (![near $left $x 0.001] || ![near $bottom $y 0.001])} {
+        fail "macro $name at ([format "%.3f %.3f" $left $bottom]) um, target ($x $y) um"
+      }
+    }
   }
   set band [expr {$edge eq "south" ? $core_top - $top : $bottom - $core_bottom}]
   if {$band < $target_band} {
@@ -293,8 +323,8 @@ proc check_pin_row {names edge from to} {
 }
 
 check_pin_row [concat [bits s_axis_tdata 32] s_axis_tvalid [bits s_axis_tuser 2]] north 0.0 [expr {1.0 / 3}]
-check_pin_row [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tuser m_axis_tlast m_status_drop m_status_reject] \
-  south [expr {2.0 / 3}] 1.0
+check_pin_row [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tuser m_axis_tlast m_status_drop m_status_reject \
+  [expr {$parity ? "m_status_parity" : ""}]] south [expr {2.0 / 3}] 1.0
 foreach name [concat clk rst_n scan_en [bits scan_in 16] [bits scan_out 16]] {
   set box [pin_box $name]
   if {$box eq "" || [pin_edge $box] ne "west"} {

@@ -18,7 +18,7 @@ own-figures: THREADS := $(OWN_THREADS)
 # The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so
 # they get renamed copies.
 OWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
-OWN_CELL_MODELS := $(OWN_DIR)/models/asap7_cells.v sim/fakeram7_256x32.v sim/fakeregfile_128x64.v
+OWN_CELL_MODELS := $(OWN_DIR)/models/asap7_cells.v sim/fakeram7_256x32.v $(PARITY_MACRO:%=sim/%.v) sim/fakeregfile_128x64.v
 
 $(OWN_DIR)/models/asap7_cells.v: $(OWN_KIT_MODELS)
 	mkdir -p $(@D)
@@ -73,9 +73,13 @@ own-masks:
 
 # DROP-IN
 # The grade against release 1.1's layout and release 1.2's committed abstract: the same abstract,
-# pins, memory places and spare groups. A copy of the abstract with one shape moved must fail first.
+# pins, memory places and spare groups. The parity derivative is compared pin by pin: every pin the
+# same, its flag pin more; its weight tables take the 34-bit master and WGT1 moves east by WGT0's
+# extra 0.57 um. A copy of the abstract with one shape moved must fail first.
 OWN_DROPIN_BUILD := $(dir $(BUILD))fde_slice
 OWN_DROPIN_REFERENCE := $(OWN_DROPIN_BUILD)/final/$(DESIGN).def
+OWN_DROPIN_OPTIONS := $(if $(filter fde_slice_par,$(LEVEL)),--extra-pins m_status_parity \
+  --memory-change u_store.u_wgt0.u_ram fakeram7_256x34 0 --memory-change u_store.u_wgt1.u_ram fakeram7_256x34 570)
 
 own-dropin: views
 	@mkdir -p $(OWN_DIR)/dropin
@@ -83,10 +87,10 @@ own-dropin: views
 	  || { echo "FAIL dropin not measured: release 1.1's layout did not build, see $(OWN_DIR)/dropin/reference.log"; exit 1; }
 	@sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT  1\1 /' views/$(DESIGN).lef > $(OWN_DIR)/dropin/moved.lef
 	@if python3 signoff/own/dropin.py --lef views/$(DESIGN).lef $(OWN_DIR)/dropin/moved.lef \
-	    --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def > $(OWN_DIR)/dropin/selftest.txt; then \
+	    --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def $(OWN_DROPIN_OPTIONS) > $(OWN_DIR)/dropin/selftest.txt; then \
 	  echo "FAIL dropin_selftest a moved pin shape passed"; exit 1; fi
 	@python3 signoff/own/dropin.py --lef views/$(DESIGN).lef $(VIEWS_DIR)/$(VIEW_NAME).lef \
-	  --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def | tee $(OWN_DIR)/dropin/dropin.txt
+	  --def $(OWN_DROPIN_REFERENCE) $(LAYOUT_DIR)/$(DESIGN).def $(OWN_DROPIN_OPTIONS) | tee $(OWN_DIR)/dropin/dropin.txt
 
 # SPARES
 # A level without a reference layout has its spare groups checked on their own: cells, free pins,

@@ -44,9 +44,37 @@ def driven_spares(text, path):
     return outputs
 
 
+def lef_pins(text):
+    """The abstract's pin blocks by name, and its lines outside pins and obstructions."""
+    pins = {}
+    rest = []
+    block = None
+    for line in text.splitlines():
+        opened = re.match(r"^  (PIN|OBS)\b ?(\S*)", line)
+        if block is None and opened:
+            block = (opened.group(1), opened.group(2), [])
+        if block is None:
+            rest.append(line)
+            continue
+        block[2].append(line)
+        if (block[0] == "PIN" and line == f"  END {block[1]}") or (block[0] == "OBS" and line == "  END"):
+            if block[0] == "PIN":
+                pins[block[1]] = block[2]
+            block = None
+    return pins, rest
+
+
+def def_pins(statements_list):
+    return {item.split()[1]: item for item in statements_list if item.startswith("- ")}
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs=2, metavar=("REFERENCE", "GRADE"), required=True)
 parser.add_argument("--def", dest="def_files", nargs=2, metavar=("REFERENCE", "GRADE"), required=True)
+# A derivative with pins of its own is compared pin by pin: every pin of the reference the same,
+# these pins more, and obstructions free. Its memories may change master and move by the given dbu.
+parser.add_argument("--extra-pins", nargs="+", default=[], metavar="PIN")
+parser.add_argument("--memory-change", nargs=3, action="append", default=[], metavar=("INSTANCE", "MASTER", "DX"))
 arguments = parser.parse_args()
 
 failures = 0
@@ -60,28 +88,55 @@ def verdict(passed, key, text):
 
 
 # ABSTRACT
-reference_lef, grade_lef = (read(path).splitlines() for path in arguments.lef)
-differing = [index + 1 for index, (a, b) in enumerate(zip(reference_lef, grade_lef)) if a != b]
-if len(reference_lef) != len(grade_lef):
-    differing.append(min(len(reference_lef), len(grade_lef)) + 1)
-verdict(not differing, "dropin_abstract",
-        f"{len(differing)} lines of {len(grade_lef)} differ from {arguments.lef[0]}"
-        + (f", the first at line {differing[0]}" if differing else ""))
+if arguments.extra_pins:
+    (reference_pins_lef, reference_rest), (grade_pins_lef, grade_rest) = (lef_pins(read(path)) for path in arguments.lef)
+    changed = sorted(name for name, lines in reference_pins_lef.items() if grade_pins_lef.get(name) != lines)
+    extra = sorted(set(grade_pins_lef) - set(reference_pins_lef))
+    verdict(not changed and extra == sorted(arguments.extra_pins) and reference_rest == grade_rest, "dropin_abstract",
+            f"{len(changed)} of {len(reference_pins_lef)} pins of {arguments.lef[0]} missing or changed in place, "
+            f"size or layer" + (f" ({', '.join(changed[:3])})" if changed else "")
+            + f"; pins more: {', '.join(extra) or 'none'} (expected {', '.join(arguments.extra_pins)}); "
+            f"outline {'the same' if reference_rest == grade_rest else 'differs'}; obstructions not compared")
+else:
+    reference_lef, grade_lef = (read(path).splitlines() for path in arguments.lef)
+    differing = [index + 1 for index, (a, b) in enumerate(zip(reference_lef, grade_lef)) if a != b]
+    if len(reference_lef) != len(grade_lef):
+        differing.append(min(len(reference_lef), len(grade_lef)) + 1)
+    verdict(not differing, "dropin_abstract",
+            f"{len(differing)} lines of {len(grade_lef)} differ from {arguments.lef[0]}"
+            + (f", the first at line {differing[0]}" if differing else ""))
 
 # PINS, MACROS AND SPARES
 reference_def, grade_def = (read(path) for path in arguments.def_files)
 reference_pins = statements(section(reference_def, "PINS", arguments.def_files[0]))
 grade_pins = statements(section(grade_def, "PINS", arguments.def_files[1]))
-verdict(reference_pins == grade_pins, "dropin_pins",
-        f"{sum(a != b for a, b in zip(reference_pins, grade_pins)) + abs(len(reference_pins) - len(grade_pins))} "
-        f"of {len(grade_pins)} pins differ in name, layer, shape or place")
+if arguments.extra_pins:
+    reference_by_name, grade_by_name = def_pins(reference_pins), def_pins(grade_pins)
+    changed = sorted(name for name, item in reference_by_name.items() if grade_by_name.get(name) != item)
+    extra = sorted(set(grade_by_name) - set(reference_by_name))
+    verdict(not changed and extra == sorted(arguments.extra_pins), "dropin_pins",
+            f"{len(changed)} of {len(reference_by_name)} pins of the reference differ in layer, shape or place"
+            + (f" ({', '.join(changed[:3])})" if changed else "")
+            + f"; pins more: {', '.join(extra) or 'none'} (expected {', '.join(arguments.extra_pins)})")
+else:
+    verdict(reference_pins == grade_pins, "dropin_pins",
+            f"{sum(a != b for a, b in zip(reference_pins, grade_pins)) + abs(len(reference_pins) - len(grade_pins))} "
+            f"of {len(grade_pins)} pins differ in name, layer, shape or place")
 
 reference_cells = components(reference_def, arguments.def_files[0])
 grade_cells = components(grade_def, arguments.def_files[1])
 macros = sorted(name for name, (master, _) in reference_cells.items() if re.match(r"fake(ram|regfile)", master))
+# The derivative's memory changes are applied to the reference before the comparison.
+for instance, master, dx in arguments.memory_change:
+    if instance not in reference_cells or not reference_cells[instance][1]:
+        verdict(False, "dropin_macros", f"not measured: no placed memory {instance} in the reference")
+        sys.exit(1)
+    x, y, orientation = reference_cells[instance][1]
+    reference_cells[instance] = (master, (str(int(x) + int(dx)), y, orientation))
 moved = [name for name in macros if grade_cells.get(name) != reference_cells[name]]
 verdict(len(macros) == 9 and not moved, "dropin_macros",
         f"{len(macros)} memories, {len(moved)} with another master, place or orientation"
+        + (f" than the reference with {len(arguments.memory_change)} changes" if arguments.memory_change else "")
         + (f" ({', '.join(moved[:3])})" if moved else ""))
 
 reference_spares = {name: master for name, (master, _) in reference_cells.items() if name.startswith("spare_")}

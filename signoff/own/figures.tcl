@@ -19,6 +19,13 @@ if {$::env(LEVEL) eq "fde_slice_2to1"} {
   set placed_cells_limit 54500
   set clock_slew_limit_ps 60.0
 }
+# The parity derivative is held to the strip's plan figures.
+if {$::env(LEVEL) eq "fde_slice_par"} {
+  set insertion_limit_ps 400.0
+  set hold_cells_limit 2500
+  set placed_cells_limit 54500
+  set clock_slew_limit_ps 60.0
+}
 set stage $::env(OWN_STAGE)
 
 set report [open $::env(OWN_REPORT) w]

@@ -6,8 +6,9 @@ set tolerance_pct 0.5
 # from above so that placement stays routable (see the grade's plan).
 set grade [expr {$::env(LEVEL) eq "fde_slice_1g25"}]
 set max_pct 57.0
-# The 2:1 derivative has a fixed core, so its starting utilization may lie a point either way.
-set derivative [expr {$::env(LEVEL) eq "fde_slice_2to1"}]
+# The 2:1 derivative and the parity derivative have fixed cores, so their starting utilization may
+# lie a point either way.
+set derivative [expr {$::env(LEVEL) in {fde_slice_2to1 fde_slice_par}}]
 if {$derivative} {
   set tolerance_pct 1.0
 }
