@@ -273,3 +273,96 @@ Shared resources
 
 RTL assertions check that no single-port macro sees a read and a write in one
 cycle and that pass 2 starts exactly 768 cycles after pass 1.
+
+Derivative with weight parity
+-----------------------------
+
+The level ``fde_slice_par`` (the RTL with the define ``FDE_WGT_PARITY``) has
+every port, format and timing above, and one more output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - use
+   * - ``m_status_parity``
+     - out
+     - 1
+     - south, eastern third, next east of ``m_status_reject``
+     - high with ``m_axis_tuser`` on the first output beat of a block that
+       read a bad weight word
+
+Each word of a weight table carries two parity bits, and every word that a
+block reads is checked, 192 words in each pass. The rules below fix what the
+ports show when a check fails.
+
+**Detection.** Take a block accepted at edge t0 that holds set S, and a word
+w (0 to 191) of S's table that is stored with bad parity. The block reads w
+in both passes. Its read position in a pass is j = 4 floor(w / 3) + (w mod
+3), and each read is a detection at edge
+
+    e = t0 + 590 + j + 768 p,
+
+with p = 0 for pass 1 and p = 1 for pass 2. Every start sampled at edge e or
+later that would take S is discarded with ``m_status_drop`` at its edge + 6,
+as when the active set is not valid, until a packet that writes S completes.
+A start sampled at edge e - 1 is accepted. The first detection of a set comes
+from the pass 1 read of its lowest bad word by the first block that takes it,
+so the earliest is t0 + 590 (word 0) and the latest t0 + 844 (word 191).
+
+**Flagged blocks.** A block is flagged when any of its own reads, in either
+pass, finds a bad word in the set it holds. Since every block reads all 192
+words, every accepted block that holds a set with a bad word is flagged,
+including blocks that started before the first detection. A flagged block
+leaves as usual with all 224 beats, and ``m_status_parity`` is high at edge
+t0 + 1936 only, with ``m_axis_tuser``. Otherwise it is low. At full load a
+packet that makes a bad set active before block n gives blocks n and n + 1
+flagged, and every start from block n + 2 on is discarded.
+
+**Sets that are not active.** A detection in a set that is no longer active
+(a packet for the other set has completed since the block took it) marks
+that set invalid too. This is not visible at the ports, because a set becomes
+active only through a packet that writes it, which makes it valid again. The
+blocks that read it are still flagged.
+
+**Recovery.** A packet that completes makes the set it wrote valid and active
+as usual, and every start sampled after its last beat takes it. The bad set
+stays invalid until a packet writes it.
+
+**Test packets.** Two more header tags store one word with bad parity. Every
+other beat is as in a normal packet, and the packet is accepted, cut or
+discarded by the same rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - ``0xA5`` packet
+     - ``0xA6`` or ``0xA7`` packet
+   * - [31:24]
+     - 0xA5
+     - 0xA6 (bit 32 of the word inverted) or 0xA7 (bit 33 inverted)
+   * - [23:16]
+     - ignored
+     - the word's number, 0 to 191
+   * - [15:0]
+     - 209
+     - 209
+
+* A word number above 191 inverts no word, and the packet is stored as a
+  normal one.
+* A test packet that is cut is discarded with ``m_status_reject`` and leaves
+  its set invalid like any cut packet, so the bad word is never read.
+* Without the define, ``0xA6`` and ``0xA7`` headers are rejected with
+  ``m_status_reject``, as every header other than ``0xA5`` is.
+
+A table that holds only normal packets never fails its check, so every case
+of the strip gives the same 37 output bits on the derivative, with
+``m_status_parity`` low throughout.
+
+**Not protected.** The Wiener coefficients and the constellation word of
+each set are held in registers without parity, and an upset there is not
+reported.

@@ -522,3 +522,118 @@ takes three. Each SRAM read (218 ps at TT, 10% derate on its typical-only
 view) goes straight into a register, and each SRAM input comes straight from
 a register. Flops and clock gates are LVT. SLVT (at most 35% of cells)
 serves repair and the clock tree.
+
+Parity on the weight tables
+---------------------------
+
+A configuration set can stay active for hours, and an upset bit in its weight
+table would spoil the same bin of every block until the next packet, with
+nothing at the ports to show it. The other memories are rewritten for every
+block, so an upset there costs at most one block. The level ``fde_slice_par``
+is the RTL built with the define ``FDE_WGT_PARITY``. It puts parity on
+``WGT0`` and ``WGT1``, reports the blocks that read a bad word and stops using
+the set. Without the define the RTL elaborates exactly as the strip's. What
+the ports show is in the interface description (Derivative with weight
+parity).
+
+**Word format.** ``WGT0`` and ``WGT1`` become ``fakeram7_256x34`` behind the
+wrapper ``sram_sp34``. Bits 31:0 hold the packed word as before. Bit 32 is
+the even parity of bits 15:0 and bit 33 the even parity of bits 31:16, so a
+stored word has an even number of ones in each of the two 17-bit halves. The
+decoder forms both bits where it takes a weight word from the port register,
+and they travel with the word through the two weight stages and the store's
+write registers to the macro. An upset in any of those registers is caught
+as well. Every macro input still comes from a register and every read goes
+straight into one.
+
+**Check.** The frequency-domain stage checks every word it reads, 192 per
+pass and 384 per block, one cycle after the store's read data register. The
+result is registered there. A word is bad when either half has odd parity.
+Word w (0 to 191) is read at read position j = 4 floor(w / 3) + (w mod 3) of
+the pass, since every fourth bin reads nothing. For a block that starts at
+t0, the times below are edges of ``clk``, with p = 0 in pass 1 and p = 1 in
+pass 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event for word w
+     - edge
+   * - macro read
+     - t0 + 585 + j + 768 p
+   * - read data register
+     - t0 + 586 + j + 768 p
+   * - check register
+     - t0 + 587 + j + 768 p
+   * - set invalid in the decoder, flag set in the scheduler's table
+     - t0 + 590 + j + 768 p
+
+The first read (word 0 of pass 1) is checked at t0 + 587 and the last (word
+191 of pass 2, j = 254) at t0 + 1609, well before the first output beat at
+t0 + 1936.
+
+**Return path.** The check stands about 100 um from the decoder and about
+150 um from the scheduler, so a detection goes back to each through two
+registered stages, as the weight writes and the pass commands come out. The
+decoder then clears the set's valid flag, exactly as a cut packet does, and
+every later start that would take the set is discarded with
+``m_status_drop``. The scheduler marks the block whose pass read the word.
+The block's age is fixed at 589 + j + 768 p when the detection reaches the
+scheduler, and that gives its table entry: entry 1 in pass 1, and in pass 2
+entry 2 up to j = 178 and entry 3 after. At j = 178 the table shifts on the
+same edge, so the flag is written into the shifted entry.
+
+**Flag per block.** Each entry of the scheduler's in-flight table gets one
+more bit, cleared when a start is accepted into it and shifted with the
+entry. At full load three of them are live at once (blocks n to n + 2, since
+block n + 2's pass 1 ends before block n's first output beat). The entry's
+bank bit, which the RTL calls parity, is the output buffer select and is not
+used for this. The output command carries the flag through the output
+stage's three command stages, and the output register raises
+``m_status_parity`` with ``m_axis_tuser``. Cycle counts, the 512-cycle slot
+and the latency of 1,649 cycles stay the strip's.
+
+**Test packets.** Two header tags inject a bad word: ``0xA6`` stores one word
+with bit 32 inverted and ``0xA7`` one with bit 33 inverted, the word's number
+in header bits 23:16. The inversion is applied where the parity is formed,
+so the bad parity also passes through the weight stages. The interface
+description gives the packet rules.
+
+**Not protected.** The Wiener banks and the constellation registers of the
+phase estimator hold a set's other words. With ``ICI_TAPS`` = 1 they are 113
+flops per set (three Wiener words and 17 constellation bits), and 497 per set
+with three taps. The transforms' delays, the spectrum buffers and the output
+buffers are rewritten for every block.
+
+**Cost.** The change adds 44 flops and six clock gates. On the first
+synthesis the parity logic is about 220 cells, and the two wider macros add
+48 um\ :sup:`2` of outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+   * - decoder
+     - parity bits of the two weight stages, injection word and half, two
+       return stages
+     - 18
+   * - stores
+     - parity bits of the write request and channel registers and of both
+       read data registers
+     - 8
+   * - frequency-domain stage
+     - check register, its set and pass tags
+     - 3
+   * - scheduler
+     - two return stages, flag gate enable, five table flags
+     - 10
+   * - output stage
+     - flag in the three command stages and the sequencer, ``m_status_parity``
+     - 5
+
+RTL assertions check that a detection names a block in flight and arrives
+before that block's output command, that it never names the set that an open
+packet is writing, and that ``m_status_parity`` is high only with
+``m_axis_tuser``.

@@ -21,7 +21,13 @@ module fde_config
   output logic        wgt_wr_valid,
   output logic        wgt_wr_set,
   output logic [7:0]  wgt_wr_addr,
-  output logic [31:0] wgt_wr_data,
+  output logic [WGT_WORD_W-1:0] wgt_wr_data,
+`ifdef FDE_WGT_PARITY
+
+  // WEIGHT CHECK
+  input  logic        wgt_error,
+  input  logic        wgt_error_set,
+`endif
 
   // WIENER AND CONSTELLATION WORDS
   output logic        cfg_valid,
@@ -32,6 +38,9 @@ module fde_config
 
   localparam int WGT_STAGES = 2;              // about 100 um to the weight tables
   localparam int CFG_STAGES = 3;              // about 250 um to the phase estimator
+`ifdef FDE_WGT_PARITY
+  localparam int ERROR_STAGES = 2;            // about 100 um back from the frequency-domain stage
+`endif
 
   localparam logic [7:0] FIRST_CFG_WORD = 8'(PKT_WEIGHT_WORDS);
   localparam logic [7:0] LAST_WORD      = 8'(PKT_BEATS - 2);
@@ -54,7 +63,12 @@ module fde_config
 
   assign packet_start = port_valid & port_user[1] & ~port_user[0];
   assign packet_cut = packet_open & (~port_valid | port_user[0] | port_user[1]);
+`ifdef FDE_WGT_PARITY
+  assign header_good = (port_data[31:24] == PKT_TAG || port_data[31:24] == PKT_TAG_FLIP_LOW
+                        || port_data[31:24] == PKT_TAG_FLIP_HIGH) && (port_data[15:0] == 16'(PKT_BEATS));
+`else
   assign header_good = (port_data[31:24] == PKT_TAG) && (port_data[15:0] == 16'(PKT_BEATS));
+`endif
   assign packet_accept = packet_start & header_good & ~set_held[inactive_set];
   assign word_taken = packet_open & ~packet_cut;
   assign last_word = word_count == LAST_WORD;
@@ -89,6 +103,64 @@ module fde_config
 
   // SET STATE
   // The completed set becomes active at once, so a block start on the next beat takes it.
+`ifdef FDE_WGT_PARITY
+  logic error_valid;
+  logic error_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_set <= 1'b0;
+      set_valid <= 2'b00;
+    end else begin
+      if (error_valid)
+        set_valid[error_set] <= 1'b0;
+      if (word_taken && last_word) begin
+        active_set <= inactive_set;
+        set_valid[inactive_set] <= 1'b1;
+      end else if (packet_cut) begin
+        set_valid[inactive_set] <= 1'b0;
+      end
+    end
+  end
+
+  // CHECK RETURN
+  logic error_stage_valid [ERROR_STAGES];
+  logic error_stage_set   [ERROR_STAGES];
+
+  for (genvar s = 0; s < ERROR_STAGES; s++) begin : g_error_stage
+    logic stage_valid_in;
+    logic stage_set_in;
+    logic stage_clk;
+    logic valid_q;
+    logic set_q;
+
+    if (s == 0) begin : g_first
+      assign stage_valid_in = wgt_error;
+      assign stage_set_in = wgt_error_set;
+    end else begin : g_next
+      assign stage_valid_in = error_stage_valid[s-1];
+      assign stage_set_in = error_stage_set[s-1];
+    end
+
+    clock_gate u_gate (.clk(clk), .enable(stage_valid_in), .scan_en(scan_en), .gclk(stage_clk));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid_q <= 1'b0;
+      else
+        valid_q <= stage_valid_in;
+    end
+
+    always_ff @(posedge stage_clk)
+      set_q <= stage_set_in;
+
+    assign error_stage_valid[s] = valid_q;
+    assign error_stage_set[s] = set_q;
+  end
+
+  assign error_valid = error_stage_valid[ERROR_STAGES-1];
+  assign error_set = error_stage_set[ERROR_STAGES-1];
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_set <= 1'b0;
@@ -100,6 +172,7 @@ module fde_config
       set_valid[inactive_set] <= 1'b0;
     end
   end
+`endif
 
   // GATE ENABLES
   logic weight_next;
@@ -120,25 +193,47 @@ module fde_config
     end
   end
 
+`ifdef FDE_WGT_PARITY
+  // PARITY INJECTION
+  // A test header names one weight word whose stored parity is inverted. Numbers above the
+  // last weight word never meet a weight word, so such a packet is stored as a normal one.
+  logic [7:0] flip_word;
+  logic [1:0] flip_half;
+  logic [1:0] flip;
+
+  always_ff @(posedge clk) begin
+    if (packet_accept) begin
+      flip_word <= port_data[23:16];
+      flip_half <= {port_data[31:24] == PKT_TAG_FLIP_HIGH, port_data[31:24] == PKT_TAG_FLIP_LOW};
+    end
+  end
+
+  assign flip = (word_count == flip_word) ? flip_half : 2'b00;
+
+`endif
   // WEIGHT WRITE PIPELINE
   logic        weight_valid [WGT_STAGES];
   logic        weight_set   [WGT_STAGES];
   logic [7:0]  weight_addr  [WGT_STAGES];
-  logic [31:0] weight_data  [WGT_STAGES];
+  logic [WGT_WORD_W-1:0] weight_data [WGT_STAGES];
 
   for (genvar s = 0; s < WGT_STAGES; s++) begin : g_weight_stage
     logic stage_enable;
     logic stage_valid_in;
     logic stage_set_in;
     logic [7:0] stage_addr_in;
-    logic [31:0] stage_data_in;
+    logic [WGT_WORD_W-1:0] stage_data_in;
 
     if (s == 0) begin : g_first
       assign stage_enable = weight_enable;
       assign stage_valid_in = word_taken & (word_count < FIRST_CFG_WORD);
       assign stage_set_in = inactive_set;
       assign stage_addr_in = word_count;
+`ifdef FDE_WGT_PARITY
+      assign stage_data_in = {^port_data[31:16] ^ flip[1], ^port_data[15:0] ^ flip[0], port_data};
+`else
       assign stage_data_in = port_data;
+`endif
     end else begin : g_next
       assign stage_enable = weight_valid[s-1];
       assign stage_valid_in = weight_valid[s-1];
@@ -151,7 +246,7 @@ module fde_config
     logic valid_q;
     logic set_q;
     logic [7:0] addr_q;
-    logic [31:0] data_q;
+    logic [WGT_WORD_W-1:0] data_q;
 
     clock_gate u_gate (.clk(clk), .enable(stage_enable), .scan_en(scan_en), .gclk(stage_clk));
 
@@ -237,5 +332,30 @@ module fde_config
   assign cfg_set = word_set[CFG_STAGES-1];
   assign cfg_index = word_index[CFG_STAGES-1];
   assign cfg_data = word_data[CFG_STAGES-1];
+
+`ifdef FDE_WGT_PARITY
+  // CHECKS
+`ifndef SYNTHESIS
+  // The checks start three edges after the first reset edge. A simulation may start from any
+  // register values, and a unit whose reset stage powers up low sees a stray reset edge up to three
+  // edges before the port's reset reaches every unit. The flag is sampled like the checked signals,
+  // since a disable condition is read after the edge's updates.
+  logic [1:0] reset_age;
+  logic reset_seen;
+
+  initial
+    reset_age = 2'd0;
+
+  always_ff @(posedge clk)
+    if ((!rst_n || reset_age != 2'd0) && reset_age != 2'd3)
+      reset_age <= reset_age + 2'd1;
+
+  assign reset_seen = reset_age == 2'd3;
+
+  // A set is read only while a block holds it, and a packet writes only a set that no block holds.
+  error_not_in_written_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+    error_valid |-> !(packet_open && error_set == inactive_set));
+`endif
+`endif
 
 endmodule

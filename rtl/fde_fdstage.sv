@@ -21,7 +21,12 @@ module fde_fdstage
   output logic               wgt_rd_en,
   output logic               wgt_rd_set,
   output logic [7:0]         wgt_rd_addr,
-  input  logic [31:0]        wgt_rd_data,
+  input  logic [WGT_WORD_W-1:0] wgt_rd_data,
+`ifdef FDE_WGT_PARITY
+  output logic               wgt_error,       // a word read had a parity error
+  output logic               wgt_error_set,
+  output logic               wgt_error_pass_two,
+`endif
   output logic               inv_valid,
   output logic               inv_first,
   output logic [2:0]         inv_tag,
@@ -412,6 +417,48 @@ module fde_fdstage
     end
   end
 
+`ifdef FDE_WGT_PARITY
+  // WEIGHT CHECK
+  // The tags are taken as a pass's first word reaches the read register. The next pass may be
+  // reading by then, but its first word comes to this point only after the last check of this one.
+  logic word_read;
+  logic check_clk;
+  logic check_set;
+  logic check_pass_two;
+
+  assign word_read = valid[TAP_SUM-1] & (unpack_phase_next != 2'd3);
+
+  clock_gate u_check_gate (
+    .clk     (clk),
+    .enable  (first[TAP_SUM-2]),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_set <= tag_set;
+    check_pass_two <= tag_pass_two;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wgt_error <= 1'b0;
+    else
+      wgt_error <= word_read & (^{wgt_rd_data[32], wgt_rd_data[15:0]}
+                                | ^{wgt_rd_data[33], wgt_rd_data[31:16]});
+  end
+
+  assign wgt_error_set = check_set;
+  assign wgt_error_pass_two = check_pass_two;
+
+`ifndef SYNTHESIS
+  // A detection must not meet the reload of the tags that it is returned with.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+    wgt_error |-> !first[TAP_SUM-1])
+    else $error("fde_fdstage: weight check tags reloaded under a detection");
+`endif
+
+`endif
   // WEIGHT PRODUCT
   fde_fdstage_cmac #(
     .TERMS (1),

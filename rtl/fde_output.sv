@@ -16,6 +16,9 @@ module fde_output
   // READOUT COMMAND
   input  logic        out_start,
   input  logic        out_buf,
+`ifdef FDE_WGT_PARITY
+  input  logic        out_weight_error,
+`endif
 
   // DISCARD DECISIONS
   input  logic        block_drop,
@@ -27,6 +30,9 @@ module fde_output
   output logic        m_axis_tuser,
   output logic        m_axis_tlast,
   output logic        m_status_drop,
+`ifdef FDE_WGT_PARITY
+  output logic        m_status_parity,
+`endif
   output logic        m_status_reject
 );
 
@@ -39,6 +45,9 @@ module fde_output
   // READOUT COMMAND PIPELINE
   logic command_valid [COMMAND_STAGES];
   logic command_buf   [COMMAND_STAGES];
+`ifdef FDE_WGT_PARITY
+  logic command_error [COMMAND_STAGES];
+`endif
 
   for (genvar s = 0; s < COMMAND_STAGES; s++) begin : g_command_stage
     logic stage_clk;
@@ -46,13 +55,22 @@ module fde_output
     logic stage_buf_in;
     logic valid_q;
     logic buf_q;
+`ifdef FDE_WGT_PARITY
+    logic stage_error_in;
+`endif
 
     if (s == 0) begin : g_first
       assign stage_valid_in = out_start;
       assign stage_buf_in = out_buf;
+`ifdef FDE_WGT_PARITY
+      assign stage_error_in = out_weight_error;
+`endif
     end else begin : g_next
       assign stage_valid_in = command_valid[s-1];
       assign stage_buf_in = command_buf[s-1];
+`ifdef FDE_WGT_PARITY
+      assign stage_error_in = command_error[s-1];
+`endif
     end
 
     clock_gate u_gate (.clk(clk), .enable(stage_valid_in), .scan_en(scan_en), .gclk(stage_clk));
@@ -69,6 +87,15 @@ module fde_output
 
     assign command_valid[s] = valid_q;
     assign command_buf[s] = buf_q;
+
+`ifdef FDE_WGT_PARITY
+    logic error_q;
+
+    always_ff @(posedge stage_clk)
+      error_q <= stage_error_in;
+
+    assign command_error[s] = error_q;
+`endif
   end
 
   // READ SEQUENCER
@@ -102,6 +129,16 @@ module fde_output
     read_count <= command_arrives ? 8'd0 : read_count + 8'd1;
     read_buf <= read_buf_next;
   end
+
+`ifdef FDE_WGT_PARITY
+  // The flag holds from the command until the next one, which comes a slot later, well after
+  // the block's first beat.
+  logic read_weight_error;
+
+  always_ff @(posedge sequencer_clk)
+    if (command_arrives)
+      read_weight_error <= command_error[COMMAND_STAGES-1];
+`endif
 
   // WRITE INPUT REGISTER
   logic        write_valid;
@@ -235,6 +272,15 @@ module fde_output
     end
   end
 
+`ifdef FDE_WGT_PARITY
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_status_parity <= 1'b0;
+    else
+      m_status_parity <= beat_valid & ~m_axis_tvalid & read_weight_error;
+  end
+`endif
+
   always_ff @(posedge output_clk)
     m_axis_tdata <= output_valid_next ? capture_data[capture_valid[1]] : '0;
 
@@ -276,6 +322,11 @@ module fde_output
     single_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
       !(write_request[b] && read_request[b]));
   end
+
+`ifdef FDE_WGT_PARITY
+  parity_on_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+    m_status_parity |-> m_axis_tuser);
+`endif
 `endif
 
 endmodule

@@ -20,6 +20,17 @@ package fde_pkg;
   localparam int PKT_WEIGHT_WORDS = 192;
   localparam int PKT_WIENER_WORDS = 15;
   localparam logic [7:0] PKT_TAG = 8'hA5;
+`ifdef FDE_WGT_PARITY
+  localparam logic [7:0] PKT_TAG_FLIP_LOW  = 8'hA6;   // test packet, one word stored with bit 32 inverted
+  localparam logic [7:0] PKT_TAG_FLIP_HIGH = 8'hA7;   // test packet, one word stored with bit 33 inverted
+`endif
+
+  // WEIGHT WORD
+`ifdef FDE_WGT_PARITY
+  localparam int WGT_WORD_W = 34;       // packed word, then even parity of bits 15:0 and of 31:16
+`else
+  localparam int WGT_WORD_W = 32;
+`endif
 
   // PIPELINE
   localparam int FFT_LATENCY = 270;     // transform, first input to first output

@@ -32,9 +32,18 @@ module fde_sched
   output logic [1:0] pass_spec_buf,
   output logic       pass_set,
   output logic       pass_parity,
+`ifdef FDE_WGT_PARITY
+
+  // WEIGHT CHECK
+  input  logic       wgt_error,
+  input  logic       wgt_error_pass_two,
+`endif
 
   // OUTPUT COMMAND
   output logic       out_start,
+`ifdef FDE_WGT_PARITY
+  output logic       out_weight_error,
+`endif
   output logic       out_buf
 );
 
@@ -45,6 +54,10 @@ module fde_sched
   localparam int PASS_STAGES  = 2;            // about 150 um to the frequency-domain stage
   localparam int OUTPUT_LEAD  = 10;           // command to first output beat through the output buffer
   localparam int FLUSH_STAGES = 2;            // about 200 um more to the inverse transform
+`ifdef FDE_WGT_PARITY
+  localparam int ERROR_STAGES = 2;            // about 150 um back from the frequency-domain stage
+  localparam int CHECK_DELAY  = 12;           // pass_start to the check of the pass's first word
+`endif
 
   localparam int PASS1_DUE = PASS1_START - 1 - PASS_STAGES;
   localparam int PASS2_DUE = PASS2_START - 1 - PASS_STAGES;
@@ -167,6 +180,94 @@ module fde_sched
     end
   end
 
+`ifdef FDE_WGT_PARITY
+  // WEIGHT CHECK RETURN
+  logic error_stage_valid  [ERROR_STAGES];
+  logic error_stage_second [ERROR_STAGES];
+
+  for (genvar s = 0; s < ERROR_STAGES; s++) begin : g_error_stage
+    logic stage_valid_in;
+    logic stage_second_in;
+    logic stage_clk;
+    logic valid_q;
+    logic second_q;
+
+    if (s == 0) begin : g_first
+      assign stage_valid_in = wgt_error;
+      assign stage_second_in = wgt_error_pass_two;
+    end else begin : g_next
+      assign stage_valid_in = error_stage_valid[s-1];
+      assign stage_second_in = error_stage_second[s-1];
+    end
+
+    clock_gate u_gate (.clk(clk), .enable(stage_valid_in), .scan_en(scan_en), .gclk(stage_clk));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid_q <= 1'b0;
+      else
+        valid_q <= stage_valid_in;
+    end
+
+    always_ff @(posedge stage_clk)
+      second_q <= stage_second_in;
+
+    assign error_stage_valid[s] = valid_q;
+    assign error_stage_second[s] = second_q;
+  end
+
+  // WEIGHT CHECK FLAGS
+  // A detection returns at a fixed age of the block whose pass read the word, so the slot phase
+  // gives its entry. A pass's words span less than a slot, but pass 2's cross a slot end.
+  localparam int ERROR_AGE1 = PASS1_DUE + PASS_STAGES + CHECK_DELAY + ERROR_STAGES;
+  localparam int ERROR_AGE2 = PASS2_DUE + PASS_STAGES + CHECK_DELAY + ERROR_STAGES;
+  localparam int ERROR_ENTRY1 = ERROR_AGE1 / SLOT_CYCLES;
+  localparam int ERROR_ENTRY2 = ERROR_AGE2 / SLOT_CYCLES;
+  localparam logic [PHASE_W-1:0] ERROR_PHASE1 = PHASE_W'(ERROR_AGE1 % SLOT_CYCLES);
+  localparam logic [PHASE_W-1:0] ERROR_PHASE2 = PHASE_W'(ERROR_AGE2 % SLOT_CYCLES);
+
+  logic error_valid;
+  logic error_second;
+  int   error_entry;      // the reading block's entry now
+  int   error_target;     // its entry after this edge's shift
+  logic flag_enable;
+  logic flag_clk;
+  logic entry_weight_error [ENTRIES];
+
+  assign error_valid = error_stage_valid[ERROR_STAGES-1];
+  assign error_second = error_stage_second[ERROR_STAGES-1];
+
+  always_comb begin
+    if (error_second)
+      error_entry = ERROR_ENTRY2 + ((slot_phase < ERROR_PHASE2) ? 1 : 0);
+    else
+      error_entry = ERROR_ENTRY1 + ((slot_phase < ERROR_PHASE1) ? 1 : 0);
+    error_target = error_entry + (slot_end ? 1 : 0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flag_enable <= 1'b0;
+    else
+      flag_enable <= start_next | (slot_phase_next == LAST_PHASE) | error_stage_valid[ERROR_STAGES-2];
+  end
+
+  clock_gate u_flag_gate (.clk(clk), .enable(flag_enable), .scan_en(scan_en), .gclk(flag_clk));
+
+  always_ff @(posedge flag_clk) begin
+    if (slot_end) begin
+      for (int k = 1; k < ENTRIES; k++)
+        entry_weight_error[k] <= entry_weight_error[k-1];
+    end
+    if (start_accept)
+      entry_weight_error[0] <= 1'b0;
+    for (int k = 1; k < ENTRIES; k++) begin
+      if (error_valid && error_target == k)
+        entry_weight_error[k] <= 1'b1;
+    end
+  end
+
+`endif
   // HELD SETS
   // A block holds its set through age HOLD_END, which falls in entry HOLD_END / SLOT_CYCLES.
   localparam int HOLD_ENTRY = HOLD_END / SLOT_CYCLES;
@@ -280,6 +381,11 @@ module fde_sched
   always_ff @(posedge command_clk)
     out_buf <= entry_parity[OUT_ENTRY];
 
+`ifdef FDE_WGT_PARITY
+  always_ff @(posedge command_clk)
+    out_weight_error <= entry_weight_error[OUT_ENTRY];
+`endif
+
   // PASS SPACING
   // A reset clears the table, so no pass 2 can follow one without its own pass 1.
   localparam int PASS_SPACING = PASS2_START - PASS1_START;
@@ -302,6 +408,17 @@ module fde_sched
     (pass_start && pass_two) |-> $past(pass_start && !pass_two, PASS_SPACING)
                                && $past({pass_spec_buf, pass_set, pass_parity}, PASS_SPACING)
                                   == {pass_spec_buf, pass_set, pass_parity});
+
+`ifdef FDE_WGT_PARITY
+  // A detection names a block in flight.
+  weight_error_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+    error_valid |-> error_entry < ENTRIES && entry_valid[error_entry]);
+
+  // Every flag is settled before its block's output command.
+  weight_error_before_output : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen))
+    error_valid |-> error_entry < OUT_ENTRY
+                    || (error_entry == OUT_ENTRY && slot_phase < PHASE_W'(OUT_DUE % SLOT_CYCLES)));
+`endif
 `endif
 
 endmodule

@@ -11,6 +11,9 @@ module fde_slice (
   output logic        m_axis_tlast,
   output logic        m_status_drop,
   output logic        m_status_reject,
+`ifdef FDE_WGT_PARITY
+  output logic        m_status_parity,
+`endif
   input  logic        scan_en,
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
@@ -80,7 +83,7 @@ module fde_slice (
   logic        wgt_wr_valid;
   logic        wgt_wr_set;
   logic [7:0]  wgt_wr_addr;
-  logic [31:0] wgt_wr_data;
+  logic [fde_pkg::WGT_WORD_W-1:0] wgt_wr_data;
 
   // CONFIGURATION WORDS
   logic        cfg_valid;
@@ -103,7 +106,16 @@ module fde_slice (
   logic        wgt_rd_en;
   logic        wgt_rd_set;
   logic [7:0]  wgt_rd_addr;
-  logic [31:0] wgt_rd_data;
+  logic [fde_pkg::WGT_WORD_W-1:0] wgt_rd_data;
+
+`ifdef FDE_WGT_PARITY
+
+  // WEIGHT CHECK
+  logic        wgt_error;
+  logic        wgt_error_set;
+  logic        wgt_error_pass_two;
+  logic        out_weight_error;
+`endif
 
   // TAPS
   logic [23:0] p1_c0;
@@ -185,6 +197,10 @@ module fde_slice (
     .wgt_wr_set    (wgt_wr_set),
     .wgt_wr_addr   (wgt_wr_addr),
     .wgt_wr_data   (wgt_wr_data),
+`ifdef FDE_WGT_PARITY
+    .wgt_error     (wgt_error),
+    .wgt_error_set (wgt_error_set),
+`endif
     .cfg_valid     (cfg_valid),
     .cfg_set       (cfg_set),
     .cfg_index     (cfg_index),
@@ -215,6 +231,11 @@ module fde_slice (
     .pass_spec_buf   (pass_spec_buf),
     .pass_set        (pass_set),
     .pass_parity     (pass_parity),
+`ifdef FDE_WGT_PARITY
+    .wgt_error          (wgt_error),
+    .wgt_error_pass_two (wgt_error_pass_two),
+    .out_weight_error   (out_weight_error),
+`endif
     .out_start       (out_start),
     .out_buf         (out_buf)
   );
@@ -285,6 +306,11 @@ module fde_slice (
     .wgt_rd_set    (wgt_rd_set),
     .wgt_rd_addr   (wgt_rd_addr),
     .wgt_rd_data   (wgt_rd_data),
+`ifdef FDE_WGT_PARITY
+    .wgt_error          (wgt_error),
+    .wgt_error_set      (wgt_error_set),
+    .wgt_error_pass_two (wgt_error_pass_two),
+`endif
     .inv_valid     (inv_in_valid),
     .inv_first     (inv_in_first),
     .inv_tag       (inv_in_tag),
@@ -353,6 +379,10 @@ module fde_slice (
     .out_wr_data     (out_wr_data),
     .out_start       (out_start),
     .out_buf         (out_buf),
+`ifdef FDE_WGT_PARITY
+    .out_weight_error (out_weight_error),
+    .m_status_parity  (m_status_parity),
+`endif
     .block_drop      (block_drop),
     .packet_reject   (packet_reject),
     .m_axis_tdata    (m_axis_tdata),

@@ -12,7 +12,7 @@ module fde_store (
   input  logic               wgt_wr_valid,
   input  logic               wgt_wr_set,
   input  logic [7:0]         wgt_wr_addr,
-  input  logic [31:0]        wgt_wr_data,
+  input  logic [fde_pkg::WGT_WORD_W-1:0] wgt_wr_data,
   input  logic               spec_rd_en,
   input  logic [1:0]         spec_rd_buf,
   input  logic [7:0]         spec_rd_addr,
@@ -20,11 +20,12 @@ module fde_store (
   input  logic               wgt_rd_en,
   input  logic               wgt_rd_set,
   input  logic [7:0]         wgt_rd_addr,
-  output logic [31:0]        wgt_rd_data      // four cycles after its request
+  output logic [fde_pkg::WGT_WORD_W-1:0] wgt_rd_data   // four cycles after its request
 );
 
   localparam int SPEC_BUFFERS = 3;
   localparam int WEIGHT_SETS  = 2;
+  localparam int WORD_W       = fde_pkg::WGT_WORD_W;
 
   function automatic logic [7:0] bitrev8(logic [7:0] value);
     for (int i = 0; i < 8; i++) begin
@@ -92,7 +93,7 @@ module fde_store (
   logic [27:0] spec_write_data;
   logic [7:0]  spec_read_addr;
   logic [7:0]  weight_write_addr;
-  logic [31:0] weight_write_data;
+  logic [WORD_W-1:0] weight_write_data;
   logic [7:0]  weight_read_addr;
 
   clock_gate u_fwd_gate (
@@ -153,7 +154,7 @@ module fde_store (
   logic [WEIGHT_SETS-1:0]  weight_ce;
   logic [WEIGHT_SETS-1:0]  weight_we;
   logic [7:0]              weight_addr [WEIGHT_SETS];
-  logic [31:0]             weight_wdata;
+  logic [WORD_W-1:0]       weight_wdata;
   logic                    spec_wdata_clk;
   logic                    weight_wdata_clk;
 
@@ -232,7 +233,7 @@ module fde_store (
 
   // MACROS
   logic [31:0] spec_rdata [SPEC_BUFFERS];
-  logic [31:0] weight_rdata [WEIGHT_SETS];
+  logic [WORD_W-1:0] weight_rdata [WEIGHT_SETS];
 
   sram_sp u_spec0 (
     .clk   (clk),
@@ -261,6 +262,25 @@ module fde_store (
     .rdata (spec_rdata[2])
   );
 
+`ifdef FDE_WGT_PARITY
+  sram_sp34 u_wgt0 (
+    .clk   (clk),
+    .ce    (weight_ce[0]),
+    .we    (weight_we[0]),
+    .addr  (weight_addr[0]),
+    .wdata (weight_wdata),
+    .rdata (weight_rdata[0])
+  );
+
+  sram_sp34 u_wgt1 (
+    .clk   (clk),
+    .ce    (weight_ce[1]),
+    .we    (weight_we[1]),
+    .addr  (weight_addr[1]),
+    .wdata (weight_wdata),
+    .rdata (weight_rdata[1])
+  );
+`else
   sram_sp u_wgt0 (
     .clk   (clk),
     .ce    (weight_ce[0]),
@@ -278,6 +298,7 @@ module fde_store (
     .wdata (weight_wdata),
     .rdata (weight_rdata[1])
   );
+`endif
 
   // READ DATA REGISTERS
   // A macro's output is valid only in the cycle after its read, so it is taken then.
@@ -286,7 +307,7 @@ module fde_store (
   logic [27:0]             spec_read_data [SPEC_BUFFERS];
   logic [WEIGHT_SETS-1:0]  weight_read_valid;
   logic [WEIGHT_SETS-1:0]  weight_select;
-  logic [31:0]             weight_read_data [WEIGHT_SETS];
+  logic [WORD_W-1:0]       weight_read_data [WEIGHT_SETS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,8 +342,8 @@ module fde_store (
   end
 
   for (genvar s = 0; s < WEIGHT_SETS; s++) begin : weight_read
-    logic        data_clk;
-    logic [31:0] data;
+    logic              data_clk;
+    logic [WORD_W-1:0] data;
 
     clock_gate u_gate (
       .clk     (clk),
