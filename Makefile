@@ -316,6 +316,18 @@ plan-compare: cts
 	$(call run_pnr,flow/plan_compare.tcl,$(PLAN_DIR)/plan.log)
 	python3 flow/plan_figures.py $(BUILD) $(SC_LEFS) $(MACRO_LEFS) | tee $(PLAN_DIR)/figures.txt
 
+# PARITY COST
+# The parity logic's own cells, area and power on the parity derivative's final layout, at TT with
+# the activity of the own power check's full-load run.
+COST_DIR := $(BUILD)/parity_cost
+
+.PHONY: parity-cost
+parity-cost: $(LAYOUT_STAMP)
+	rm -rf $(COST_DIR) && mkdir -p $(COST_DIR)
+	COST_DB=$(LAYOUT_DIR)/$(DESIGN).odb COST_DIR=$(COST_DIR) COST_VCD=$(OWN_DIR)/power/$(LAYOUT_STAGE)/workload.vcd \
+	  $(call run_pnr,flow/parity_cost.tcl,$(COST_DIR)/parity_cost.log)
+	cat $(COST_DIR)/parity_cost.rpt
+
 # PICTURE
 # The final placement, coloured by unit.
 PICTURE_WIDTH := 1200

@@ -308,10 +308,16 @@ in both passes. Its read position in a pass is j = 4 floor(w / 3) + (w mod
 
 with p = 0 for pass 1 and p = 1 for pass 2. Every start sampled at edge e or
 later that would take S is discarded with ``m_status_drop`` at its edge + 6,
-as when the active set is not valid, until a packet that writes S completes.
-A start sampled at edge e - 1 is accepted. The first detection of a set comes
-from the pass 1 read of its lowest bad word by the first block that takes it,
-so the earliest is t0 + 590 (word 0) and the latest t0 + 844 (word 191).
+as when the active set is not valid. The drops end when a packet completes,
+for either set, since the completed packet's set becomes active and valid.
+A start sampled at edge e - 1 is accepted, though on the 512-cycle grid no
+start can fall there. For a word stored bad by a test packet, the first
+detection comes from the pass 1 read of its lowest bad word by the first
+block that takes the set, so the earliest is t0 + 590 (word 0) and the
+latest t0 + 844 (word 191). A word upset in the macro between two reads is
+first detected at a pass 2 read where the formula gives it, and only such a
+detection can fall on a block start (word 134, j = 178 of pass 2, gives
+t0 + 1536, the start of block n + 3).
 
 **Flagged blocks.** A block is flagged when any of its own reads, in either
 pass, finds a bad word in the set it holds. Since every block reads all 192
@@ -320,7 +326,8 @@ including blocks that started before the first detection. A flagged block
 leaves as usual with all 224 beats, and ``m_status_parity`` is high at edge
 t0 + 1936 only, with ``m_axis_tuser``. Otherwise it is low. At full load a
 packet that makes a bad set active before block n gives blocks n and n + 1
-flagged, and every start from block n + 2 on is discarded.
+flagged, and every start from block n + 2 on is discarded until the next
+packet completes.
 
 **Sets that are not active.** A detection in a set that is no longer active
 (a packet for the other set has completed since the block took it) marks
@@ -365,4 +372,6 @@ of the strip gives the same 37 output bits on the derivative, with
 
 **Not protected.** The Wiener coefficients and the constellation word of
 each set are held in registers without parity, and an upset there is not
-reported.
+reported. The address and set of a weight word in flight to the table carry
+no parity either, so an upset in them stores a good word in the wrong place
+without a report.

@@ -542,9 +542,10 @@ the even parity of bits 15:0 and bit 33 the even parity of bits 31:16, so a
 stored word has an even number of ones in each of the two 17-bit halves. The
 decoder forms both bits where it takes a weight word from the port register,
 and they travel with the word through the two weight stages and the store's
-write registers to the macro. An upset in any of those registers is caught
-as well. Every macro input still comes from a register and every read goes
-straight into one.
+write registers to the macro. An upset in the data bits of those registers
+is caught as well. Their address and set fields are not covered (see below).
+Every macro input still comes from a register and every read goes straight
+into one.
 
 **Check.** The frequency-domain stage checks every word it reads, 192 per
 pass and 384 per block, one cycle after the store's read data register. The
@@ -602,12 +603,18 @@ description gives the packet rules.
 **Not protected.** The Wiener banks and the constellation registers of the
 phase estimator hold a set's other words. With ``ICI_TAPS`` = 1 they are 113
 flops per set (three Wiener words and 17 constellation bits), and 497 per set
-with three taps. The transforms' delays, the spectrum buffers and the output
-buffers are rewritten for every block.
+with three taps. The address and set fields of the weight stages and of the
+store's write registers carry no parity either, so an upset there writes a
+good word to another place and leaves the stale word where it should have
+gone, with nothing reported until the next packet for that set. The
+transforms' delays, the spectrum buffers and the output buffers are
+rewritten for every block.
 
-**Cost.** The change adds 44 flops and six clock gates. On the first
-synthesis the parity logic is about 220 cells, and the two wider macros add
-48 um\ :sup:`2` of outline.
+**Cost.** The change adds 44 flops and six clock gates in the netlist, and the
+two wider macros add 48 um\ :sup:`2` of outline. The scheduler's table has a
+fifth flag in the RTL, which nothing reads, so synthesis removes it. The
+parity logic's own cells, area and power on the final layout are given by
+``make LEVEL=fde_slice_par parity-cost``.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +634,7 @@ synthesis the parity logic is about 220 cells, and the two wider macros add
      - check register, its set and pass tags
      - 3
    * - scheduler
-     - two return stages, flag gate enable, five table flags
+     - two return stages, flag gate enable, four table flags
      - 10
    * - output stage
      - flag in the three command stages and the sequencer, ``m_status_parity``
