@@ -340,11 +340,8 @@ module fde_config
   // register values, and a unit whose reset stage powers up low sees a stray reset edge up to three
   // edges before the port's reset reaches every unit. The flag is sampled like the checked signals,
   // since a disable condition is read after the edge's updates.
-  logic [1:0] reset_age;
+  logic [1:0] reset_age = 2'd0;
   logic reset_seen;
-
-  initial
-    reset_age = 2'd0;
 
   always_ff @(posedge clk)
     if ((!rst_n || reset_age != 2'd0) && reset_age != 2'd3)
