@@ -433,7 +433,13 @@ ci-signoff-%:
 ci-layout-%:
 	$(MAKE) --no-print-directory LEVEL=$* ci-layout
 
-ci-layout: checks equiv ci-reset early
+# The parity derivative's discard edge, which no test packet shows at the ports: a weight word is
+# upset in the memory model between two passes.
+.PHONY: parity-upset
+parity-upset:
+	bash tests/parity_upset.sh $(BUILD)/parity_upset
+
+ci-layout: checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset)
 
 clean:
 	rm -rf $(BUILD)
