@@ -22,8 +22,12 @@ check scripts and the measurement build's reports, which added H1 to H8. The
 plan of the 2:1 derivative was read for faults before it was filed, which
 added D1 to D5, and its floorplan plan, settings and scripts were then read,
 with the built databases of both floorplans, by a reader with no part in
-them, before detailed routing, which added D6 to D10. The table keeps each
-failing case, its severity, the fix and the test or run that covers it.
+them, before detailed routing, which added D6 to D10. The plan of the parity
+derivative was read for faults before it was filed, which added P1 to P3 and
+the smaller points P4 to P8, and its specification and RTL change were then
+read before layout by a reader with no part in them, who also simulated
+directed cases and mutants of the change, which added Q1 to Q4. The table keeps each failing case, its
+severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +565,124 @@ failing case, its severity, the fix and the test or run that covers it.
      - low
      - A step that would land on a macro goes the other way, or sideways.
      - Own spares check on the chosen plan; plan B was not rebuilt with it.
+   * - P1
+     - The injection request took header bits 23:16 of an ``0xA5`` packet,
+       which the strip promises to ignore. A front end that sends
+       ``0xA5_01_00D1`` would corrupt a word of the set: the first block to
+       take it fails the check from about t0 + 590, two blocks leave
+       flagged, and every later start is dropped until the next packet.
+       The request also needs 385 codes, more than eight bits hold.
+     - high
+     - Test packets have tags of their own, ``0xA6`` (bit 32 inverted) and
+       ``0xA7`` (bit 33 inverted), with the word's number in bits 23:16.
+       ``0xA5`` packets keep bits 23:16 ignored, and the strip rejects the
+       test tags.
+     - The derivative's injection cases; the eleven locked cases on the
+       derivative with ``m_status_parity`` low throughout.
+   * - P2
+     - One more pin moves every output pin: spread evenly over 0.71 to 0.95
+       of the core, 38 pins step 2.141 um in place of 2.200 um, and
+       ``m_status_reject`` moves 2.14 um west. The store row, centred at
+       0.46, grows from 69.80 to 70.94 um, so ``SPEC0..2`` shift 0.59 um
+       west.
+     - high
+     - The 37 outputs keep the strip's places and the flag pin takes the
+       next step east; the store row starts at the strip's west x, so only
+       ``WGT1`` moves, by ``WGT0``'s extra width.
+     - Own drop-in check of the derivative's abstract and pins against the
+       strip's, pin by pin; floorplan check of the macro places.
+   * - P3
+     - The constraints named ``fakeram7_256x32`` for the memories' 10%
+       derate, so the 34-bit weight tables would take the 5% cell derate,
+       and their reads would be timed about 11 ps optimistic at SS and
+       their hold about as optimistic at FF. Naming the new master matches
+       nothing on the three other levels, and the flow check fails on the
+       warning.
+     - medium
+     - The derate names the single-port memories by a pattern that matches
+       on every level; the flow check lists the derated memories of each
+       level and fails on one without the derate. Every table of memory
+       masters (IR allowance, simulation models, own checks' models, the
+       power grid's macro list) takes the new master.
+     - Flow check on all four levels, seen to fail on the derivative with
+       the old name; the three other levels' final DEFs rebuilt byte for
+       byte.
+   * - P4
+     - The output buffer's bank bit, which the RTL already calls parity,
+       cannot carry the flag: three blocks are in flight at full load.
+     - medium
+     - The scheduler's in-flight table holds a flag for each block.
+     - The injection cases with blocks in flight.
+   * - P5
+     - "At once" is not an edge: the check stands about 100 um from the
+       configuration decoder behind registered stages.
+     - medium
+     - The specification gives the edge from which starts are discarded,
+       and the bench checks it on every edge.
+     - The upset test (Q1); the bench's cases with a detection near a block
+       start and a packet's last beat show the order at the ports only
+       where it is visible.
+   * - P6
+     - The strip's bench already has twelve runs, the plan's cap.
+     - low
+     - The derivative's cases come on top of the strip's cases.
+     - The derivative's bench (its record gives how the runs hold them).
+   * - P7
+     - The own utilization check allowed one point only for the 2:1
+       derivative and half a point elsewhere, but the derivative's die is
+       fixed by the slot.
+     - low
+     - The derivative is held within one point of 54%, from its own
+       netlist.
+     - Own utilization check on the derivative.
+   * - P8
+     - ``eco/release-1.1.patch`` touches the check sections of the store,
+       frequency-domain stage, output stage and scheduler, which the
+       derivative also edits.
+     - low
+     - The derivative's RTL stands under its define, clear of the patch's
+       hunks; the patch applies unchanged.
+     - ``fde_slice`` rebuilt to release 1.2's final DEF through the patch.
+   * - Q1
+     - Nothing checked the discard edge. A bad word stored by a test packet
+       is first found in pass 1, 180 cycles or more from any start on the
+       grid, so a return path of 1, 3 or 150 stages gave the same port
+       trace and every bench run passed on each. Only an upset between two
+       passes shows it: word 134 (j = 178) gives e = t0 + 1536, the start
+       of block n + 3, which the RTL discards and a 3-stage return accepts.
+     - medium
+     - A directed test upsets words 133, 134 and 135 of ``WGT1`` in the
+       memory model between the passes and checks the drops and flags at
+       the ports and the set's valid flag at edge e. A start at e - 1
+       cannot occur on the grid, which the interface now says.
+     - ``make LEVEL=fde_slice_par parity-upset`` in CI, seen to fail with
+       the decoder's return at 3 stages (at the ports for word 134) and at
+       1 stage (on the valid flag only).
+   * - Q2
+     - The specification said an upset in any weight stage or store write
+       register is caught, but parity covers the 32 data bits only. Bit 4
+       of the second weight stage's address, inverted while it held word
+       26, stored the word at 10: three blocks differed from the model on
+       all 672 beats with no flag and no drop.
+     - low
+     - The specification and interface list the address and set fields
+       as unprotected. Parity over the address, or a per-set generation
+       bit, was not added.
+     - Not covered; listed in the README.
+   * - Q3
+     - The cost table counted five table flags and 44 flops; the fifth flag
+       is never read and synthesis removes it.
+     - low
+     - The table counts four flags. The netlist has 44 flops and six clock
+       gates added, which the parity cost report counts by name.
+     - ``make LEVEL=fde_slice_par parity-cost``.
+   * - Q4
+     - The interface suggested that only a packet for the bad set ends the
+       drops, and that the first detection always comes from pass 1.
+     - low
+     - The drops end with the next completed packet for either set, and an
+       upset between reads is first found in pass 2.
+     - The bench's recovery case; the upset test.
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the

@@ -26,6 +26,13 @@ set macro_row_west {SPEC0 119.070}
 # m_status_reject.
 set output_pins_beyond {m_status_parity}
 
+# PLACEMENT
+# The strip's spare grid sends a point on a macro across the core, which put two groups at one place
+# and left cells by the store row more than 30 um from a tie. A point on a macro moves beside it
+# where that is nearer, and groups keep apart, as in the 2:1 derivative.
+set ::env(SPARE_MIN_GAP) 5.0                  ;# um between groups
+set ::env(SPARE_SIDEWAYS) 1
+
 # ROUTING
 # The spare groups' tie nets keep to M2 and M3, which a metal-only change may cut and join again.
 set ::env(SPARE_TIE_LAYERS) M2-M3

@@ -75,11 +75,13 @@ own-masks:
 # The grade against release 1.1's layout and release 1.2's committed abstract: the same abstract,
 # pins, memory places and spare groups. The parity derivative is compared pin by pin: every pin the
 # same, its flag pin more; its weight tables take the 34-bit master and WGT1 moves east by WGT0's
-# extra 0.57 um. A copy of the abstract with one shape moved must fail first.
+# extra 0.57 um, and its spare groups keep beside the macros, as its spares check requires. A copy of
+# the abstract with one shape moved must fail first.
 OWN_DROPIN_BUILD := $(dir $(BUILD))fde_slice
 OWN_DROPIN_REFERENCE := $(OWN_DROPIN_BUILD)/final/$(DESIGN).def
 OWN_DROPIN_OPTIONS := $(if $(filter fde_slice_par,$(LEVEL)),--extra-pins m_status_parity \
-  --memory-change u_store.u_wgt0.u_ram fakeram7_256x34 0 --memory-change u_store.u_wgt1.u_ram fakeram7_256x34 570)
+  --memory-change u_store.u_wgt0.u_ram fakeram7_256x34 0 --memory-change u_store.u_wgt1.u_ram fakeram7_256x34 570 \
+  --own-spare-places)
 
 own-dropin: views
 	@mkdir -p $(OWN_DIR)/dropin

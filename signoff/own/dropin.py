@@ -75,6 +75,8 @@ parser.add_argument("--def", dest="def_files", nargs=2, metavar=("REFERENCE", "G
 # these pins more, and obstructions free. Its memories may change master and move by the given dbu.
 parser.add_argument("--extra-pins", nargs="+", default=[], metavar="PIN")
 parser.add_argument("--memory-change", nargs=3, action="append", default=[], metavar=("INSTANCE", "MASTER", "DX"))
+# A level with a spare grid of its own keeps the reference's spare cells, but not their places.
+parser.add_argument("--own-spare-places", action="store_true")
 arguments = parser.parse_args()
 
 failures = 0
@@ -149,9 +151,10 @@ shifts = [
      + abs(int(grade_cells[name][1][1]) - int(reference_cells[name][1][1]))) / units
     for name in reference_spares if name in grade_cells and grade_cells[name][1] and reference_cells[name][1]]
 farthest = max(shifts, default=float("inf"))
-verdict(reference_spares == grade_spares and not driven and farthest <= SPARE_SHIFT_UM, "dropin_spares",
+verdict(reference_spares == grade_spares and not driven and (arguments.own_spare_places or farthest <= SPARE_SHIFT_UM),
+        "dropin_spares",
         f"{len(grade_spares)} spare cells against {len(reference_spares)}, "
         f"{sum(grade_spares.get(name) != master for name, master in reference_spares.items())} missing or of another master, "
         f"{len(driven)} driving a net, each within {farthest:.2f} um of its place in the reference "
-        f"(limit {SPARE_SHIFT_UM:.0f} um)")
+        + ("(places are the level's own)" if arguments.own_spare_places else f"(limit {SPARE_SHIFT_UM:.0f} um)"))
 sys.exit(1 if failures else 0)
