@@ -328,6 +328,19 @@ parity-cost: $(LAYOUT_STAMP)
 	  $(call run_pnr,flow/parity_cost.tcl,$(COST_DIR)/parity_cost.log)
 	cat $(COST_DIR)/parity_cost.rpt
 
+# The worst setup at SS and hold at FF of each stretch of the weight words and their check, each
+# corner in a session of its own, on the final database's parasitics.
+PATHS_DIR := $(BUILD)/parity_paths
+run_paths = PATHS_CORNER=$(1) PATHS_LIBS="$(call view_libs,$(1))" PATHS_REPORT=$(PATHS_DIR)/$(1).rpt \
+  $(call run_pnr,flow/parity_paths.tcl,$(PATHS_DIR)/$(1).log)
+
+.PHONY: parity-paths
+parity-paths: $(LAYOUT_STAMP)
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	$(call run_paths,SS)
+	$(call run_paths,FF)
+	cat $(PATHS_DIR)/SS.rpt $(PATHS_DIR)/FF.rpt
+
 # PICTURE
 # The final placement, coloured by unit.
 PICTURE_WIDTH := 1200
