@@ -235,6 +235,134 @@ group  x, um    y, um   gate  group  x, um    y, um   gate
 23     204.174  40.770  no    47     201.042  92.340  no
 =====  =======  ======  ====  =====  =======  ======  ====
 
+Parity derivative
+-----------------
+
+``fde_slice_par`` is the strip with parity on the weight tables: the RTL
+built with the define ``FDE_WGT_PARITY`` at 909 ps, laid out afresh in the
+strip's die and core. It drops into the strip's slot with one more output
+pin. Its views carry the cell name ``fde_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``views/fde_slice_par.lef``
+   * - timing models
+     - ``views/fde_slice_par_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - layout, netlist, parasitics, constraints of both modes, power
+       reports, scan order
+     - ``build/fde_slice_par/views/`` after ``make LEVEL=fde_slice_par
+       views``
+
+The figures below are from the layout with the final DEF 2b8068cc (sha256),
+built at commit 1b0322a.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+Every pin of the strip keeps its place, size and layer, and the supply pins
+are the strip's 186 VDD and 186 VSS crossings. The own drop-in check compares
+the abstract and the DEF pins with release 1.2's pin by pin. The new output
+``m_status_parity`` is on M5 at the south edge, x = 317.916 um, the next
+2.208 um step east of ``m_status_reject`` (315.708 um). The decoder's
+``m_status_parity`` input must stand at that x, with one more net across the
+abutment. Inside the block only ``WGT1`` has moved, 0.57 um east, and the
+spare groups stand at their own places (table below).
+
+Power for the drop analysis is 64.3 mW (cells at full load and memory
+allowances, TT), 91.8 mA per rail at 0.7 V, or 0.49 mA per crossing. The
+static drop inside the block is 1.80% on VDD and 1.78% on VSS.
+
+Clock and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as the strip's. The mean arrival at the registers is
+363.0 ps at SS and 243.6 ps at FF (the strip's: 371.1 and 249.7 ps), and the
+port registers stand within 3.8 ps of it. A top balanced to the strip gives
+the derivative 8 ps of insertion at SS and 6 ps at FF more than it needs,
+which the port budgets absorb, or reads the models. ``m_status_parity`` has
+the ``m_*`` budget of 360 ps and leaves from a register of the output stage,
+as ``m_status_reject`` does.
+
+Error policy
+~~~~~~~~~~~~
+
+The block reports and stops, and the top decides:
+
+- A block that leaves with ``m_status_parity`` high on its first beat read a
+  weight word with bad parity. Its 224 symbols are spoiled in one or more
+  bins, and the decoder should erase the whole block.
+- After a detection every block start that would take the set is discarded
+  with ``m_status_drop``, as when no valid set is active. The drops continue
+  until a configuration packet completes. The top should therefore answer a
+  flag or a run of drops by sending the set again. A packet for the bad set
+  restores it, and a packet for the other set ends the drops too.
+- Every block in flight that holds the bad set is flagged, so at full load
+  the two blocks that started before the first detection leave flagged, and
+  the third start is discarded.
+
+Test packets
+~~~~~~~~~~~~
+
+The header tags ``0xA6`` and ``0xA7`` store one word of the table with bit 32
+or bit 33 inverted, the word's number (0 to 191) in header bits 23:16. They
+let a top or a tester check the whole path at bring-up: the first block that
+takes the set and the next one in flight are flagged, and later starts are
+discarded until the next packet. The top must not send these tags in
+traffic. The strip rejects both with ``m_status_reject``. On ``0xA5``
+packets bits 23:16 stay ignored, on every level.
+
+Not protected
+~~~~~~~~~~~~~
+
+Parity covers the 32 data bits of each weight word from the decoder to the
+table and back. It does not cover the Wiener banks and constellation
+registers of each set (113 flops per set), nor the address and set fields of
+a weight word on its way to the table, whose upset stores a good word in the
+wrong place without a report. The transforms' delays and the spectrum and
+output buffers are rewritten for every block.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the strip's 504 spare cells in 48 groups on the
+strip's grid of 16 columns and 3 rows, all free. A grid point on a macro
+moves beside it, so every placed cell is within 30 um of a group. The tie
+nets run on M2 and M3 only. The places are the lower-left corners of each
+group's cells, as the final stage reports them (``final/spares.rpt``):
+
+=====  =======  ======  ====  =====  =======  ======  ====
+group  x, um    y, um   gate  group  x, um    y, um   gate
+=====  =======  ======  ====  =====  =======  ======  ====
+0      12.150   12.960  yes   24     176.958  47.520  yes
+1      36.180   12.690  no    25     196.614  35.370  no
+2      52.974   12.960  yes   26     221.184  35.100  yes
+3      73.926   12.960  no    27     239.004  34.290  no
+4      94.500   12.960  yes   28     259.632  34.830  yes
+5      115.236  12.690  no    29     280.098  34.830  no
+6      132.570  12.960  yes   30     300.618  34.830  yes
+7      161.676  12.960  no    31     319.302  34.830  no
+8      163.566  22.680  yes   32     11.718   57.240  yes
+9      197.586  12.960  no    33     32.454   56.970  no
+10     218.376  12.960  yes   34     52.758   55.890  yes
+11     238.626  12.960  no    35     73.116   56.970  no
+12     259.632  12.420  yes   36     93.366   56.160  yes
+13     279.774  12.960  no    37     115.074  57.510  no
+14     300.618  12.690  yes   38     135.432  57.240  yes
+15     320.814  12.420  no    39     156.438  57.240  no
+16     11.988   35.100  yes   40     177.120  56.970  yes
+17     36.450   35.100  no    41     197.208  57.240  no
+18     53.298   35.100  yes   42     221.184  57.240  yes
+19     73.764   35.100  no    43     238.518  57.240  no
+20     93.960   35.100  yes   44     259.632  56.970  yes
+21     114.642  34.290  no    45     278.910  56.970  no
+22     132.462  35.100  yes   46     299.214  56.700  yes
+23     161.838  35.100  no    47     319.086  56.700  no
+=====  =======  ======  ====  =====  =======  ======  ====
+
 Outline
 -------
 

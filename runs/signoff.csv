@@ -41,3 +41,17 @@ fde_slice_2to1,setup_slack_ns,0.015666
 fde_slice_2to1,synth_cells,46373
 fde_slice_2to1,timed_endpoints,70723
 fde_slice_2to1,wire_length_um,286615
+fde_slice_par,bench_block_interval_cycles,512
+fde_slice_par,bench_latency_cycles,1649
+fde_slice_par,cell_area_um2,9701.47
+fde_slice_par,core_area_um2,21921.8
+fde_slice_par,die_area_um2,23653.2
+fde_slice_par,excepted_endpoints,0
+fde_slice_par,exceptions,1
+fde_slice_par,hold_slack_ns,0.009757
+fde_slice_par,period_ns,0.909
+fde_slice_par,power_mw,64.2615
+fde_slice_par,setup_slack_ns,0.01992
+fde_slice_par,synth_cells,47192
+fde_slice_par,timed_endpoints,70971
+fde_slice_par,wire_length_um,289616
