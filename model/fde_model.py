@@ -18,6 +18,11 @@ PACKET_TAG = 0xA5
 WEIGHT_WORDS = 192
 WIENER_WORDS = 15
 
+# WEIGHT PARITY
+TEST_TAGS = {0xA6: 32, 0xA7: 33}       # tag, stored bit that is inverted
+DETECT_DELAY = 590                     # from t0 to the set's invalid edge, read position 0 of pass 1
+PASS_SPACING = 768
+
 # SCHEDULE
 SLOT_CYCLES = 512
 OUT_START = 1936
@@ -27,6 +32,7 @@ STATUS_DELAY = 6
 RESET_DELAY = 3
 
 # OUTPUT WORD
+PARITY = 1 << 37
 TVALID = 1 << 36
 TUSER = 1 << 35
 TLAST = 1 << 34
@@ -280,12 +286,13 @@ class Config(NamedTuple):
     phi_ref: int
 
 
-def header_word(length=PACKET_BEATS):
-    return PACKET_TAG << 24 | length
+def header_word(length=PACKET_BEATS, tag=PACKET_TAG, number=0):
+    return tag << 24 | number << 16 | length
 
 
-def header_ok(word):
-    return word >> 24 == PACKET_TAG and word & 0xFFFF == PACKET_BEATS
+def header_ok(word, parity=False):
+    tags = (PACKET_TAG, *TEST_TAGS) if parity else (PACKET_TAG,)
+    return word >> 24 in tags and word & 0xFFFF == PACKET_BEATS
 
 
 def pack_wiener(coefs):
@@ -312,6 +319,38 @@ def parse_config(words):
                   order=constellation & 3,
                   step=constellation >> 4 & 7,
                   phi_ref=constellation >> 16 & 0xFFF)
+
+
+# WEIGHT PARITY
+def half_parity(word, half):
+    return bin(word >> 16 * half & 0xFFFF).count('1') & 1
+
+
+def with_parity(word):
+    return half_parity(word, 1) << 33 | half_parity(word, 0) << 32 | word
+
+
+def bad_word(stored):
+    return any(half_parity(stored, half) != stored >> 32 + half & 1 for half in (0, 1))
+
+
+def stored_table(header, words):
+    table = [with_parity(w) for w in words[:WEIGHT_WORDS]]
+    bit = TEST_TAGS.get(header >> 24)
+    number = header >> 16 & 0xFF
+    if bit and number < WEIGHT_WORDS:
+        table[number] ^= 1 << bit
+    return table
+
+
+# Every fourth bin of a pass reads no weight word.
+def read_position(word_number):
+    return 4 * (word_number // 3) + word_number % 3
+
+
+def detection_edges(t0, table):
+    return sorted(t0 + DETECT_DELAY + read_position(w) + PASS_SPACING * p
+                  for w, stored in enumerate(table) if bad_word(stored) for p in (0, 1))
 
 
 # BLOCK
@@ -363,19 +402,23 @@ def process_block(beats, config, ici_taps=ICI_TAPS):
 
 # PORTS
 class Block:
-    def __init__(self, t0, config_set, config):
+    def __init__(self, t0, config_set, config, table=None):
         self.t0 = t0
         self.config_set = config_set
         self.config = config
+        self.table = table
         self.beats = []
         self.result = None
+        self.flagged = False
 
 
 class Slice:
-    def __init__(self, ici_taps=ICI_TAPS):
+    def __init__(self, ici_taps=ICI_TAPS, parity=False):
         self.ici_taps = ici_taps
+        self.parity = parity
         self.schedule = {}
         self.blocks = []
+        self.detections = []
         self.reset(-1)
 
     def reset(self, edge):
@@ -386,6 +429,8 @@ class Slice:
         self.active = 0
         self.valid = [False, False]
         self.sets = [None, None]
+        self.tables = [None, None]
+        self.detections = [d for d in self.detections if d[0] <= edge]
         for later in [e for e in self.schedule if e > edge]:
             del self.schedule[later]
 
@@ -395,6 +440,11 @@ class Slice:
     def step(self, edge, tvalid, tuser, tdata):
         self.in_flight = [b for b in self.in_flight if edge <= b.t0 + FLIGHT_END]
         drop = reject = False
+
+        # parity detections, seen by a start on the same edge
+        for config_set in [s for e, s in self.detections if e == edge]:
+            assert not (self.open_packet and self.active != config_set), 'a packet writes a set under a read'
+            self.valid[config_set] = False
 
         # open block and packet
         if self.open_block:
@@ -419,6 +469,7 @@ class Slice:
                 if len(self.open_packet) == PACKET_BEATS:
                     self.active = 1 - self.active
                     self.sets[self.active] = parse_config(self.open_packet[1:])
+                    self.tables[self.active] = stored_table(self.open_packet[0], self.open_packet[1:])
                     self.valid[self.active] = True
                     self.open_packet = None
 
@@ -430,7 +481,7 @@ class Slice:
             else:
                 if not self.in_flight:
                     self.anchor = edge
-                block = Block(edge, self.active, self.sets[self.active])
+                block = Block(edge, self.active, self.sets[self.active], self.tables[self.active])
                 block.beats.append(tdata)
                 self.open_block = block
                 self.in_flight.append(block)
@@ -439,7 +490,7 @@ class Slice:
         # packet start
         elif tvalid and tuser & 2:
             held = any(b.config_set != self.active and b.t0 + HOLD_END >= edge for b in self.in_flight)
-            if not header_ok(tdata) or held:
+            if not header_ok(tdata, self.parity) or held:
                 reject = True
             else:
                 self.open_packet = [tdata]
@@ -451,14 +502,21 @@ class Slice:
 
     def finish(self, block):
         block.result = process_block(block.beats, block.config, self.ici_taps)
+        if self.parity:
+            edges = detection_edges(block.t0, block.table)
+            self.detections += [(e, block.config_set) for e in edges]
+            block.flagged = bool(edges)
+
         words = block.result['words']
         for i, word in enumerate(words):
             flags = TVALID | (TUSER if i == 0 else 0) | (TLAST if i == len(words) - 1 else 0)
+            if i == 0 and block.flagged:
+                flags |= PARITY
             self.emit(block.t0 + OUT_START + i, flags | word)
 
 
-def run(stimulus, ici_taps=ICI_TAPS):
-    dut = Slice(ici_taps)
+def run(stimulus, ici_taps=ICI_TAPS, parity=False):
+    dut = Slice(ici_taps, parity)
     expect = []
     for edge, (_, tvalid, tuser, tdata) in enumerate(stimulus):
         # Edges before the stimulus count as reset, since the testbench starts with rst_n low.
@@ -484,9 +542,9 @@ def write_hex(path, header, values, digits):
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
-def dump(case, root):
+def dump(case, root, parity=False):
     stimulus = read_stimulus(root / 'tests' / 'cases' / case / 'stim.hex')
-    _, blocks = run(stimulus)
+    _, blocks = run(stimulus, parity=parity)
     target = root / 'build' / 'model' / case
     target.mkdir(parents=True, exist_ok=True)
 
@@ -525,5 +583,6 @@ if __name__ == '__main__':
     parser = argparse.ArgumentParser()
     parser.add_argument('command', choices=['dump'])
     parser.add_argument('case')
+    parser.add_argument('--parity', action='store_true', help='the level with weight parity')
     options = parser.parse_args()
-    dump(options.case, Path(__file__).resolve().parent.parent)
+    dump(options.case, Path(__file__).resolve().parent.parent, options.parity)

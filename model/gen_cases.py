@@ -37,6 +37,8 @@ LAST_OUTPUT = 2159
 HOLD_END = 1935
 STATUS_DELAY = 6
 RESET_DELAY = 3
+DETECT_DELAY = 590
+PASS_SPACING = 768
 
 
 class Link(NamedTuple):
@@ -80,12 +82,13 @@ def wiener_coefficients(mean=(256,) * 8, scale=1.0):
     return list(mean) + rounded
 
 
-def packet(link, weights=None, wiener=None, step=None, phi_ref=None, length=model.PACKET_BEATS):
+def packet(link, weights=None, wiener=None, step=None, phi_ref=None, length=model.PACKET_BEATS,
+           tag=model.PACKET_TAG, number=0):
     weights = weights or mmse_weights(link)
     wiener = wiener or wiener_coefficients()
     step = STEP[link.order] if step is None else step
     phi_ref = reference_phase(link.channel) if phi_ref is None else phi_ref
-    return ([model.header_word(length)] + model.pack_weights(weights) + model.pack_wiener(wiener)
+    return ([model.header_word(length, tag, number)] + model.pack_weights(weights) + model.pack_wiener(wiener)
             + [model.constellation_word(link.order, step, phi_ref)])
 
 
@@ -127,8 +130,9 @@ def transmit(rng, link, junk=False):
 
 # RUNS
 class Run:
-    def __init__(self, name, length, junk=False):
+    def __init__(self, name, length, junk=False, parity=False):
         self.name = name
+        self.parity = parity
         self.rst_n = [1] * length
         self.tvalid = [0] * length
         self.tuser = [0] * length
@@ -157,9 +161,9 @@ class Run:
     def stimulus(self):
         return list(zip(self.rst_n, self.tvalid, self.tuser, self.tdata))
 
-    def finish(self, outputs, drops=(), rejects=()):
+    def finish(self, outputs, drops=(), rejects=(), flagged=()):
         started = time.time()
-        expect, blocks = model.run(self.stimulus())
+        expect, blocks = model.run(self.stimulus(), parity=self.parity)
 
         # intended outcome
         first_beats = [e for e, w in enumerate(expect) if w & model.TUSER]
@@ -168,13 +172,16 @@ class Run:
         assert seen == list(drops), f'{self.name}: drops at {seen}'
         seen = [e - STATUS_DELAY for e, w in enumerate(expect) if w & model.REJECT]
         assert seen == list(rejects), f'{self.name}: rejects at {seen}'
+        seen = [e - FIRST_OUTPUT for e, w in enumerate(expect) if w & model.PARITY]
+        assert seen == list(flagged), f'{self.name}: flagged blocks at {seen}'
 
         # files
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         stim = [r << 35 | v << 34 | u << 32 | d for r, v, u, d in self.stimulus()]
         (folder / 'stim.hex').write_text(''.join(f'{s:09x}\n' for s in stim))
-        (folder / 'expect.hex').write_text(''.join(f'{e:010x}\n' for e in expect))
+        digits = 11 if self.parity else 10
+        (folder / 'expect.hex').write_text(''.join(f'{e:0{digits}x}\n' for e in expect))
         (folder / 'length.hex').write_text(f'{len(stim):x}\n')
 
         # symbol errors after pass 2, for information
@@ -184,8 +191,9 @@ class Run:
                 pairs = zip(block.result['decisions2'], self.sent[block.t0])
                 errors += sum(d != s for d, s in pairs)
                 symbols += model.DATA_LEN
-        print(f'{self.name:14} {len(stim):6} edges {len(outputs):3} blocks {len(drops):2} drops '
-              f'{len(rejects):2} rejects  symbol errors {errors}/{symbols}  {time.time() - started:.1f} s')
+        flags = f' {len(flagged):2} flagged' if self.parity else ''
+        print(f'{self.name:16} {len(stim):6} edges {len(outputs):3} blocks {len(drops):2} drops '
+              f'{len(rejects):2} rejects{flags}  symbol errors {errors}/{symbols}  {time.time() - started:.1f} s')
         return blocks
 
 
@@ -563,6 +571,99 @@ def side_taps():
     run.finish([slot(k) for k in range(8)])
 
 
+# WEIGHT PARITY
+LOW_HALF = 0xA6
+HIGH_HALF = 0xA7
+
+
+def parity_run(name, length):
+    run = Run(name, length, parity=True)
+    run.reset(0, RESET_EDGES)
+    return run
+
+
+def detection(t0, number, second_pass=False):
+    return t0 + DETECT_DELAY + 4 * (number // 3) + number % 3 + PASS_SPACING * second_pass
+
+
+# A bad word in the active set at full load, in the first word of the low half and the last word of
+# the high half. The two blocks that took the set leave flagged, the starts after the detection are
+# dropped and a normal packet for the other set brings the blocks back.
+def parity_words():
+    rng = random.Random(21)
+    run = parity_run('parity_words', end(slot(11)))
+    run.packet(FIRST_PACKET, packet(WORKLOAD, tag=LOW_HALF, number=0))
+    run.packet(gap_after(3), packet(WORKLOAD))
+    run.packet(gap_after(5), packet(WORKLOAD, tag=HIGH_HALF, number=191))
+    run.packet(gap_after(9), packet(WORKLOAD))
+    for k in range(12):
+        run.block(slot(k), *transmit(rng, WORKLOAD))
+
+    assert detection(slot(0), 0) < slot(2) and detection(slot(6), 191) < slot(8)
+    run.finish([slot(k) for k in (0, 1, 4, 5, 6, 7, 10, 11)], drops=[slot(k) for k in (2, 3, 8, 9)],
+               flagged=[slot(k) for k in (0, 1, 6, 7)])
+
+
+# A bad word in a set that only older blocks hold, while younger blocks run on the other set. Word
+# 134 is read at position 178, so its pass 2 detection falls on the start of the third block after,
+# and word 135 two edges after such a start.
+def parity_other_set():
+    rng = random.Random(22)
+    run = parity_run('parity_other_set', end(slot(10)))
+    run.packet(FIRST_PACKET, packet(WORKLOAD, tag=LOW_HALF, number=134))
+    run.block(slot(0), *transmit(rng, WORKLOAD))
+    assert detection(slot(0), 134, second_pass=True) == slot(3)
+
+    # Bits 23:16 of a normal header stay ignored.
+    run.packet(gap_after(0), packet(WORKLOAD, number=0x86))
+    for k in (1, 2, 3):
+        run.block(slot(k), *transmit(rng, WORKLOAD))
+
+    # A start off the grid is dropped and must leave the flags of the blocks in flight alone.
+    stray = slot(2) + 400
+    run.block(stray, [word(0, 0)])
+
+    # A test packet for a held set is refused like any other, and the next one is taken on the
+    # first edge after block 0's hold.
+    released = slot(0) + HOLD_END + 1
+    run.packet(gap_after(3), packet(WORKLOAD, tag=HIGH_HALF, number=135)[:released - gap_after(3)])
+    run.packet(released, packet(WORKLOAD, tag=HIGH_HALF, number=135))
+    for k in (5, 6, 7):
+        run.block(slot(k), *transmit(rng, WORKLOAD))
+    run.packet(gap_after(7), packet(WORKLOAD))
+    for k in (8, 9, 10):
+        run.block(slot(k), *transmit(rng, WORKLOAD))
+
+    assert detection(slot(5), 135) < slot(7) and detection(slot(5), 135, second_pass=True) == slot(8) + 2
+    run.finish([slot(k) for k in (0, 1, 2, 3, 5, 6, 8, 9, 10)], drops=[stray, slot(7)], rejects=[gap_after(3)],
+               flagged=[slot(k) for k in (0, 5, 6)])
+
+
+# The packet for the other set ends one edge before, on and one edge after the detection in the
+# decoder. Then a test packet cut by a gap, a normal packet for the same set that must store no bad
+# word, and a test packet whose word number is one past the table.
+def parity_edges():
+    rng = random.Random(23)
+    run = parity_run('parity_edges', end(slot(17)))
+    outputs = []
+    for k, tag, number, offset in ((0, HIGH_HALF, 0, -1), (5, LOW_HALF, 191, 0), (10, HIGH_HALF, 100, 1)):
+        t0 = slot(k)
+        run.packet(FIRST_PACKET if k == 0 else gap_after(k - 1), packet(WORKLOAD, tag=tag, number=number))
+        run.block(t0, *transmit(rng, WORKLOAD))
+        last = detection(t0, number) + offset
+        run.packet(last - model.PACKET_BEATS + 1, packet(WORKLOAD))
+        run.block(slot(k + 2), *transmit(rng, WORKLOAD))
+        outputs += [t0, slot(k + 2)]
+
+    cut = slot(13) + 400
+    run.packet(cut, packet(WORKLOAD, tag=LOW_HALF, number=7)[:60])
+    run.packet(cut + 70, packet(WORKLOAD))
+    run.block(slot(15), *transmit(rng, WORKLOAD))
+    run.packet(slot(12) + HOLD_END + 1, packet(WORKLOAD, tag=LOW_HALF, number=model.WEIGHT_WORDS))
+    run.block(slot(17), *transmit(rng, WORKLOAD))
+    run.finish(outputs + [slot(15), slot(17)], rejects=[cut + 60], flagged=[slot(k) for k in (0, 5, 10)])
+
+
 README = '''\
 Bench vectors
 =============
@@ -591,6 +692,16 @@ Every run holds ``rst_n`` low on edges 0 to 7, except ``reset_one_edge``,
 which holds it low on edge 0 alone. The reset acts at the units three edges
 after the port, from edge 3 in every run. The outputs are not defined before
 then, so the bench compares them from edge 4 on.
+
+Weight parity
+-------------
+
+The runs whose names begin with ``parity_`` are for the level with weight
+parity (``fde_slice_par``) and send test packets, which the strip rejects.
+Their ``expect.hex`` lines have 11 hex digits, with bit 37
+``m_status_parity`` above the bits listed. The other runs keep 10 digits, and
+the bench of the parity level reads bit 37 of their lines as zero, so
+``m_status_parity`` must stay low throughout them.
 '''
 
 
@@ -599,6 +710,7 @@ if __name__ == '__main__':
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / 'README.rst').write_text(README)
     for case in (workload, half_load, idle, config_change, phase_offset, reset, discards,
-                 constellations, corners, side_taps, reset_one_edge):
+                 constellations, corners, side_taps, reset_one_edge, parity_words, parity_other_set,
+                 parity_edges):
         case()
     print(f'all runs written in {time.time() - started:.1f} s')

@@ -141,6 +141,100 @@ def test_ports():
     assert expect[600 + 1936] & model.TUSER and expect[600 + 2159] & model.TLAST
 
 
+
+# WEIGHT PARITY
+def ones(value):
+    return bin(value).count('1')
+
+
+def test_parity_format():
+    rng = random.Random(17)
+    for word in [0, 1, 0x8000, 0x10000, 0xFFFFFFFF, 0x0001FFFF] + [rng.getrandbits(32) for _ in range(2000)]:
+        stored = model.with_parity(word)
+        assert stored & 0xFFFFFFFF == word and stored >> 34 == 0
+        assert ones(stored & 0xFFFF) + (stored >> 32 & 1) & 1 == 0
+        assert ones(stored >> 16 & 0xFFFF) + (stored >> 33 & 1) & 1 == 0
+        assert not model.bad_word(stored)
+
+        # any single flipped bit is seen, in either half
+        for bit in range(34):
+            assert model.bad_word(stored ^ 1 << bit), (hex(word), bit)
+    assert model.with_parity(0x00000001) == 0x100000001
+    assert model.with_parity(0x00010000) == 0x200010000
+    assert model.with_parity(0x00030003) == 0x00030003
+
+
+def test_test_packets():
+    words = gen_cases.packet(gen_cases.WORKLOAD)[1:]
+    normal = [model.with_parity(w) for w in words[:model.WEIGHT_WORDS]]
+    cases = [(0xA5, 0, None), (0xA5, 7, None), (0xA6, 0, 32), (0xA7, 0, 33), (0xA6, 191, 32),
+             (0xA7, 134, 33), (0xA6, 192, None), (0xA7, 255, None)]
+    for tag, number, bit in cases:
+        table = model.stored_table(model.header_word(tag=tag, number=number), words)
+        changed = {w: table[w] ^ normal[w] for w in range(model.WEIGHT_WORDS) if table[w] != normal[w]}
+        assert changed == ({number: 1 << bit} if bit else {}), (hex(tag), number)
+        assert [w for w, stored in enumerate(table) if model.bad_word(stored)] == list(changed)
+
+
+def test_read_positions():
+    # three words for every four bins, read with the first bin of their group
+    positions = [model.read_position(w) for w in range(model.WEIGHT_WORDS)]
+    assert positions == sorted(set(positions)) and positions[-1] == 254
+    assert set(positions) == {p for p in range(model.FFT_LEN) if p % 4 != 3}
+
+
+def parity_stimulus(header, starts, packets=()):
+    run = gen_cases.Run('parity', 4400)
+    run.reset(0, 8)
+    run.packet(16, [header] + gen_cases.packet(gen_cases.WORKLOAD)[1:])
+    beats, _ = gen_cases.transmit(random.Random(18), gen_cases.WORKLOAD)
+    for t0 in starts:
+        run.block(t0, beats)
+    for edge, words in packets:
+        run.packet(edge, words)
+    return run.stimulus()
+
+
+def test_parity_ports():
+    starts = [256 + 512 * k for k in range(5)]
+
+    # Word 5 is read at position 6 of pass 1, so set B is invalid from t0 + 596 of the first block.
+    for tag in (0xA6, 0xA7):
+        stimulus = parity_stimulus(model.header_word(tag=tag, number=5), starts)
+        expect, blocks = model.run(stimulus, parity=True)
+        assert [e for e, w in enumerate(expect) if w & model.PARITY] == [256 + 1936, 768 + 1936]
+        assert [e for e, w in enumerate(expect) if w & model.DROP] == [t0 + 6 for t0 in starts[2:]]
+        assert all(w & model.TUSER for w in expect if w & model.PARITY)
+
+        # The strip refuses the header and drops every start.
+        expect, _ = model.run(stimulus)
+        assert [e for e, w in enumerate(expect) if w & model.REJECT] == [16 + 6]
+        assert [e for e, w in enumerate(expect) if w & model.DROP] == [t0 + 6 for t0 in starts]
+
+    # the set's valid flag around the detection edge
+    stimulus = parity_stimulus(model.header_word(tag=0xA6, number=5), starts[:1])
+    dut = model.Slice(parity=True)
+    for edge, (rst_n, tvalid, tuser, tdata) in enumerate(stimulus[:256 + 600]):
+        dut.reset(edge) if edge < 3 or not stimulus[edge - 3][0] else dut.step(edge, tvalid, tuser, tdata)
+        assert dut.valid[1] == (224 <= edge < 256 + 596), edge
+
+    # A number above 191 and a normal header with bits 23:16 set store no bad word.
+    for header in (model.header_word(tag=0xA6, number=192), model.header_word(number=5)):
+        expect, _ = model.run(parity_stimulus(header, starts), parity=True)
+        assert not any(w & (model.PARITY | model.DROP | model.REJECT) for w in expect)
+        assert len([w for w in expect if w & model.TUSER]) == 5
+
+
+def test_locked_cases_with_parity():
+    cases = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+    for folder in sorted(cases.iterdir()):
+        if not folder.is_dir() or folder.name.startswith('parity'):
+            continue
+        stimulus = model.read_stimulus(folder / 'stim.hex')
+        expect, _ = model.run(stimulus, parity=True)
+        assert [f'{e:010x}' for e in expect] == (folder / 'expect.hex').read_text().split(), folder.name
+
+
 if __name__ == '__main__':
     for name, test in list(globals().items()):
         if name.startswith('test_'):

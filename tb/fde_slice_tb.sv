@@ -13,14 +13,32 @@ module fde_slice_tb;
   localparam int STATUS_DELAY  = 6;
   localparam int RESET_DELAY   = 3;
   localparam logic [7:0] PACKET_TAG = 8'hA5;
+`ifdef FDE_WGT_PARITY
+  localparam logic [7:0] TEST_TAG_LOW  = 8'hA6;
+  localparam logic [7:0] TEST_TAG_HIGH = 8'hA7;
+  localparam int WEIGHT_WORDS  = 192;
+  localparam int DETECT_DELAY  = 590;     // from t0 to the set's invalid edge, read position 0 of pass 1
+  localparam int PASS_SPACING  = 768;
+`endif
 
   // BENCH LIMITS
   localparam int MAX_EDGES       = 1 << 16;
   localparam int MAX_ERRORS      = 20;
   localparam int WATCHDOG_MARGIN = 1000;  // edges past the vectors
-  localparam logic [39:0] UNREAD = '1;
+
+  // The parity cases write one hex digit more per expect line, for bit 37.
+`ifdef FDE_WGT_PARITY
+  localparam int CONTROL_BITS = 6;
+  localparam int LINE_BITS    = 44;
+`else
+  localparam int CONTROL_BITS = 5;
+  localparam int LINE_BITS    = 40;
+`endif
+  localparam int OUTPUT_BITS = 32 + CONTROL_BITS;
+  localparam logic [LINE_BITS-1:0] UNREAD = '1;
 
   // control bits of a predicted line
+  localparam int PARITY = 5;
   localparam int TVALID = 4;
   localparam int TUSER  = 3;
   localparam int TLAST  = 2;
@@ -42,6 +60,9 @@ module fde_slice_tb;
   wire         m_status_drop;
   wire         m_status_reject;
   wire  [15:0] scan_out;
+`ifdef FDE_WGT_PARITY
+  wire         m_status_parity;
+`endif
 
   fde_slice dut (
     .clk             (clk),
@@ -55,16 +76,19 @@ module fde_slice_tb;
     .m_axis_tlast    (m_axis_tlast),
     .m_status_drop   (m_status_drop),
     .m_status_reject (m_status_reject),
+`ifdef FDE_WGT_PARITY
+    .m_status_parity (m_status_parity),
+`endif
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
 
   // VECTORS
-  logic [39:0] stimulus [MAX_EDGES];
-  logic [39:0] expected [MAX_EDGES];
-  logic [31:0] length_word [1];
-  logic [4:0]  predicted [MAX_EDGES];
+  logic [LINE_BITS-1:0]    stimulus [MAX_EDGES];
+  logic [LINE_BITS-1:0]    expected [MAX_EDGES];
+  logic [31:0]             length_word [1];
+  logic [CONTROL_BITS-1:0] predicted [MAX_EDGES];
   bit          quiet [MAX_EDGES];
   int          length;
   int          check_from;
@@ -81,6 +105,7 @@ module fde_slice_tb;
   int block_beats;
   int output_first [$];
   int output_blocks;
+  int cases_done;
 
   // CLOCK
   // The period is split into whole picoseconds so that every edge lands on the time grid.
@@ -122,12 +147,17 @@ module fde_slice_tb;
     return $sformatf(" %s expected %b seen %b", name, want, seen);
   endfunction
 
-  function automatic string control_text(logic [4:0] want, logic [4:0] seen);
-    return {bit_text("tvalid", want[TVALID], seen[TVALID]),
+  function automatic string control_text(logic [CONTROL_BITS-1:0] want, logic [CONTROL_BITS-1:0] seen);
+    string text;
+    text = {bit_text("tvalid", want[TVALID], seen[TVALID]),
             bit_text("tuser", want[TUSER], seen[TUSER]),
             bit_text("tlast", want[TLAST], seen[TLAST]),
             bit_text("drop", want[DROP], seen[DROP]),
             bit_text("reject", want[REJECT], seen[REJECT])};
+`ifdef FDE_WGT_PARITY
+    text = {text, bit_text("parity", want[PARITY], seen[PARITY])};
+`endif
+    return text;
   endfunction
 
   // LOADING
@@ -142,7 +172,7 @@ module fde_slice_tb;
 
   function automatic string file_problem(string name, int width);
     for (int x = 0; x < length; x++) begin
-      logic [39:0] line;
+      logic [LINE_BITS-1:0] line;
       line = name == "stim.hex" ? stimulus[x] : expected[x];
       if (line === UNREAD)
         return $sformatf("%s has %0d lines, length.hex gives %0d", name, x, length);
@@ -173,7 +203,7 @@ module fde_slice_tb;
     $readmemh({folder, "expect.hex"}, expected, 0, length - 1);
     problem = file_problem("stim.hex", 36);
     if (problem == "")
-      problem = file_problem("expect.hex", 37);
+      problem = file_problem("expect.hex", OUTPUT_BITS);
     return problem;
   endfunction
 
@@ -194,7 +224,8 @@ module fde_slice_tb;
   endtask
 
   // BLOCK AND PACKET RULES
-  // Predicts tvalid, tuser, tlast and both status pulses from the stimulus alone.
+  // Predicts tvalid, tuser, tlast, both status pulses and, with weight parity, the block flags
+  // from the stimulus alone.
   task automatic predict_control();
     int open_block;
     int open_packet;
@@ -205,6 +236,13 @@ module fde_slice_tb;
     int flight_start [$];
     int flight_set [$];
     int scheduled_until;
+`ifdef FDE_WGT_PARITY
+    int open_set;
+    int packet_bad_word;
+    int bad_word [2];                     // -1 when the set stores no bad word
+    int detection_edge [$];
+    int detection_set [$];
+`endif
 
     open_block = -1;
     open_packet = -1;
@@ -215,6 +253,12 @@ module fde_slice_tb;
     anchor = 0;
     scheduled_until = 0;
     foreach (predicted[x]) predicted[x] = '0;
+`ifdef FDE_WGT_PARITY
+    open_set = 0;
+    packet_bad_word = -1;
+    bad_word[0] = -1;
+    bad_word[1] = -1;
+`endif
 
     for (int x = RESET_DELAY; x < length; x++) begin
       logic        valid;
@@ -239,10 +283,24 @@ module fde_slice_tb;
         set_valid[1] = 0;
         flight_start.delete();
         flight_set.delete();
+`ifdef FDE_WGT_PARITY
+        detection_edge.delete();
+        detection_set.delete();
+`endif
         for (int y = x + 1; y <= scheduled_until; y++)
           predicted[y] = '0;
         continue;
       end
+
+`ifdef FDE_WGT_PARITY
+      // parity detections, seen by a start on the same edge
+      for (int i = detection_edge.size() - 1; i >= 0; i--)
+        if (detection_edge[i] == x) begin
+          set_valid[detection_set[i]] = 0;
+          detection_edge.delete(i);
+          detection_set.delete(i);
+        end
+`endif
 
       valid = stimulus[x][34];
       user = stimulus[x][33:32];
@@ -279,6 +337,9 @@ module fde_slice_tb;
           flight_start.push_back(x);
           flight_set.push_back(active_set);
           open_block = x;
+`ifdef FDE_WGT_PARITY
+          open_set = active_set;
+`endif
         end
       end
 
@@ -289,12 +350,23 @@ module fde_slice_tb;
         foreach (flight_start[i])
           if (flight_set[i] != active_set && flight_start[i] + HOLD_LAST >= x)
             held = 1;
+`ifdef FDE_WGT_PARITY
+        if (!(data[31:24] inside {PACKET_TAG, TEST_TAG_LOW, TEST_TAG_HIGH})
+            || data[15:0] != 16'(PACKET_BEATS) || held)
+          reject = 1;
+        else begin
+          open_packet = x;
+          packet_set = 1 - active_set;
+          packet_bad_word = data[31:24] != PACKET_TAG && data[23:16] < WEIGHT_WORDS ? int'(data[23:16]) : -1;
+        end
+`else
         if (data[31:24] != PACKET_TAG || data[15:0] != 16'(PACKET_BEATS) || held)
           reject = 1;
         else begin
           open_packet = x;
           packet_set = 1 - active_set;
         end
+`endif
       end
 
       // beat of an open block
@@ -315,6 +387,19 @@ module fde_slice_tb;
             predicted[y][TLAST] = (y == open_block + LAST_OUTPUT);
             scheduled_until = y > scheduled_until ? y : scheduled_until;
           end
+`ifdef FDE_WGT_PARITY
+          // Both passes read every word, so a block of a bad set is always flagged.
+          if (bad_word[open_set] >= 0) begin
+            int position;
+            position = 4 * (bad_word[open_set] / 3) + bad_word[open_set] % 3;
+            if (open_block + FIRST_OUTPUT < length)
+              predicted[open_block + FIRST_OUTPUT][PARITY] = 1'b1;
+            for (int pass = 0; pass < 2; pass++) begin
+              detection_edge.push_back(open_block + DETECT_DELAY + position + PASS_SPACING * pass);
+              detection_set.push_back(open_set);
+            end
+          end
+`endif
           open_block = -1;
         end
       end
@@ -330,6 +415,9 @@ module fde_slice_tb;
           set_valid[packet_set] = 1;
           active_set = packet_set;
           open_packet = -1;
+`ifdef FDE_WGT_PARITY
+          bad_word[packet_set] = packet_bad_word;
+`endif
         end
       end
 
@@ -377,12 +465,16 @@ module fde_slice_tb;
 
   // CHECKS
   task automatic check_edge(int x);
-    logic [36:0] seen;
-    logic [36:0] want;
+    logic [OUTPUT_BITS-1:0] seen;
+    logic [OUTPUT_BITS-1:0] want;
     string text;
 
+`ifdef FDE_WGT_PARITY
+    seen = {m_status_parity, m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_status_drop, m_status_reject, m_axis_tdata};
+`else
     seen = {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_status_drop, m_status_reject, m_axis_tdata};
-    want = expected[x][36:0];
+`endif
+    want = expected[x][OUTPUT_BITS-1:0];
     if (x < check_from)
       return;
     checked_edges++;
@@ -390,16 +482,16 @@ module fde_slice_tb;
     // bit-exact against the vectors
     if (seen !== want) begin
       vector_mismatches++;
-      text = control_text(want[36:32], seen[36:32]);
+      text = control_text(want[OUTPUT_BITS-1:32], seen[OUTPUT_BITS-1:32]);
       if (want[31:0] !== seen[31:0])
         text = {text, $sformatf(" tdata expected %h seen %h", want[31:0], seen[31:0])};
       count_error($sformatf("edge %0d vectors:%s", x, text));
     end
 
     // control against the block and packet rules
-    if (seen[36:32] !== predicted[x]) begin
+    if (seen[OUTPUT_BITS-1:32] !== predicted[x]) begin
       rule_errors++;
-      count_error($sformatf("edge %0d rules:%s", x, control_text(predicted[x], seen[36:32])));
+      count_error($sformatf("edge %0d rules:%s", x, control_text(predicted[x], seen[OUTPUT_BITS-1:32])));
     end
 
     // idle data
@@ -407,6 +499,14 @@ module fde_slice_tb;
       protocol_errors++;
       count_error($sformatf("edge %0d protocol: tdata %h while tvalid is low", x, m_axis_tdata));
     end
+
+`ifdef FDE_WGT_PARITY
+    // parity flag on a first beat alone
+    if (m_status_parity !== 1'b0 && !(m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1)) begin
+      protocol_errors++;
+      count_error($sformatf("edge %0d protocol: m_status_parity %b off a first beat", x, m_status_parity));
+    end
+`endif
 
     // quiet while reset acts
     if (quiet[x] && seen !== '0) begin
@@ -477,12 +577,86 @@ module fde_slice_tb;
       $display("FIGURE latency_cycles %0d", latency);
   endtask
 
+  // WATCHDOG
+  // Each case arms its own, which a later case leaves idle.
+  task automatic watchdog(int case_number, int edges);
+    #((edges + WATCHDOG_MARGIN) * period_from_plusargs());
+    if (cases_done == case_number) begin
+      $display("BENCH FAIL watchdog after %0d edges", edges + WATCHDOG_MARGIN);
+      $finish;
+    end
+  endtask
+
+  // ONE CASE
+  task automatic run_case(string test, output string problem);
+    real sample_delay;
+
+    length = 0;
+    vector_mismatches = 0;
+    rule_errors = 0;
+    protocol_errors = 0;
+    checked_edges = 0;
+    block_beats = 0;
+    output_blocks = 0;
+    paired_start.delete();
+    output_first.delete();
+
+    problem = load_case(test);
+    if (problem == "") begin
+      find_reset_windows();
+      if (check_from < 0)
+        problem = "the stimulus never resets the slice";
+    end
+    if (problem != "")
+      return;
+
+    predict_control();
+    pair_vector_blocks();
+    begin
+      automatic int number = cases_done;
+      fork
+        watchdog(number, length);
+      join_none
+    end
+
+    // Inputs for edge x change on the falling edge before it, and the outputs sampled at
+    // edge x are read a quarter period before it.
+    sample_delay = high_phase(period_from_plusargs()) / 2.0;
+    if (cases_done > 0)
+      @(negedge clk);
+    drive(0);
+    for (int x = 0; x < length && errors < MAX_ERRORS; x++) begin
+      if (x > 0) begin
+        @(negedge clk);
+        drive(x);
+      end
+      #(sample_delay);
+      check_edge(x);
+    end
+
+    // block counts
+    if (errors < MAX_ERRORS) begin
+      if (vector_blocks != rule_blocks)
+        count_error($sformatf("blocks: the vectors hold %0d output blocks, the rules give %0d", vector_blocks, rule_blocks));
+      if (output_blocks != vector_blocks)
+        count_error($sformatf("blocks: the slice gave %0d output blocks, the vectors hold %0d", output_blocks, vector_blocks));
+    end
+
+    report_figures();
+    $display("case %s: %0d edges, %0d checked, %0d vector mismatches, %0d rule errors, %0d protocol errors, %0d output blocks",
+             test, length, checked_edges, vector_mismatches, rule_errors, protocol_errors, output_blocks);
+    cases_done++;
+  endtask
+
   // MAIN
+  // +test= takes one case or several, comma-separated, run one after another. Each case
+  // resets the slice on its first edges.
   initial begin
+    string cases;
     string test;
     string problem;
     string verdict;
-    real sample_delay;
+    int comma;
 
     rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -490,77 +664,35 @@ module fde_slice_tb;
     s_axis_tdata = 32'h0;
     scan_en = 1'b0;
     scan_in = 16'h0;
-    length = 0;
     errors = 0;
-    vector_mismatches = 0;
-    rule_errors = 0;
-    protocol_errors = 0;
-    checked_edges = 0;
-    block_beats = 0;
-    output_blocks = 0;
+    cases_done = 0;
 
     problem = "";
-    if (!$value$plusargs("test=%s", test))
+    if (!$value$plusargs("test=%s", cases))
       problem = "no +test=<case>";
     if (problem == "")
-      problem = load_case(test);
-    if (problem == "") begin
-      find_reset_windows();
-      if (check_from < 0)
-        problem = "the stimulus never resets the slice";
-    end
+      do begin
+        comma = 0;
+        while (comma < cases.len() && cases[comma] != ",")
+          comma++;
+        test = cases.substr(0, comma - 1);
+        cases = comma < cases.len() ? cases.substr(comma + 1, cases.len() - 1) : "";
+        run_case(test, problem);
+      end while (problem == "" && cases != "" && errors < MAX_ERRORS);
 
     if (problem != "") begin
       $display("BENCH FAIL %s", problem);
     end
+    else if (errors == 0) begin
+      $display("BENCH PASS");
+    end
     else begin
-      predict_control();
-      pair_vector_blocks();
-
-      // watchdog
-      fork
-        begin
-          #((length + WATCHDOG_MARGIN) * period_from_plusargs());
-          $display("BENCH FAIL watchdog after %0d edges", length + WATCHDOG_MARGIN);
-          $finish;
-        end
-      join_none
-
-      // Inputs for edge x change on the falling edge before it, and the outputs sampled at
-      // edge x are read a quarter period before it.
-      sample_delay = high_phase(period_from_plusargs()) / 2.0;
-      drive(0);
-      for (int x = 0; x < length && errors < MAX_ERRORS; x++) begin
-        if (x > 0) begin
-          @(negedge clk);
-          drive(x);
-        end
-        #(sample_delay);
-        check_edge(x);
-      end
-
-      // block counts
-      if (errors < MAX_ERRORS) begin
-        if (vector_blocks != rule_blocks)
-          count_error($sformatf("blocks: the vectors hold %0d output blocks, the rules give %0d", vector_blocks, rule_blocks));
-        if (output_blocks != vector_blocks)
-          count_error($sformatf("blocks: the slice gave %0d output blocks, the vectors hold %0d", output_blocks, vector_blocks));
-      end
-
-      report_figures();
-      $display("case %s: %0d edges, %0d checked, %0d vector mismatches, %0d rule errors, %0d protocol errors, %0d output blocks",
-               test, length, checked_edges, vector_mismatches, rule_errors, protocol_errors, output_blocks);
-      if (errors == 0) begin
-        $display("BENCH PASS");
-      end
-      else begin
-        verdict = $sformatf("BENCH FAIL with %0d error", errors);
-        if (errors > 1)
-          verdict = {verdict, "s"};
-        if (errors >= MAX_ERRORS)
-          verdict = {verdict, ", stopped early"};
-        $display("%s", verdict);
-      end
+      verdict = $sformatf("BENCH FAIL with %0d error", errors);
+      if (errors > 1)
+        verdict = {verdict, "s"};
+      if (errors >= MAX_ERRORS)
+        verdict = {verdict, ", stopped early"};
+      $display("%s", verdict);
     end
     $finish;
   end
