@@ -360,6 +360,26 @@ column.
      - 0
      - 12,649
      - 52,319
+   * - ``release-1.5``, ``fde_slice_par``, run 1
+     - 7184cb6
+     - whole sign-off without record, own spares check failed on tie spread
+     - +10.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 12,724
+     - 53,232
+   * - ``release-1.5``, ``fde_slice_par``, run 2
+     - 1b0322a
+     - whole sign-off with record, SIGNOFF PASS, own checks pass
+     - +19.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 12,769
+     - 53,365
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

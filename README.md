@@ -11,13 +11,14 @@ order with their decisions, one block every 512 cycles. The block is hardened
 flat on ASAP7 with nine memory macros in a 5:1 strip, and in a 2:1 outline for
 the compact modem top.
 
-Three levels build from the same RTL:
+Four levels build from the same RTL:
 
 | level | clock at SS | layout | configuration |
 |---|---|---|---|
 | `fde_slice` (release 1.2) | 909 ps, 1.1 GHz | release 1.1's layout with a metal-only change: one edge of `rst_n` resets the block from any power-up state (`doc/metal_eco.rst`) | `signoff/fde_slice.toml` |
 | `fde_slice_1g25` (release 1.3) | 800 ps, 1.25 GHz | laid out afresh in release 1.2's die and core, a drop-in for release 1.2 at the top (`doc/grade_1g25.rst`) | `signoff/fde_slice_1g25.toml` |
 | `fde_slice_2to1` (release 1.4) | 909 ps, 1.1 GHz | laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid and clock tree (`doc/derivative_2to1.rst`) | `signoff/fde_slice_2to1.toml` |
+| `fde_slice_par` (release 1.5) | 909 ps, 1.1 GHz | parity on the weight tables, laid out afresh in the strip's die and core with one more output pin, `m_status_parity` (`doc/plan.rst`, Parity on the weight tables) | `signoff/fde_slice_par.toml` |
 
 The grade is the same RTL synthesized at 800 ps, with the define `FDE_1G25`
 in its design description (`design_1g25.json`). No RTL line differs between
@@ -25,7 +26,13 @@ the grades, because the measured setup causes called for physical work only
 (`runs/release-1.3.rst`). The top chooses a grade by the views it reads.
 The 2:1 derivative is the RTL at the head with no define, at 909 ps
 (`design_2to1.json`); only its layout and views differ, and it is not a
-drop-in for the strip.
+drop-in for the strip. The parity derivative is the RTL with the define
+`FDE_WGT_PARITY` (`design_par.json`): the two weight tables become 34-bit
+memories with a parity bit over each half word, every word read is checked,
+a block that read a bad word leaves with `m_status_parity` high on its first
+beat, and later starts are discarded until the next packet. Without the
+define the RTL elaborates as before, and the three other levels rebuild to
+their release 1.4 DEFs.
 
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
@@ -33,10 +40,12 @@ drop-in for the strip.
 
 ![Final layout of fde_slice_2to1, cells coloured by unit](doc/placement_2to1.png)
 
-Final layouts of release 1.2 (top), of the 1.25 GHz grade (middle) and of
-the 2:1 derivative (bottom), drawn by `flow/picture.py` (`make picture`,
-`make LEVEL=fde_slice_1g25 picture`, `make LEVEL=fde_slice_2to1 picture`)
-from the final DEFs; release 1.2's placement is release 1.1's. West to east:
+![Final layout of fde_slice_par, cells coloured by unit](doc/placement_par.png)
+
+Final layouts of release 1.2 (first), of the 1.25 GHz grade (second), of
+the 2:1 derivative (third) and of the parity derivative (last), drawn by
+`flow/picture.py` (`make picture`, `make LEVEL=fde_slice_1g25 picture`, and
+likewise for the other levels) from the final DEFs; release 1.2's placement is release 1.1's. West to east:
 the forward transform (blue) with its delay memory on the south edge, the
 input stage and decoder (red, green) in the north rows under the input pins,
 the spectrum and weight memories on the south edge, the inverse transform
@@ -49,6 +58,8 @@ the south edge in the centre with the frequency-domain stage east of them,
 the inverse transform is north of the stores, and the phase estimator and
 output stage take the east beside the output memories; the small blocks in
 the inverse transform's area are the bus stages, placed along their buses.
+The parity derivative (last) keeps the strip's memory places but for `WGT1`,
+0.57 um east, and its own spare places.
 
 ![The forward transform's edit](doc/metal_eco_forward.png)
 
@@ -198,10 +209,57 @@ that of the development build of commit 66036ae (run 5), the same final DEF.
 The comparison with its run and commit for each figure is in
 `runs/release-1.4.rst`.
 
+### fde_slice_par, release 1.5
+
+Figures are from `make signoff SIGNOFF_FLAGS=--record` and the project's own
+checks on the layout with the final DEF 2b8068cc (sha256), built at commit
+1b0322a (`runs/release-1.5.rst`).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +19.9 ps (SS), hold +9.8 ps (FF), both modes | sign-off slack |
+| sustained rate, latency | one block per 512 cycles, 1,700 cycles | 512, 1,649 | bench on RTL, synthesis and final netlists |
+| parity | every bad word read flags its block and stops the set from the specified edge | the derivative's cases and the upset test pass; `m_status_parity` low in every strip case | bench, `make LEVEL=fde_slice_par parity-upset` |
+| outline and pins | the strip's slot, 23,653 to 23,654 um2; the strip's pins and one more | 23,653 um2; 109 pins as release 1.2's, `m_status_parity` one step east | sign-off goals, own drop-in check |
+| starting utilization | 54% within one point | 54.45% | own utilization check |
+| mean clock insertion at SS | 400 ps | 363.0 ps (243.6 ps at FF) | own figures |
+| local clock skew, both senses, SS and FF | 30 ps | 21.2 ps | own figures |
+| clock slew at the registers, TT | 60 ps | 39.3 ps; sign-off's own figure 38.9 ps | own figures, sign-off clocks |
+| port registers from the mean clock arrival | 30 ps | 3.8 ps | own figures |
+| hold-repair cells | 2,500 | 1,678 | own figures |
+| placed cells | 54,500 | 53,365, of them 504 spare cells | own figures |
+| SLVT share | 35% of cells | 8.9% | own figures |
+| idle and half-load power | 15% and 62% of full load | 11.6% and 57.5% (full load 30.32 mW) | own power check |
+| static IR drop per rail | 3% | 1.80% VDD, 1.78% VSS (estimate) | sign-off ir |
+| scan | 16 chains | 16 chains of 864 or 865 flops, all shift | own scan check |
+| reset | one edge from any power-up state | all 575 registers that the reset clears are clocked on its first edge | own reset clocking check |
+| spare cells | 504, free, ties on M2 or M3 | 504 in 48 groups, all free, every cell within 21.9 um of a tie, tie nets on M1 to M3 | own spares check |
+| routing layers | M1 to M7 | M2 to M7, no violation | sign-off routing |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 97% and 80% of mutants | sign-off coverage and mutants |
+
+The parity logic itself is 44 registers, 6 clock gates and 143 logic cells
+that serve nothing else, 36.9 um2 and 0.10 mW at full load, with 47.9 um2
+more of weight memory outline (`make LEVEL=fde_slice_par parity-cost`).
+
+### The parity derivative against release 1.2
+
+| figure | fde_slice (1.2) | fde_slice_par |
+|---|---|---|
+| setup at SS, hold at FF | +15.0, +6.9 ps | +19.9, +9.8 ps |
+| mean clock insertion at SS and FF | 371.1, 249.7 ps | 363.0, 243.6 ps |
+| local skew, worst | 23.7 ps | 21.2 ps |
+| placed cells, hold-repair cells | 53,169, 1,994 | 53,365, 1,678 |
+| utilization, start and final | 54.00%, 58.16% | 54.45%, 58.25% |
+| SLVT share | 7.6% | 8.9% |
+| full-load power, idle and half-load ratios | 29.41 mW, 10.5%, 57.1% | 30.32 mW, 11.6%, 57.5% |
+| IR drop, VDD and VSS | 1.96%, 2.22% | 1.80%, 1.78% |
+| wire length | 289,256 um | 289,616 um |
+
 `make signoff` signs off every level, one after the other. From an empty
-build folder all three give **SIGNOFF PASS** and every own check passes, and
-each level's release run passes, so all three levels are **signed off**
-(release 1.4, `runs/release-1.4.rst`). Nothing stands in `tb/pending` or
+build folder all four give **SIGNOFF PASS** and every own check passes, and
+each level's release run passes, so all four levels are **signed off**
+(release 1.5, `runs/release-1.5.rst`). Nothing stands in `tb/pending` or
 `signoff/pending`.
 
 ### Release 1.2 against release 1.1
@@ -301,7 +359,9 @@ Every level:
 - The hand-off constraints' budgets reference one register chosen at SS.
 - The ECO's hold margin of 5.5 ps covers the largest difference between the
   flow's extraction and sign-off measured on three layouts of release 1.1
-  (5.03 ps). It has not been measured again on the grade or the derivative.
+  (5.03 ps), and on release 1.4's grade (3.89 ps) and 2:1 derivative
+  (3.23 ps) (`runs/release-1.5.rst`). It was not measured on the parity
+  derivative, whose ECO stage found nothing to repair.
 - The RTL checks start three edges after the first reset edge, and the
   random-start bench run uses one seed; the reset clocking check, which
   covers every power-up state, stands for the reset.
@@ -359,8 +419,39 @@ Every level:
 - Three leaf buffers behind one of the inverse transform's clock gates see
   63.3 ps of slew at TT, over the 60 ps that the specification sets at the
   registers; the registers see at most 38.5 ps.
-- The floorplan check's test of south against north macros that overlap in
-  x has not been seen to fail; no layout of the chosen plan has such a pair.
+- Its test patterns are its own.
+
+`fde_slice_par`, release 1.5:
+
+- The Wiener banks and constellation registers of each set (113 flops per
+  set) and the address and set fields of a weight word on its way to the
+  table carry no parity. An upset in an address stores a good word in the
+  wrong place and is not reported until the next packet rewrites the set.
+- Only an upset between two reads can put a detection on a block start, so
+  the discard edge is checked by a white-box test that upsets a word in the
+  memory model (`make LEVEL=fde_slice_par parity-upset`), outside sign-off's
+  bench, which cannot reach inside the design. A return path one stage
+  short shows on the set's valid flag only, never at the ports.
+- The sign-off command allows twelve bench runs, which the strip's cases
+  fill, so the derivative's three cases run after `reset_one_edge` in the
+  twelfth run (the one from a random start), each from its own reset, rather
+  than as runs of their own.
+- In a mutant draw other than sign-off's, inverting the output stage's
+  parity flag register survived: the register toggles while it holds and
+  its output is inverted too, so the first beat still sees the right value.
+  This is an argument from the RTL, not a proof.
+- The RTL's assertions, the parity ones among them, are not compiled into
+  sign-off's bench; the directed runs and the upset test exercised them.
+- The scheduler finds the flagged block's table entry from its age, with a
+  constant that mirrors the frequency-domain stage's pipeline; a change to
+  that pipeline must change it too. The RTL's fifth table flag is never read
+  and synthesis removes it.
+- Five inputs on the clock network see more than 60 ps of slew at TT: the
+  output memories' clock pins (70.9 and 63.2 ps, each behind its own buffer)
+  and three clock gates on one leaf net of the output stage (62.6 to
+  64.3 ps). The registers see at most 39.3 ps.
+- The parity cost counts the logic whose every load is parity logic; gates
+  shared with the strip's logic, such as the header decode, are not in it.
 - Its test patterns are its own.
 
 ## Layout
