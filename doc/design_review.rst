@@ -700,3 +700,13 @@ utilization), the macro places and bands, the pin pitches (1.49, 1.41 and
 tap places against the register clusters, the trunk estimate (72.7 ps at the
 centre buffer against about 72 ps) and the tap bus of the phase estimator,
 whose longest hop is 15 um.
+The reading of the parity plan found sound the 34-bit memory's pins and
+timing tables, the 384 reads per block, that no unwritten word is read after
+reset, the latency, the start on the detection edge, the invisible
+invalidation of an inactive set, and that a packet cannot write a set being
+read. The reading of the parity RTL found sound the injection (only the
+named word and bit, nothing from an ``0xA5`` header's bits 23:16 or a word
+number above 191, nothing left armed by a cut test packet), the detection of
+every one of the 384 words and halves at its edge, the table entry taken
+from the block's age, a packet completing while a detection returns, the
+new registers' reset and clock gating, and the RTL without the define.
