@@ -39,6 +39,7 @@ export DESIGN_NAME := $(DESIGN)
 export THREADS := 8
 
 SHELL := /bin/bash
+comma := ,
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
@@ -422,8 +423,13 @@ model-check:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 
+# The 2:1 derivative's RTL, defines and bench are the strip's (its design description differs in the
+# flow's settings only), so CI runs that bench, its coverage and its mutants once, for fde_slice;
+# make signoff runs them for every level.
+CI_SIGNOFF_CHECKS := lock,design$(if $(filter fde_slice_2to1,$(LEVEL)),,$(comma)bench$(comma)coverage$(comma)mutants)
+
 ci-signoff:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+	signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/signoff
 
 # The reset check must fail on release 1.1's final netlist and pass on the patched one. The grade's
 # own layout must pass it.
@@ -437,8 +443,9 @@ ifeq ($(LAYOUT_STAGE),metal_eco)
 endif
 
 # Every level's bench, coverage and mutants run beside the layouts, which they do not read.
+# The layouts are the longest chains, so they take the first job slots.
 ci: tools model-check
-	$(MAKE) --no-print-directory -j6 $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-layout-%)
+	$(MAKE) --no-print-directory -j8 $(LEVELS:%=ci-layout-%) $(LEVELS:%=ci-signoff-%)
 
 ci-signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* ci-signoff
