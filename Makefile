@@ -425,20 +425,27 @@ model-check:
 
 # The 2:1 derivative's RTL, defines and bench are the strip's (its design description differs in the
 # flow's settings only), so CI runs that bench, its coverage and its mutants once, for fde_slice;
-# make signoff runs them for every level.
+# make signoff runs them for every level. They run below the layouts' priority, since the layouts
+# are CI's longest chains and the bench and mutants end well before them.
 CI_SIGNOFF_CHECKS := lock,design$(if $(filter fde_slice_2to1,$(LEVEL)),,$(comma)bench$(comma)coverage$(comma)mutants)
 
 ci-signoff:
-	signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/signoff
+	nice -n 10 signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/signoff
 
 # The reset check must fail on release 1.1's final netlist and pass on the patched one. The grade's
 # own layout must pass it.
+# For fde_slice the release 1.1 netlist, which must fail, is checked beside the patched one, each in
+# a folder of its own.
 ci-reset: synth $(LAYOUT_STAGE)
 	mkdir -p $(BUILD)/ci
-	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) OWN_DIR=$(BUILD)/ci/own own-reset
 ifeq ($(LAYOUT_STAGE),metal_eco)
-	$(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(BUILD)/ci/own own-reset > $(BUILD)/ci/reset_final.txt || true
+	{ $(MAKE) --no-print-directory OWN_STAGE=final OWN_DIR=$(BUILD)/ci/own_final own-reset > $(BUILD)/ci/reset_final.txt || true; } & \
+	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) OWN_DIR=$(BUILD)/ci/own own-reset; status=$$?; wait; exit $$status
 	cat $(BUILD)/ci/reset_final.txt
+else
+	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) OWN_DIR=$(BUILD)/ci/own own-reset
+endif
+ifeq ($(LAYOUT_STAGE),metal_eco)
 	grep -q '^FAIL reset_clocking .* final netlist$$' $(BUILD)/ci/reset_final.txt
 endif
 
