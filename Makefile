@@ -414,8 +414,9 @@ checks: check-flow check-floorplan
 equiv: synth $(LAYOUT_STAGE)
 	$(RUN_EQUIV)
 
+# The early run sits beside the rest of the layout, so it takes a lower priority.
 early: place
-	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
+	nice -n 10 signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
 
 # The model holds itself to first principles, and the committed vectors must be what it writes.
 model-check:
