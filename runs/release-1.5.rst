@@ -76,6 +76,75 @@ rebuilt every stage of the three other levels from an empty folder, and their fi
 as release 1.4's: ``fde_slice`` e6421cfe... (and c705cc16... after the metal-only change),
 ``fde_slice_1g25`` 0a31063e..., ``fde_slice_2to1`` 6c819ee1....
 
+Release run
+-----------
+
+Release 1.5 is commit 46ff9cc. A clean checkout of it beside the specification's lock, with an
+empty build folder, built the four levels' layouts and views two at a time (23 minutes), was
+signed off with ``make signoff SIGNOFF_FLAGS=--record`` (106 minutes, the four levels one after
+the other), and then each level's release run was made, one at a time, with its own output
+folder (25 to 29 minutes each)::
+
+    make signoff SIGNOFF_FLAGS=--record
+    SIGNOFF PASS fde_slice: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS fde_slice_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS fde_slice_2to1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS fde_slice_par: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    signoff run signoff/fde_slice_par.toml --release --out build/signoff/fde_slice_par.release
+    SIGNOFF PASS fde_slice_par: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/fde_slice.toml --release --out build/signoff/fde_slice.release
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+
+    signoff run signoff/fde_slice_1g25.toml --release --out build/signoff/fde_slice_1g25.release
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/fde_slice_2to1.toml --release --out build/signoff/fde_slice_2to1.release
+    SIGNOFF PASS fde_slice_2to1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of the four levels passed: 82 lines in the sign-off run and 9 power lines in the
+views step, which had already made the power reports, none of them FAIL. The derivative's, among
+them::
+
+    PASS clock_insertion slow mean 363.0 ps over 13839 registers (limit 400 ps) (final database, extracted parasitics)
+    PASS clock_skew 21.2 ps worst (slow setup 21.2 ps, slow hold -21.2 ps, fast setup 18.0 ps, fast hold -20.2 ps, limit 30 ps) (final database, extracted parasitics)
+    PASS port_register_offset 3.8 ps worst from the mean arrival at u_output.m_axis_tlast$_SDFF_PP0_/CLK, 0 of 80 port registers beyond 30 ps (final database, extracted parasitics)
+    PASS clock_slew 39.3 ps worst at TT at u_phase.u_cordic.g_stage[4].x[7]$_DFF_P_/CLK, 0 of 13839 register clock pins beyond 60 ps (final database, extracted parasitics)
+    PASS hold_cells 1678 hold-repair cells (limit 2500) (final database)
+    PASS placed_cells 53365 cells, spares included (limit 54500) (final database)
+    PASS start_utilization 54.45% (cells 8868.9 um2 and macros 3067.5 um2 over a core of 21921.8 um2; target 54% within 1 point)
+    PASS dropin_pins 0 of 109 pins of the reference differ in layer, shape or place; pins more: m_status_parity (expected m_status_parity)
+    PASS dropin_macros 9 memories, 0 with another master, place or orientation than the reference with 2 changes
+    PASS spare_spread 53365 placed cells within 21.87 um of a tie at worst (u_fdstage.unpack_phase\[1\]$_DFF_P_), 0 beyond 30 um, 0 not placed; 48 ties at least 10.04 um apart (spare_24_tie and spare_40_tie) (limit 5 um)
+    PASS power_idle_ratio 11.6% of full load (limit 15%; final netlist, TT, extracted parasitics, propagated clock)
+    PASS power_half_load_ratio 57.5% of full load (limit 62%; final netlist, TT, extracted parasitics, propagated clock)
+
+The final DEFs (sha256) are the development builds': ``fde_slice`` e6421cfe... (release 1.1's,
+checked by the metal-only stage) and c705cc16... after the metal-only change, ``fde_slice_1g25``
+0a31063e... (release 1.3's), ``fde_slice_2to1`` 6c819ee1... (release 1.4's) and
+``fde_slice_par`` 2b8068cc... (run 2's). The record run left ``runs/signoff.csv`` unchanged, so
+every level's record, the derivative's included, came out as committed.
+
+Beside the same lock, release 1.4's commit (0bf9f4e) fails its lock check on the derivative's
+limits alone (``fail files: 1 of 37 locked files are missing or changed:
+signoff/fde_slice_par.limits.toml``).
+
+CI (``make ci``) runs the four levels side by side. On this machine, from fresh clones with an
+empty HOME, it took:
+
+- 23 min 22 s at 46ff9cc, with six job slots, of which the four bench and mutant runs took four
+  while two layouts waited 11 minutes for a slot;
+- 22 min 10 s at cf27dfc, with the layouts in the first of eight slots and the 2:1 derivative,
+  whose RTL, defines and bench are the strip's, running only its lock and design checks in CI
+  (``make signoff`` still runs its bench, coverage and mutants);
+- 20 min 5 s at 48e0e18, with the bench and mutant runs at a lower priority than the layouts and
+  the strip's two reset checks side by side; every core was busy but in the last three minutes;
+- 18 min 38 s at 3fcaa97, with the early sign-off runs at the lower priority too.
+
+None of these commits changes a stage's inputs, so the layouts and the release run above stand
+for them.
+
 New checks seen to fail
 -----------------------
 
@@ -134,11 +203,19 @@ difference means sign-off is worse.
      - +0.25 ps
      - +3.23 ps, ``u_inv_fft.u_rank1.g_macro.u_dly128.u_ram/wdata_in[4]``
      - +1.09 ps
+   * - ``fde_slice_par``
+     - 10,581
+     - +0.23 ps
+     - +3.94 ps, ``u_store.u_wgt1.u_ram/wd_in[7]``
+     - +1.09 ps
 
-The margin covers both, by 1.61 and 2.27 ps. Every sign-off endpoint under 20 ps was in the
-flow's list, and both modes gave the same figures. The target read the strip's sign-off and power
-folders for every level, and the causes script stopped on the grade at a kept scan-enable
-buffer; both were fixed (commit 1c03b88). The parity derivative was not measured.
+The margin covers all three, by 1.61, 2.27 and 1.56 ps. Every sign-off endpoint under 20 ps was
+in the flow's list, and both modes gave the same figures. The target read the strip's sign-off and
+power folders for every level, and the causes script stopped on the grade at a kept scan-enable
+buffer; both were fixed (commit 1c03b88). The grade and the 2:1 derivative were measured on
+release 1.4's builds; the parity derivative on the release run's build of commit 46ff9cc (final
+DEF 2b8068cc, the same as run 2's), with ``make LEVEL=fde_slice_par causes`` after its record
+run. Its largest difference is at a weight table's data input, 19.8 ps of hold at sign-off.
 
 The derivative beside release 1.2
 ---------------------------------

@@ -213,7 +213,8 @@ The comparison with its run and commit for each figure is in
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` and the project's own
 checks on the layout with the final DEF 2b8068cc (sha256), built at commit
-1b0322a (`runs/release-1.5.rst`).
+1b0322a. The release run of commit 46ff9cc, from an empty build folder,
+rebuilt the same DEF and gave the same figures (`runs/release-1.5.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -307,6 +308,7 @@ and supply pins are unchanged, and so is the abstract.
 | 1.2 | d055370 | 2026-12-21 | metal-only change on release 1.1: one reset edge resets the block from any power-up state; four spares, ten nets, masks V1, M2, V2 and M3; views renewed in timing only |
 | 1.3 | 93b046f | 2026-12-21 | the 1.25 GHz grade `fde_slice_1g25` beside release 1.2: same RTL synthesized at 800 ps, laid out afresh in release 1.2's die and core, mean clock arrival held to release 1.2's, its own views; release 1.2's layout rebuilt from release 1.1's RTL instead of a committed netlist |
 | 1.4 | 0bf9f4e | 2026-12-21 | the 2:1 derivative `fde_slice_2to1` beside releases 1.2 and 1.3: the RTL at 909 ps laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid, tap places, bus stage places and views; the strip and the grade rebuild unchanged |
+| 1.5 | 46ff9cc | 2026-12-21 | the parity derivative `fde_slice_par` beside releases 1.2, 1.3 and 1.4: the RTL with the define `FDE_WGT_PARITY`, two parity bits a word in both weight tables (`fakeram7_256x34`), the flag `m_status_parity` and error-injection test packets, laid out afresh in the strip's slot with one more pin, its own views; the three other levels rebuild unchanged |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
@@ -327,8 +329,10 @@ alone: release 1.2's on the grade's limits, and release 1.1's and 1.0's also
 on the vectors of `reset_one_edge` and the case description
 (`runs/release-1.3.rst`). Beside the lock as it stands for release 1.4 they
 list the derivative's limits as well, and release 1.3 lists those alone
-(`runs/release-1.4.rst`). Their sign-off verdict is then SIGNOFF FAIL for
-the lock check alone.
+(`runs/release-1.4.rst`). Beside the lock as it stands for release 1.5,
+release 1.4's lock check fails on the parity derivative's limits alone
+(`runs/release-1.5.rst`); the older commits' lock checks were not run again.
+Their sign-off verdict is then SIGNOFF FAIL for the lock check alone.
 
 At the head, release 1.2 needs no older commit: the `released` stage
 synthesizes release 1.1's RTL from `rtl/` and the patch in `eco/`, the
@@ -360,8 +364,9 @@ Every level:
 - The ECO's hold margin of 5.5 ps covers the largest difference between the
   flow's extraction and sign-off measured on three layouts of release 1.1
   (5.03 ps), and on release 1.4's grade (3.89 ps) and 2:1 derivative
-  (3.23 ps) (`runs/release-1.5.rst`). It was not measured on the parity
-  derivative, whose ECO stage found nothing to repair.
+  (3.23 ps), and on release 1.5's parity derivative (3.94 ps, at a weight
+  table's data input) (`runs/release-1.5.rst`). On the derivative it is
+  1.56 ps from being used up.
 - The RTL checks start three edges after the first reset edge, and the
   random-start bench run uses one seed; the reset clocking check, which
   covers every power-up state, stands for the reset.
@@ -475,7 +480,7 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors, bench with coverage and mutants, the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
+| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors, bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
 | `make signoff` | every level's whole sign-off run and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make LEVEL=... signoff-level` | the same for one level |
 | `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
