@@ -375,3 +375,53 @@ each set are held in registers without parity, and an upset there is not
 reported. The address and set of a weight word in flight to the table carry
 no parity either, so an upset in them stores a good word in the wrong place
 without a report.
+
+Derivative with a second unique word
+------------------------------------
+
+The level ``fde_slice_uw2`` has every port, format and timing above. Each
+configuration set also selects the unique word that its blocks carry, UW A
+(``UW_I``, ``UW_Q``) or UW B (``UW_B_I``, ``UW_B_Q``, given with their
+derivation in the specification, Second unique word). A block uses its set's
+word for both of its unique words, in the phase of pass 1 and as the
+reference of the trailing word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits [31:24]
+     - outcome on this level
+     - on release 1.2 and the other levels
+   * - 0xA5
+     - the set it writes uses UW A
+     - the same
+   * - 0xA8
+     - the set it writes uses UW B
+     - discarded, ``m_status_reject`` at the header's edge + 6
+
+Every other header bit and beat of an ``0xA8`` packet is as in an ``0xA5``
+packet, and it is accepted, cut or discarded by the same rules.
+
+**Which word a block takes.** A block whose first beat is sampled at edge t0
+uses the word of the set that is active at t0, that is the set of the last
+packet whose last beat was sampled before t0. A packet whose last beat is
+sampled at t0 - 1 therefore gives its word to the block that starts at t0,
+and a block holds its word through t0 + 1935 with its set.
+
+**Cut and discarded packets.** The word is written with the set's valid
+flag, on the packet's last beat, so a packet that writes nothing changes no
+block's word:
+
+* An ``0xA8`` packet cut by a gap or a start is discarded with
+  ``m_status_reject`` and leaves its set invalid, like any cut packet. The
+  active set keeps its word.
+* An ``0xA8`` packet whose inactive set is held, or whose length field is not
+  209, is discarded at its header. The held set keeps its word for the blocks
+  in flight that hold it.
+* After a reset both sets are invalid until a packet completes, so no block
+  uses a word written before the reset.
+
+A block sent with the other word than its set's is equalized with its set's
+word, and its outputs are what the specification gives for that word. With
+``0xA5`` packets alone the level gives the same 37 outputs as release 1.2,
+edge for edge.

@@ -644,3 +644,113 @@ RTL assertions check that a detection names a block in flight and arrives
 before that block's output command, that it never names the set that an open
 packet is writing, and that ``m_status_parity`` is high only with
 ``m_axis_tuser``.
+
+Second unique word
+------------------
+
+The modem's two polarizations share one symbol clock, and until now they
+also shared the unique word, so a slice's unique-word correlation picked up
+the other polarization's word through cross-polar leakage. The level
+``fde_slice_uw2`` is release 1.2 with one functional change: the second
+polarization sends a unique word of its own, UW B, and each configuration set
+says which word its blocks carry. The existing word (``UW_I``, ``UW_Q``) is
+UW A. Cycle counts, the 512-cycle slot and the latency of 1,649 cycles stay
+release 1.2's. What the ports show is in the interface description (Derivative
+with a second unique word).
+
+**Select per set.** A packet with the header tag ``0xA8`` is an ``0xA5``
+packet in every respect (length, contents, cut, discard and hold rules), except
+that the set it writes uses UW B. An ``0xA5`` packet makes its set use UW A.
+The select is one bit per set, written with the set's valid flag on the
+packet's last beat, so a cut or discarded packet changes no select that a
+block can use. After reset both sets are invalid, so the selects need no
+reset.
+
+**Where the word is used.** A block takes the active set at its first beat,
+as before, and its set's word takes the place of u[t] in both uses:
+
+* the unique-word phase, over both unique words (beats 0 to 31 and 256 to
+  287), which gives pass 1 its phase;
+* the reference of segment 7, the trailing unique word, in the segment
+  correlation.
+
+A packet whose last beat is sampled on the edge before a block's first beat
+gives that block its word, although release 1.2's input stage looks up the
+sign of symbol 0 one cycle ahead of the start decision. That sign must follow
+the set that the start takes, and the bench case ``uw2_edges`` checks it in
+both directions.
+
+**UW B.** UW B is a 32-symbol QPSK word in UW A's convention (bit t of
+``UW_B_I`` and ``UW_B_Q`` set means -1 for symbol t), chosen by a search in
+the model (``model/uw_search.py``). With a the symbols of UW A and b those of
+UW B, the cross-correlation at lag k is
+
+    R(k) = sum over t of b[(t + k) mod 32] conj(a[t]),
+
+the cyclic cross-correlation. The words are ranked by these rules, in this
+order:
+
+1. R(0) is exactly zero, because the leakage arrives near lag 0;
+2. the largest \|R(k)\| for k = +-1 to +-3 (cyclic) is as small as possible;
+3. the largest \|R(k)\| over all 32 lags is as small as possible;
+4. in every case UW B's cyclic autocorrelation sidelobes are no larger than
+   UW A's.
+
+The search is a tabu search over the 64 sign bits from a fixed seed (seed 1,
+12 starts of 1,200 steps, about 10 s), which holds rule 4 at every step. It
+reaches zero on rules 1 and 2. On rule 3 its result is the best it found, not
+a proven minimum. A turn of UW B by a multiple of 90 degrees changes no
+figure, and the word is turned so that its symbol 0 is UW A's turned by +90
+degrees. Of words that are equal on every rule, the search keeps one whose
+symbol 1 is also a quarter turn from UW A's. The input stage looks up symbols
+0 and 1 apart from the others, and a test sees a wrong word there only where
+the two words differ by a quarter turn, since a half turn leaves the
+correlation's angle unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``UW_B_I``, ``UW_B_Q``
+     - ``0x643DEE31``, ``0x5D977106``
+   * - \|R(0)\|
+     - 0
+   * - largest \|R(k)\| for k = +-1 to +-3
+     - 0
+   * - largest \|R(k)\| over all lags
+     - 12.65, 14.1 dB below the peak of 64
+   * - largest cyclic autocorrelation sidelobe of UW B
+     - 20.00 (10.1 dB below)
+   * - the same for UW A
+     - 21.54 (9.5 dB below)
+   * - largest partial sum over the overlap, k = +-1 to +-3
+     - 4.47 (23.1 dB below)
+   * - largest partial sum over the overlap, any lag
+     - 14.42 (12.9 dB below)
+
+The figures are those that ``python3 model/uw_search.py`` prints. The model's
+self-test computes them again from the words and repeats the search. A leak
+that arrives k symbols late meets UW A only where the two words overlap, and
+data symbols fill the rest of the window, so what a correlator for UW A sees
+of it is the partial sum over the overlap plus terms in the data. The cyclic
+figures rank the words, and the partial sums are given beside them.
+
+**Phase reference of a set.** ``phi_ref`` in a set's constellation word is
+the unique-word phase that the set's own word gives on the link, so a set
+that selects UW B carries a reference measured with UW B.
+
+**A change of word in a stream.** A block's trailing unique word is the next
+block's leading word on the link, and both of a block's words are taken from
+the block's own set. Where the link changes word, the last block of the old
+set therefore receives its trailing word in the new word, which both of its
+correlations compare with the old one. Its pass 1 phase, which sums both of
+its words, then rests on the leading word alone, and the phase of segment 7
+is no measurement of the channel, so that block is degraded in both passes.
+The output of every block keeps its place and format. A link that needs every block at full quality changes the
+word and the set between bursts.
+
+**Release 1.2.** The strip and the other levels reject ``0xA8`` with
+``m_status_reject``, as every header other than ``0xA5``. With ``0xA5``
+packets alone the new level is cycle for cycle equal to release 1.2 on all
+37 outputs, so every case of the strip passes on it unchanged.

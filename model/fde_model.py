@@ -15,6 +15,7 @@ SEGMENTS = 8
 # CONFIGURATION PACKET
 PACKET_BEATS = 209
 PACKET_TAG = 0xA5
+UW_B_TAG = 0xA8                        # a packet whose set uses UW B
 WEIGHT_WORDS = 192
 WIENER_WORDS = 15
 
@@ -42,6 +43,8 @@ REJECT = 1 << 32
 # CONSTANTS
 UW_I = 0x52E6B438
 UW_Q = 0xF2A74DE4
+UW_B_I = 0x643DEE31                    # from uw_search.py
+UW_B_Q = 0x5D977106
 W16_C1 = 1892
 W16_S1 = 784
 W16_C2 = 1448
@@ -214,7 +217,12 @@ def level(index, order):
 
 
 # PHASE ESTIMATOR
-UW = [(-1 if UW_I >> t & 1 else 1, -1 if UW_Q >> t & 1 else 1) for t in range(UW_LEN)]
+def unique_word(word_i, word_q):
+    return [(-1 if word_i >> t & 1 else 1, -1 if word_q >> t & 1 else 1) for t in range(UW_LEN)]
+
+
+UW = unique_word(UW_I, UW_Q)
+UW_B = unique_word(UW_B_I, UW_B_Q)
 
 
 # The sums stay within 2^21, so their 24-bit registers never saturate.
@@ -284,14 +292,17 @@ class Config(NamedTuple):
     order: int
     step: int
     phi_ref: int
+    uw_b: bool = False
 
 
 def header_word(length=PACKET_BEATS, tag=PACKET_TAG, number=0):
     return tag << 24 | number << 16 | length
 
 
-def header_ok(word, parity=False):
+def header_ok(word, parity=False, uw2=False):
     tags = (PACKET_TAG, *TEST_TAGS) if parity else (PACKET_TAG,)
+    if uw2:
+        tags += (UW_B_TAG,)
     return word >> 24 in tags and word & 0xFFFF == PACKET_BEATS
 
 
@@ -312,13 +323,14 @@ def constellation_word(order, step, phi_ref):
     return (phi_ref & 0xFFF) << 16 | (step & 7) << 4 | order & 3
 
 
-def parse_config(words):
+def parse_config(words, header=None):
     constellation = words[-1]
     return Config(weights=words[:WEIGHT_WORDS],
                   wiener=unpack_wiener(words[WEIGHT_WORDS:WEIGHT_WORDS + WIENER_WORDS]),
                   order=constellation & 3,
                   step=constellation >> 4 & 7,
-                  phi_ref=constellation >> 16 & 0xFFF)
+                  phi_ref=constellation >> 16 & 0xFFF,
+                  uw_b=header is not None and header >> 24 == UW_B_TAG)
 
 
 # WEIGHT PARITY
@@ -362,11 +374,15 @@ def port_format(emitted):
     return [(sat(re, 12, 'output'), sat(im, 12, 'output')) for re, im in natural_order(emitted)]
 
 
-def process_block(beats, config, ici_taps=ICI_TAPS):
+# The correlator's word and the reference of segment 7 both follow the set, unless given apart.
+def process_block(beats, config, ici_taps=ICI_TAPS, correlator_word=None, trailing_word=None):
     samples = [port_sample(w) for w in beats]
     spectrum = natural_order(fft(samples[UW_LEN:]))
+    word = UW_B if config.uw_b else UW
+    correlator_word = correlator_word or word
+    trailing_word = trailing_word or word
 
-    uw_sum = correlate(samples[:UW_LEN] + samples[UW_LEN + DATA_LEN:], UW + UW)
+    uw_sum = correlate(samples[:UW_LEN] + samples[UW_LEN + DATA_LEN:], correlator_word + correlator_word)
     phi_uw = cordic_vec(*uw_sum)
 
     # pass 1
@@ -378,7 +394,7 @@ def process_block(beats, config, ici_taps=ICI_TAPS):
                   for i, q in y1[:DATA_LEN]]
 
     # phase estimate
-    references = [(level(i, config.order), level(q, config.order)) for i, q in decisions1] + UW
+    references = [(level(i, config.order), level(q, config.order)) for i, q in decisions1] + trailing_word
     sums = [correlate(y1[32 * s:32 * s + 32], references[32 * s:32 * s + 32]) for s in range(SEGMENTS)]
     thetas = [cordic_vec(*a) for a in sums]
     mean, minus, plus = wiener(thetas, config.wiener)
@@ -413,9 +429,10 @@ class Block:
 
 
 class Slice:
-    def __init__(self, ici_taps=ICI_TAPS, parity=False):
+    def __init__(self, ici_taps=ICI_TAPS, parity=False, uw2=False):
         self.ici_taps = ici_taps
         self.parity = parity
+        self.uw2 = uw2
         self.schedule = {}
         self.blocks = []
         self.detections = []
@@ -468,7 +485,7 @@ class Slice:
                 self.open_packet.append(tdata)
                 if len(self.open_packet) == PACKET_BEATS:
                     self.active = 1 - self.active
-                    self.sets[self.active] = parse_config(self.open_packet[1:])
+                    self.sets[self.active] = parse_config(self.open_packet[1:], self.open_packet[0])
                     self.tables[self.active] = stored_table(self.open_packet[0], self.open_packet[1:])
                     self.valid[self.active] = True
                     self.open_packet = None
@@ -490,7 +507,7 @@ class Slice:
         # packet start
         elif tvalid and tuser & 2:
             held = any(b.config_set != self.active and b.t0 + HOLD_END >= edge for b in self.in_flight)
-            if not header_ok(tdata, self.parity) or held:
+            if not header_ok(tdata, self.parity, self.uw2) or held:
                 reject = True
             else:
                 self.open_packet = [tdata]
@@ -515,8 +532,8 @@ class Slice:
             self.emit(block.t0 + OUT_START + i, flags | word)
 
 
-def run(stimulus, ici_taps=ICI_TAPS, parity=False):
-    dut = Slice(ici_taps, parity)
+def run(stimulus, ici_taps=ICI_TAPS, parity=False, uw2=False):
+    dut = Slice(ici_taps, parity, uw2)
     expect = []
     for edge, (_, tvalid, tuser, tdata) in enumerate(stimulus):
         # Edges before the stimulus count as reset, since the testbench starts with rst_n low.
@@ -542,9 +559,9 @@ def write_hex(path, header, values, digits):
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
-def dump(case, root, parity=False):
+def dump(case, root, parity=False, uw2=False):
     stimulus = read_stimulus(root / 'tests' / 'cases' / case / 'stim.hex')
-    _, blocks = run(stimulus, parity=parity)
+    _, blocks = run(stimulus, parity=parity, uw2=uw2)
     target = root / 'build' / 'model' / case
     target.mkdir(parents=True, exist_ok=True)
 
@@ -584,5 +601,6 @@ if __name__ == '__main__':
     parser.add_argument('command', choices=['dump'])
     parser.add_argument('case')
     parser.add_argument('--parity', action='store_true', help='the level with weight parity')
+    parser.add_argument('--uw2', action='store_true', help='the level with the second unique word')
     options = parser.parse_args()
-    dump(options.case, Path(__file__).resolve().parent.parent, options.parity)
+    dump(options.case, Path(__file__).resolve().parent.parent, options.parity, options.uw2)

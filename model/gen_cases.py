@@ -48,6 +48,7 @@ class Link(NamedTuple):
     phase_step: float                  # degrees rms per symbol
     carrier: Optional[float] = None    # fixed carrier phase in degrees, else random per block
     offset: float = 0                  # carrier frequency offset in degrees per symbol
+    leak: float = 0                    # amplitude of the other polarization, which sends the other word
 
 
 # CONFIGURATION CONTENTS
@@ -65,8 +66,8 @@ def mmse_weights(link):
     return weights
 
 
-def reference_phase(channel):
-    uw = [complex(*u) for u in model.UW]
+def reference_phase(channel, unique=model.UW):
+    uw = [complex(*u) for u in unique]
     received = [sum(h * uw[(t - m) % model.UW_LEN] for m, h in enumerate(channel)) for t in range(model.UW_LEN)]
     correlation = sum(r * u.conjugate() for r, u in zip(received, uw))
     return round(cmath.phase(correlation) / (2 * math.pi) * 4096) % 4096
@@ -87,7 +88,8 @@ def packet(link, weights=None, wiener=None, step=None, phi_ref=None, length=mode
     weights = weights or mmse_weights(link)
     wiener = wiener or wiener_coefficients()
     step = STEP[link.order] if step is None else step
-    phi_ref = reference_phase(link.channel) if phi_ref is None else phi_ref
+    unique = model.UW_B if tag == model.UW_B_TAG else model.UW
+    phi_ref = reference_phase(link.channel, unique) if phi_ref is None else phi_ref
     return ([model.header_word(length, tag, number)] + model.pack_weights(weights) + model.pack_wiener(wiener)
             + [model.constellation_word(link.order, step, phi_ref)])
 
@@ -98,21 +100,31 @@ def word(i, q, junk=0):
     return junk << 24 | (q & 0xFFF) << 12 | (i & 0xFFF)
 
 
-def transmit(rng, link, junk=False):
+def transmit(rng, link, junk=False, unique=model.UW):
     levels = model.LEVELS[link.order]
     scale = UNIT[link.order]
     channel = impulse_response(link)
     uw_amplitude = scale * math.sqrt((levels ** 2 - 1) / 3)
 
+    def draw():
+        return scale * complex(model.level(rng.randrange(levels), link.order),
+                               model.level(rng.randrange(levels), link.order))
+
     indices = [(rng.randrange(levels), rng.randrange(levels)) for _ in range(model.DATA_LEN)]
     data = [scale * complex(model.level(i, link.order), model.level(q, link.order)) for i, q in indices]
-    uw = [uw_amplitude * complex(*u) for u in model.UW]
+    uw = [uw_amplitude * complex(*u) for u in unique]
 
     # The symbols ahead of the block come from the neighbouring block and only reach the leading unique word.
     memory = len(channel) - 1
-    ahead = [scale * complex(model.level(rng.randrange(levels), link.order),
-                             model.level(rng.randrange(levels), link.order)) for _ in range(memory)]
+    ahead = [draw() for _ in range(memory)]
     symbols = ahead + uw + data + uw
+
+    # The other polarization shares the symbol clock and the channel, and sends the other word.
+    if link.leak:
+        other = [uw_amplitude * complex(*u) for u in (model.UW if unique == model.UW_B else model.UW_B)]
+        leaked = [draw() for _ in range(memory)] + other + [draw() for _ in range(model.DATA_LEN)] + other
+        turn = cmath.exp(1j * rng.uniform(-math.pi, math.pi))
+        symbols = [s + link.leak * turn * x for s, x in zip(symbols, leaked)]
 
     # carrier and phase noise
     phase = math.radians(link.carrier) if link.carrier is not None else rng.uniform(-math.pi, math.pi)
@@ -130,9 +142,10 @@ def transmit(rng, link, junk=False):
 
 # RUNS
 class Run:
-    def __init__(self, name, length, junk=False, parity=False):
+    def __init__(self, name, length, junk=False, parity=False, uw2=False):
         self.name = name
         self.parity = parity
+        self.uw2 = uw2
         self.rst_n = [1] * length
         self.tvalid = [0] * length
         self.tuser = [0] * length
@@ -163,7 +176,7 @@ class Run:
 
     def finish(self, outputs, drops=(), rejects=(), flagged=()):
         started = time.time()
-        expect, blocks = model.run(self.stimulus(), parity=self.parity)
+        expect, blocks = model.run(self.stimulus(), parity=self.parity, uw2=self.uw2)
 
         # intended outcome
         first_beats = [e for e, w in enumerate(expect) if w & model.TUSER]
@@ -664,6 +677,215 @@ def parity_edges():
     run.finish(outputs + [slot(15), slot(17)], rejects=[cut + 60], flagged=[slot(k) for k in (0, 5, 10)])
 
 
+# SECOND UNIQUE WORD
+UW2_FIRST = Link(QAM16, MILD, 26, 0.3, leak=0.2)
+UW2_SECOND = Link(QPSK, SECOND, 18, 0.3, leak=0.2)
+UW2_THIRD = Link(QAM64, MILD, 32, 0.2, leak=0.1)
+
+# Half the usual Wiener mean leaves half of pass 1's phase error in pass 2, so that a wrong sign
+# in the correlator's word reaches the outputs.
+HALF_MEAN = wiener_coefficients((128,) * 8)
+
+
+def uw2_packet(link, tag=model.UW_B_TAG, **options):
+    return packet(link, wiener=HALF_MEAN, tag=tag, **options)
+
+
+def flip(word, symbol, axis):
+    changed = list(word)
+    i, q = changed[symbol]
+    changed[symbol] = (-i, q) if axis == 0 else (i, -q)
+    return changed
+
+
+# A wrong sign of one symbol in the leading word alone. Negating one axis of the reference gives the
+# same sum as turning the received sample a quarter turn, so the model runs on that beat turned.
+def leading_sign_shows(block, symbol, axis):
+    u_i, u_q = (model.UW_B if block.config.uw_b else model.UW)[symbol]
+    turn = u_i * u_q if axis else -u_i * u_q
+    r_i, r_q = model.port_sample(block.beats[symbol])
+    beats = list(block.beats)
+    beats[symbol] = word(-turn * r_q, turn * r_i)
+    return model.process_block(beats, block.config)['words'] != block.result['words']
+
+
+class WordRun(Run):
+    def __init__(self, name, length):
+        super().__init__(name, length, uw2=True)
+        self.reset(0, RESET_EDGES)
+        self.words = {}
+
+    def send_block(self, rng, t0, link, unique, length=model.BLOCK_BEATS):
+        beats, indices = transmit(rng, link, unique=unique)
+        self.block(t0, beats[:length], indices)
+        self.words[t0] = unique
+
+    def send_blocks(self, rng, slots, link, unique):
+        for k in slots:
+            self.send_block(rng, slot(k), link, unique)
+
+    # Each block that leaves must show its set's word at the outputs: the other word in the
+    # correlator or as segment 7's reference, or the other word's symbol 0 or 1 alone in the
+    # correlator, must change them. Each single wrong sign of UW B must show in some block of the
+    # run, in either place. Blocks sent with the other word than their set's are left out.
+    def finish(self, outputs, drops=(), rejects=(), mismatched=()):
+        blocks = super().finish(outputs, drops, rejects)
+
+        def shows(block, correlator=None, trailing=None):
+            result = model.process_block(block.beats, block.config, correlator_word=correlator,
+                                         trailing_word=trailing)
+            return result['words'] != block.result['words']
+
+        left = [b for b in blocks if b.t0 in outputs]
+        set_word = {b.t0: model.UW_B if b.config.uw_b else model.UW for b in left}
+        seen = [b.t0 for b in left if self.words[b.t0] != set_word[b.t0]]
+        assert seen == list(mismatched), f'{self.name}: blocks at {seen} are sent with the other word'
+
+        checked = [b for b in left if b.t0 not in mismatched]
+        for block in checked:
+            word = set_word[block.t0]
+            other = model.UW if block.config.uw_b else model.UW_B
+            for correlator, trailing in ((other, None), (None, other), (other[:1] + word[1:], None),
+                                         (word[:1] + other[1:2] + word[2:], None)):
+                assert shows(block, correlator, trailing), f'{self.name}: block {block.t0} hides a wrong word'
+
+        using_b = [b for b in checked if b.config.uw_b]
+        for symbol in range(model.UW_LEN) if using_b else ():
+            for axis in (0, 1):
+                wrong = flip(model.UW_B, symbol, axis)
+                assert any(shows(b, correlator=wrong) for b in using_b), f'{self.name}: UW B symbol {symbol}'
+                assert any(shows(b, trailing=wrong) for b in using_b), f'{self.name}: UW B symbol {symbol}'
+        print(f'{"":16} a wrong word shows in each of {len(checked)} blocks, {len(using_b)} of them with UW B')
+        return blocks
+
+
+# An 0xA8 packet and its blocks, then the words change with the sets at full load: B, A, B and A.
+# Block 9 is sent with UW A into the set that uses UW B.
+def uw2_traffic():
+    rng = random.Random(31)
+    run = WordRun('uw2_traffic', end(slot(11)))
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST))
+    run.send_blocks(rng, range(0, 2), UW2_FIRST, model.UW_B)
+    run.packet(gap_after(1), uw2_packet(UW2_SECOND, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(2, 6), UW2_SECOND, model.UW)
+
+    # Block 1 holds set B until slot(1) + 1935, so the next packet waits for the gap after block 5.
+    run.packet(gap_after(5), uw2_packet(UW2_THIRD))
+    run.send_blocks(rng, range(6, 9), UW2_THIRD, model.UW_B)
+    run.send_blocks(rng, [9], UW2_THIRD, model.UW)
+    run.packet(gap_after(9), uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(10, 12), UW2_FIRST, model.UW)
+    run.finish([slot(k) for k in range(12)], mismatched=[slot(9)])
+
+
+# Packets whose last beat is sampled on the edge before a block start, so that the block takes the
+# set just written: A to B, B to B and B to A. Each set holds both words in turn.
+def uw2_edges():
+    rng = random.Random(32)
+    run = WordRun('uw2_edges', end(slot(10)))
+
+    def ending_before(k):
+        return slot(k) - model.PACKET_BEATS
+
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, [0], UW2_FIRST, model.UW)
+    run.packet(ending_before(1), uw2_packet(UW2_SECOND))
+    run.send_blocks(rng, range(1, 5), UW2_SECOND, model.UW_B)
+
+    # Blocks 0 and 4 hold their sets until slot(3) + 399 and slot(7) + 399.
+    run.packet(ending_before(5), uw2_packet(UW2_THIRD))
+    run.send_blocks(rng, range(5, 9), UW2_THIRD, model.UW_B)
+    run.packet(ending_before(9), uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(9, 11), UW2_FIRST, model.UW)
+
+    assert ending_before(5) > slot(0) + HOLD_END and ending_before(9) > slot(4) + HOLD_END
+    run.finish([slot(k) for k in range(11)])
+
+
+# 0xA8 packets that change nothing while set B serves the blocks with UW A: one cut by a block
+# start, one cut by a gap, one with a wrong length, and one for set B while block 3 holds it,
+# discarded before that block's trailing word is correlated. Then an 0xA5 packet cut by a block
+# start while set A serves them with UW B, and a UW B block cut by a gap before its window.
+def uw2_discards():
+    rng = random.Random(33)
+    run = WordRun('uw2_discards', end(slot(13)))
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, [0], UW2_FIRST, model.UW)
+
+    run.packet(slot(1) - 100, uw2_packet(UW2_SECOND)[:100])
+    run.send_blocks(rng, [1], UW2_FIRST, model.UW)
+    run.packet(gap_after(1), uw2_packet(UW2_SECOND)[:100])
+    run.send_blocks(rng, [2], UW2_FIRST, model.UW)
+    run.packet(gap_after(2), uw2_packet(UW2_SECOND, length=225))
+    run.send_blocks(rng, [3], UW2_FIRST, model.UW)
+
+    run.packet(gap_after(3), uw2_packet(UW2_SECOND))
+    run.send_blocks(rng, range(4, 7), UW2_SECOND, model.UW_B)
+    run.packet(gap_after(4), uw2_packet(UW2_THIRD))
+
+    released = slot(3) + HOLD_END + 1
+    run.packet(released, uw2_packet(UW2_THIRD, tag=model.PACKET_TAG)[:slot(7) - released])
+    run.send_blocks(rng, [7], UW2_SECOND, model.UW_B)
+    run.packet(gap_after(7), uw2_packet(UW2_THIRD, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(8, 10), UW2_THIRD, model.UW)
+
+    # A block cut before its window leaves the beat count where the cut stopped it. After 13 beats
+    # the next start finds symbol 15 there, whose signs differ from symbol 1's on both axes, and
+    # block 13 must still take symbol 1 of UW B.
+    run.packet(slot(7) + HOLD_END + 1, uw2_packet(UW2_SECOND))
+    run.send_block(rng, slot(12), UW2_SECOND, model.UW_B, length=13)
+    run.send_blocks(rng, [13], UW2_SECOND, model.UW_B)
+
+    blocks = run.finish([slot(k) for k in range(10)] + [slot(13)], drops=[slot(12) + 13],
+                        rejects=[slot(1), gap_after(1) + 100, gap_after(2), gap_after(4), slot(7)])
+    after_cut = next(b for b in blocks if b.t0 == slot(13))
+    assert all(leading_sign_shows(after_cut, 1, axis) for axis in (0, 1)), 'uw2_discards: symbol 1 after a cut'
+
+
+# A reset while both sets are valid, set A with UW B and set B with UW A, and blocks in flight. The
+# 0xA8 packet on the first edge taken after it writes set B, and the next packet, 0xA5, set A, so
+# both selects are written afresh.
+def uw2_reset():
+    rng = random.Random(34)
+    run = WordRun('uw2_reset', end(4717))
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, [0], UW2_FIRST, model.UW)
+    run.packet(gap_after(0), uw2_packet(UW2_SECOND))
+    run.send_blocks(rng, range(1, 5), UW2_SECOND, model.UW_B)
+
+    low = slot(5) + 150
+    first_taken = low + 3 + RESET_DELAY
+    run.send_block(rng, slot(5), UW2_SECOND, model.UW_B, length=first_taken - slot(5))
+    run.reset(low, 3)
+
+    run.packet(first_taken, uw2_packet(UW2_THIRD))
+    starts = [first_taken + model.PACKET_BEATS + SLOT * k for k in range(4)]
+    for t0 in starts[:2]:
+        run.send_block(rng, t0, UW2_THIRD, model.UW_B)
+    run.packet(starts[1] + model.BLOCK_BEATS, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    for t0 in starts[2:]:
+        run.send_block(rng, t0, UW2_FIRST, model.UW)
+
+    assert starts[-1] == 4717
+    run.finish([slot(0), slot(1)] + starts)
+
+
+# Blocks sent with UW B into a set that uses UW A, which release 1.2 takes as well: one without
+# noise, whose correlation with UW A is exactly zero, one through a channel, and one with the other
+# polarization's UW A leaking in, which the correlator follows. The last block is a normal one.
+def uw2_wrong_word():
+    rng = random.Random(35)
+    clean = Link(QPSK, FLAT, 200, 0, carrier=0)
+    run = WordRun('uw2_wrong_word', end(slot(3)))
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_block(rng, slot(0), clean, model.UW_B)
+    run.send_block(rng, slot(1), UW2_FIRST._replace(leak=0), model.UW_B)
+    run.send_block(rng, slot(2), UW2_FIRST._replace(leak=0.4), model.UW_B)
+    run.send_block(rng, slot(3), UW2_FIRST, model.UW)
+    blocks = run.finish([slot(k) for k in range(4)], mismatched=[slot(k) for k in range(3)])
+    assert blocks[0].result['uw_sum'] == (0, 0)
+
+
 README = '''\
 Bench vectors
 =============
@@ -702,6 +924,50 @@ Their ``expect.hex`` lines have 11 hex digits, with bit 37
 ``m_status_parity`` above the bits listed. The other runs keep 10 digits, and
 the bench of the parity level reads bit 37 of their lines as zero, so
 ``m_status_parity`` must stay low throughout them.
+
+Second unique word
+------------------
+
+The runs whose names begin with ``uw2_`` are for the level with the second
+unique word (``fde_slice_uw2``). Their lines have 10 hex digits like the
+strip's. All but ``uw2_wrong_word`` send packets with the tag 0xA8, which
+release 1.2 rejects, so they fail on the strip. The bench of the new level
+takes 0xA8 as a good tag in its packet rules (``eco/uw2-bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edges
+     - contents
+   * - ``uw2_traffic``
+     - 8,063
+     - an 0xA8 packet and its blocks, then the words change with the sets at
+       full load (B, A, B, A), and one block sent with UW A into a set that
+       uses UW B
+   * - ``uw2_edges``
+     - 7,551
+     - packets whose last beat is sampled on the edge before a block start
+       (A to B, B to B, B to A), each set holding both words in turn
+   * - ``uw2_discards``
+     - 7,039
+     - 0xA8 packets cut by a start and by a gap, one with a wrong length and
+       one for a held set, while UW A serves, then an 0xA5 packet cut while
+       UW B serves
+   * - ``uw2_reset``
+     - 6,892
+     - a reset in mid-traffic with both sets valid, an 0xA8 packet on the
+       first edge taken after it, then an 0xA5 packet
+   * - ``uw2_wrong_word``
+     - 3,967
+     - blocks sent with UW B into a set that uses UW A, one of them with
+       exactly zero correlation; no 0xA8 packet, so release 1.2 passes it
+
+The generator checks that every block that leaves shows its set's word at the
+outputs. The other word in the correlator or as segment 7's reference, or the
+other word's symbol 0 or 1 alone in the correlator, changes its outputs, and
+so does each single wrong sign of UW B in some block of each run, in either
+place. Blocks sent with the other word are left out of that check.
 '''
 
 
@@ -711,6 +977,6 @@ if __name__ == '__main__':
     (CASES / 'README.rst').write_text(README)
     for case in (workload, half_load, idle, config_change, phase_offset, reset, discards,
                  constellations, corners, side_taps, reset_one_edge, parity_words, parity_other_set,
-                 parity_edges):
+                 parity_edges, uw2_traffic, uw2_edges, uw2_discards, uw2_reset, uw2_wrong_word):
         case()
     print(f'all runs written in {time.time() - started:.1f} s')

@@ -6,6 +6,7 @@ from pathlib import Path
 
 import fde_model as model
 import gen_cases
+import uw_search
 
 
 def random_frame(rng, amplitude=2047):
@@ -228,11 +229,126 @@ def test_parity_ports():
 def test_locked_cases_with_parity():
     cases = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
     for folder in sorted(cases.iterdir()):
-        if not folder.is_dir() or folder.name.startswith('parity'):
+        if not folder.is_dir() or folder.name.startswith(('parity', 'uw2')):
             continue
         stimulus = model.read_stimulus(folder / 'stim.hex')
         expect, _ = model.run(stimulus, parity=True)
         assert [f'{e:010x}' for e in expect] == (folder / 'expect.hex').read_text().split(), folder.name
+
+
+# SECOND UNIQUE WORD
+def symbols(word_i, word_q):
+    return [complex(i, q) for i, q in model.unique_word(word_i, word_q)]
+
+
+# squared magnitude at each cyclic lag, the second word conjugated
+def cyclic(first, second):
+    sums = [sum(first[(t + lag) % model.UW_LEN] * second[t].conjugate() for t in range(model.UW_LEN))
+            for lag in range(model.UW_LEN)]
+    return [round(z.real ** 2 + z.imag ** 2) for z in sums]
+
+
+def test_uw_b_figures():
+    a = symbols(model.UW_I, model.UW_Q)
+    b = symbols(model.UW_B_I, model.UW_B_Q)
+    assert model.UW_B == model.unique_word(model.UW_B_I, model.UW_B_Q)
+    cross = cyclic(b, a)
+    assert cross[0] == 0 and cross[1:4] == [0, 0, 0] and cross[-3:] == [0, 0, 0]
+    assert max(cross) == 160
+    assert cyclic(b, b)[0] == cyclic(a, a)[0] == 64 ** 2
+    assert max(cyclic(b, b)[1:]) == 400 and max(cyclic(a, a)[1:]) == 464
+
+    # symbols 0 and 1 a quarter turn from UW A's
+    assert b[0] == 1j * a[0] and b[1] in (1j * a[1], -1j * a[1])
+
+
+def test_uw_b_search():
+    assert uw_search.search() == (model.UW_B_I, model.UW_B_Q)
+
+
+def block_with(unique, degrees):
+    turn = cmath.exp(1j * math.radians(degrees))
+    rng = random.Random(19)
+    data = [complex(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(model.DATA_LEN)]
+    stream = [complex(*u) for u in unique] + data + [complex(*u) for u in unique]
+    beats = [gen_cases.word(round(512 * (s * turn).real), round(512 * (s * turn).imag)) for s in stream]
+    return beats, [(int(s.real > 0), int(s.imag > 0)) for s in data]
+
+
+def test_uw_b_blocks():
+    link = gen_cases.Link(gen_cases.QPSK, gen_cases.FLAT, 40, 0)
+    for unique, tag in ((model.UW, model.PACKET_TAG), (model.UW_B, model.UW_B_TAG)):
+        words = gen_cases.packet(link, tag=tag, phi_ref=0)
+        config = model.parse_config(words[1:], words[0])
+        assert config.uw_b == (tag == model.UW_B_TAG)
+        for degrees in (0, 40, -135):
+            beats, sent = block_with(unique, degrees)
+            result = model.process_block(beats, config)
+
+            # 64 symbols of 2 x 512 each, turned by the carrier
+            assert abs(complex(*result['uw_sum']) - 65536 * cmath.exp(1j * math.radians(degrees))) < 100
+            assert abs((result['phi_uw'] - degrees / 360 * 65536 + 32768) % 65536 - 32768) < 8
+            assert result['decisions2'] == sent
+
+            # Segment 7's reference is the set's own word, and the other word would see almost nothing.
+            other = model.UW if unique == model.UW_B else model.UW_B
+            wrong = model.process_block(beats, config, trailing_word=other)
+            assert abs(complex(*result['sums'][7])) > 30000 and abs(result['thetas'][7]) < 8
+            assert abs(complex(*wrong['sums'][7])) < 2000
+
+    # A noiseless UW B block seen through UW A correlates to exactly zero.
+    beats, _ = block_with(model.UW_B, 0)
+    words = gen_cases.packet(link, phi_ref=0)
+    assert model.process_block(beats, model.parse_config(words[1:], words[0]))['uw_sum'] == (0, 0)
+
+
+# Packets three slots apart, each followed at once by a block, so that no set is held when written.
+def select_stimulus(tags, cut=None):
+    run = gen_cases.Run('select', 9000)
+    run.reset(0, 8)
+    link = gen_cases.Link(gen_cases.QPSK, gen_cases.FLAT, 40, 0)
+    beats, _ = block_with(model.UW, 0)
+    edge = 16
+    for tag in tags:
+        run.packet(edge, gen_cases.packet(link, tag=tag))
+        run.block(edge + model.PACKET_BEATS, beats)
+        edge += 3 * 512
+    if cut is not None:
+        run.packet(edge + 109, gen_cases.packet(link, tag=cut)[:100])
+        run.block(edge + model.PACKET_BEATS, beats)
+    return run.stimulus()
+
+
+def test_select_follows_set():
+    # The packets write sets B, A, B and A with UW A, B, B and A, so each set takes both words.
+    tags = (model.PACKET_TAG, model.UW_B_TAG, model.UW_B_TAG, model.PACKET_TAG)
+    _, blocks = model.run(select_stimulus(tags, cut=model.UW_B_TAG), uw2=True)
+    assert [(b.config_set, b.config.uw_b) for b in blocks] == [(1, False), (0, True), (1, True), (0, False),
+                                                               (0, False)]
+
+    # A cut 0xA5 packet leaves a set that uses UW B as it was.
+    _, blocks = model.run(select_stimulus(tags[:2], cut=model.PACKET_TAG), uw2=True)
+    assert [b.config.uw_b for b in blocks] == [False, True, True]
+
+    # Release 1.2 refuses the tag, so the first set serves until the last packet.
+    expect, blocks = model.run(select_stimulus(tags))
+    assert [e - 6 for e, w in enumerate(expect) if w & model.REJECT] == [16 + 1536, 16 + 3072]
+    assert [(b.config_set, b.config.uw_b) for b in blocks] == [(1, False)] * 3 + [(0, False)]
+
+
+def test_locked_cases_with_uw2():
+    cases = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+    for folder in sorted(cases.iterdir()):
+        if not folder.is_dir() or folder.name.startswith('parity'):
+            continue
+        stimulus = model.read_stimulus(folder / 'stim.hex')
+        expect = [f'{e:010x}' for e in model.run(stimulus, uw2=True)[0]]
+        assert expect == (folder / 'expect.hex').read_text().split(), folder.name
+
+        # Runs with 0xA8 packets are the new level's alone.
+        tags = {word >> 24 for _, valid, user, word in stimulus if valid and user == 2}
+        same = [f'{e:010x}' for e in model.run(stimulus)[0]] == expect
+        assert same == (model.UW_B_TAG not in tags), folder.name
 
 
 if __name__ == '__main__':
