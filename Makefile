@@ -7,6 +7,8 @@ DESIGN := fde_slice
 # the 2:1 derivative for the compact top: the RTL at 909 ps, laid out afresh in a 216 x 108 um die.
 # fde_slice_par is the strip with parity on the weight tables: the RTL with the define
 # FDE_WGT_PARITY, laid out afresh in the strip's die and core with one more output pin.
+# fde_slice_uw2 is release 1.2 with a second unique word, as a functional ECO on release 1.2's final
+# database: the RTL change is the patch in eco/, applied to a copy of the RTL.
 # LEVEL selects one.
 LEVEL ?= fde_slice
 ifeq ($(LEVEL),fde_slice)
@@ -25,8 +27,11 @@ else ifeq ($(LEVEL),fde_slice_par)
 DESIGN_JSON := design_par.json
 FLOORPLAN_FROM := synth
 LAYOUT_STAGE := final
+else ifeq ($(LEVEL),fde_slice_uw2)
+DESIGN_JSON := design_uw2.json
+LAYOUT_STAGE := eco_uw2
 else
-$(error LEVEL is fde_slice, fde_slice_1g25, fde_slice_2to1 or fde_slice_par, not $(LEVEL))
+$(error LEVEL is fde_slice, fde_slice_1g25, fde_slice_2to1, fde_slice_par or fde_slice_uw2, not $(LEVEL))
 endif
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -79,6 +84,14 @@ export SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 # DESIGN
 design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
 export RTL_FILES := $(call design_key,files)
+# The ECO level's RTL is a patched copy of the head RTL, so its stages are keyed on the head RTL
+# and the patch.
+UW2_PATCH := eco/uw2.patch
+UW2_BENCH_PATCH := eco/uw2-bench.patch
+export PATCHED_DIR := $(BUILD)/patched
+HEAD_FILES := $(RTL_FILES:$(PATCHED_DIR)/%=%)
+SOURCE_FILES := $(HEAD_FILES) $(if $(filter fde_slice_uw2,$(LEVEL)),$(UW2_PATCH))
+BENCH_FILES := tb/fde_slice_tb.sv $(if $(filter fde_slice_uw2,$(LEVEL)),$(UW2_BENCH_PATCH))
 export RTL_DEFINES := $(call design_key,defines)
 # The functional period in ps, which the constraints read; the specification's for each level.
 export CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN_JSON))
@@ -104,6 +117,8 @@ export TRIM_DIR := $(BUILD)/trim
 export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
 export METAL_ECO_DIR := $(BUILD)/metal_eco
+export INSERT_DIR := $(BUILD)/insert
+export ECO_UW2_DIR := $(BUILD)/eco_uw2
 export LAYOUT_DIR := $(BUILD)/$(LAYOUT_STAGE)
 export VIEWS_DIR := $(BUILD)/views
 # Each level's views carry its name; the cell in them is the design's, so that the top takes
@@ -120,14 +135,14 @@ FLOW_COMMON := flow/settings.tcl $(if $(filter fde_slice_1g25,$(LEVEL)),flow/set
   $(if $(filter fde_slice_par,$(LEVEL)),flow/settings_par.tcl) flow/setup.tcl \
   $(SDC_FUNC) $(SDC_SHIFT) $(PNR_ESTIMATES)
 
-SYNTH_KEY := $(call key,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
+SYNTH_KEY := $(call key,$(SOURCE_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(RTL_DEFINES) $(CLOCK_PERIOD_PS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
 # Release 1.2's layout is release 1.1's, rebuilt by the same flow from release 1.1's RTL: a copy of
 # the RTL with the patch in eco/ applied, which takes the one-edge reset fix and its assertions back
 # out. The metal-only change follows the final stage. Synthesis of the RTL itself gives the
 # reference netlist for equivalence.
 RELEASED_PATCH := eco/release-1.1.patch
-RELEASED_KEY := $(call key,$(RELEASED_PATCH) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
+RELEASED_KEY := $(call key,$(RELEASED_PATCH) $(HEAD_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/report_units.tcl, \
   $(SYNTH_SETTINGS) $(CLOCK_PERIOD_PS) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(UNIT_INSTANCES))
 # The floorplan reads release 1.1's netlist for fde_slice and the synthesis netlist for the grade.
 FLOORPLAN_FROM_KEY := $(if $(filter released,$(FLOORPLAN_FROM)),$(RELEASED_KEY),$(SYNTH_KEY))
@@ -143,10 +158,17 @@ TRIM_KEY := $(call key,$(FLOW_COMMON) flow/clock_trim.tcl flow/clock_balance.tcl
 ECO_KEY := $(call key,$(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/report_timing.tcl,$(TRIM_KEY))
 FINAL_KEY := $(call key,$(FLOW_COMMON) flow/final.tcl flow/gds.py,$(ECO_KEY))
 METAL_ECO_KEY := $(call key,$(FLOW_COMMON) flow/metal_eco.tcl flow/wire_changes.py flow/gds.py,$(FINAL_KEY))
-LAYOUT_KEY := $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_KEY),$(FINAL_KEY))
+# The ECO level inserts its logic, synthesized on its own, into release 1.2's final database.
+RELEASE12_DEF_SHA256 := c705cc160698acdf5f5285fb30052e6de1c35dacf3b269b97aa4cd732be3e331
+INSERT_FILES := $(PATCHED_DIR)/rtl/fde_pkg.sv eco/uw2_insert.sv
+INSERT_KEY := $(call key,$(SOURCE_FILES) eco/uw2_insert.sv tools/synth_insert.tcl,$(SYNTH_SETTINGS) $(SLOW_LIB_FILES) $(SYNTH_DONT_USE_CELLS))
+ECO_UW2_KEY := $(call key,$(FLOW_COMMON) flow/eco_uw2.tcl flow/eco_insert.py flow/eco_scan.py flow/reroute.tcl \
+  flow/report_timing.tcl flow/gds.py,$(INSERT_KEY) $(SYNTH_KEY) $(RELEASE12_DEF_SHA256) $(PNR_SETTINGS))
+LAYOUT_KEY := $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_KEY),$(if $(filter eco_uw2,$(LAYOUT_STAGE)),$(ECO_UW2_KEY),$(FINAL_KEY)))
 VIEWS_KEY := $(call key,$(FLOW_COMMON) flow/views.tcl,$(LAYOUT_KEY) $(TYPICAL_LIB_FILES))
 
 SYNTH_STAMP = $(SYNTH_DIR)/.key-$(SYNTH_KEY)
+PATCHED_STAMP = $(PATCHED_DIR)/.key-$(call key,$(SOURCE_FILES) $(BENCH_FILES))
 RELEASED_STAMP = $(RELEASED_DIR)/.key-$(RELEASED_KEY)
 FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/.key-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(PLACE_DIR)/.key-$(PLACE_KEY)
@@ -156,10 +178,14 @@ TRIM_STAMP = $(TRIM_DIR)/.key-$(TRIM_KEY)
 ECO_STAMP = $(ECO_DIR)/.key-$(ECO_KEY)
 FINAL_STAMP = $(FINAL_DIR)/.key-$(FINAL_KEY)
 METAL_ECO_STAMP = $(METAL_ECO_DIR)/.key-$(METAL_ECO_KEY)
+INSERT_STAMP = $(INSERT_DIR)/.key-$(INSERT_KEY)
+ECO_UW2_STAMP = $(ECO_UW2_DIR)/.key-$(ECO_UW2_KEY)
 VIEWS_STAMP = $(VIEWS_DIR)/.key-$(VIEWS_KEY)
-LAYOUT_STAMP = $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_STAMP),$(FINAL_STAMP))
+LAYOUT_STAMP = $(if $(filter metal_eco,$(LAYOUT_STAGE)),$(METAL_ECO_STAMP),$(if $(filter eco_uw2,$(LAYOUT_STAGE)),$(ECO_UW2_STAMP),$(FINAL_STAMP)))
+# The scan order comes from the tree's stage, or from the ECO that stitched its new flops in.
+SCAN_DIR = $(if $(filter eco_uw2,$(LAYOUT_STAGE)),$(ECO_UW2_DIR),$(CTS_DIR))
 
-.PHONY: synth released floorplan place cts route trim eco final metal_eco views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-layout ci-reset model-check tools clean
+.PHONY: synth patched released floorplan place cts route trim eco final metal_eco insert eco_uw2 views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-layout ci-reset model-check tools clean
 
 tools:
 	@for command in $(TOOL_COMMANDS) signoff python3 patch klayout; do \
@@ -167,6 +193,7 @@ tools:
 	done
 
 synth: $(SYNTH_STAMP)
+patched: $(PATCHED_STAMP)
 released: $(RELEASED_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
@@ -176,9 +203,18 @@ trim: $(TRIM_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 metal_eco: $(METAL_ECO_STAMP)
+insert: $(INSERT_STAMP)
+eco_uw2: $(ECO_UW2_STAMP)
 views: $(VIEWS_STAMP)
 
-$(SYNTH_DIR)/.key-%:
+$(PATCHED_DIR)/.key-%:
+	rm -rf $(PATCHED_DIR) && mkdir -p $(PATCHED_DIR)
+	cp --parents $(HEAD_FILES) tb/fde_slice_tb.sv $(PATCHED_DIR)/
+	patch --quiet --no-backup-if-mismatch -d $(PATCHED_DIR) -p1 < $(UW2_PATCH)
+	patch --quiet --no-backup-if-mismatch -d $(PATCHED_DIR) -p1 < $(UW2_BENCH_PATCH)
+	touch $@
+
+$(SYNTH_DIR)/.key-%: $(if $(filter fde_slice_uw2,$(LEVEL)),| $(PATCHED_STAMP))
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call run_pnr,flow/report_units.tcl,$(SYNTH_DIR)/units.log)
@@ -249,6 +285,38 @@ $(METAL_ECO_DIR)/.key-%: | $(FINAL_STAMP)
 	  > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
 	touch $@
 
+# SECOND UNIQUE WORD
+# The functional ECO on release 1.2's final database, which the strip's level rebuilds. Its logic
+# is synthesized alone, joined to named nets of release 1.2's netlist, placed on free sites beside
+# them with every other cell locked, and routed. Only release 1.2's final DEF is taken as its base.
+export ECO_UW2_BASE := build/fde_slice/metal_eco/$(DESIGN).odb
+export ECO_UW2_INSERT := $(ECO_UW2_DIR)/insert.tcl
+
+$(INSERT_DIR)/.key-%: | $(PATCHED_STAMP)
+	rm -rf $(INSERT_DIR) && mkdir -p $(INSERT_DIR)
+	INSERT_TOP=uw2_insert INSERT_FILES="$(INSERT_FILES)" INSERT_UNITS="u_config u_input u_phase" \
+	  $(RUN_SYNTH_INSERT) > $(INSERT_DIR)/synth.log 2>&1 || { tail -30 $(INSERT_DIR)/synth.log; exit 1; }
+	cat $(INSERT_DIR)/cell_usage.rpt
+	touch $@
+
+$(ECO_UW2_DIR)/.key-%: | $(INSERT_STAMP) $(SYNTH_STAMP)
+	$(MAKE) --no-print-directory LEVEL=fde_slice metal_eco
+	rm -rf $(ECO_UW2_DIR) && mkdir -p $(ECO_UW2_DIR)
+	echo "$(RELEASE12_DEF_SHA256)  build/fde_slice/metal_eco/$(DESIGN).def" | sha256sum --check --quiet \
+	  || { echo "the base DEF is not release 1.2's"; exit 1; }
+	python3 flow/eco_insert.py $(INSERT_DIR)/uw2_insert.v $(ECO_UW2_INSERT) uw2_ $(SYNTH_DIR)/$(DESIGN).v \
+	  build/fde_slice/metal_eco/$(DESIGN).v
+	$(call run_pnr,flow/eco_uw2.tcl,$(ECO_UW2_DIR)/eco_uw2.log)
+	python3 flow/eco_scan.py build/fde_slice/cts/scan_order.txt $(ECO_UW2_DIR)/scan_inserts.txt $(ECO_UW2_DIR)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_UW2_DIR)/$(DESIGN).def -rd gds_file=$(ECO_UW2_DIR)/$(DESIGN).gds \
+	  > $(ECO_UW2_DIR)/gds.log 2>&1 || { tail -20 $(ECO_UW2_DIR)/gds.log; exit 1; }
+	touch $@
+
+# The fill that the stage removed, as the sign-off configuration's [frozen] except list.
+.PHONY: frozen-except
+frozen-except: eco_uw2
+	python3 flow/frozen_except.py --write $(ECO_UW2_DIR)/removed_fill.txt
+
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, and the slow session also writes
 # the abstract and the standalone constraints. The power reports are the own checks' on the final
@@ -264,8 +332,8 @@ $(VIEWS_DIR)/.key-%: | $(LAYOUT_STAMP)
 	$(call run_view,TT)
 	$(call run_view,FF)
 	cp $(LAYOUT_DIR)/$(DESIGN).gds $(LAYOUT_DIR)/$(DESIGN).v $(LAYOUT_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
-	cp $(CTS_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(VIEW_NAME)_scan_chains.rpt
-	cp $(CTS_DIR)/scan_order.txt $(VIEWS_DIR)/$(VIEW_NAME)_scan_order.txt
+	cp $(SCAN_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(VIEW_NAME)_scan_chains.rpt
+	cp $(SCAN_DIR)/scan_order.txt $(VIEWS_DIR)/$(VIEW_NAME)_scan_order.txt
 	$(MAKE) --no-print-directory OWN_STAGE=$(LAYOUT_STAGE) own-power > $(VIEWS_DIR)/power_ratios.txt \
 	  || ! grep -q 'not measured' $(VIEWS_DIR)/power_ratios.txt
 	cp $(OWN_POWER_RUNS:%=$(OWN_DIR)/power/$(LAYOUT_STAGE)/%.power) $(VIEWS_DIR)/
@@ -383,9 +451,10 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 # --record or --release to the command. make signoff signs off every level, one after the other;
 # make signoff-level signs off the level that LEVEL names.
 SIGNOFF_FLAGS ?=
-LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1 fde_slice_par
+LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1 fde_slice_par fde_slice_uw2
 OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks) \
-  $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par,$(LEVEL)),spares)
+  $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par fde_slice_uw2,$(LEVEL)),spares) \
+  $(if $(filter eco_uw2,$(LAYOUT_STAGE)),eco)
 
 .PHONY: signoff-level
 signoff:
@@ -414,23 +483,42 @@ checks: check-flow check-floorplan
 equiv: synth $(LAYOUT_STAGE)
 	$(RUN_EQUIV)
 
-# The early run sits beside the rest of the layout, so it takes a lower priority.
-early: place
-	nice -n 10 signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT).early
+# The synthesis netlist against the RTL, for a level that CI does not lay out.
+.PHONY: equiv-synth
+equiv-synth: synth
+	$(MAKE) --no-print-directory EQUIV_NETLIST=$(SYNTH_DIR)/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_synth equiv-run
+
+.PHONY: equiv-run
+equiv-run:
+	$(RUN_EQUIV)
+
+# The early run sits beside the rest of the layout, so it takes a lower priority. The ECO level
+# has no placement of its own, so its synthesis netlist is judged.
+EARLY_INPUT := $(if $(filter fde_slice_uw2,$(LEVEL)),$(SYNTH_DIR)/$(DESIGN).v,$(PLACE_DIR)/$(DESIGN).def)
+
+early: $(if $(filter fde_slice_uw2,$(LEVEL)),synth,place)
+	nice -n 10 signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT).early
 
 # The model holds itself to first principles, and the committed vectors must be what it writes.
+# The vectors are written again in a copy, so that benches running beside it read the committed ones.
+MODEL_CHECK_DIR := build/model_check
+
 model-check:
 	python3 model/test_model.py
-	python3 model/gen_cases.py > /dev/null
-	git diff --exit-code --stat -- tests/cases
+	rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)/tests/cases
+	cp -r model $(MODEL_CHECK_DIR)/
+	cd $(MODEL_CHECK_DIR) && python3 model/gen_cases.py > /dev/null
+	diff -r tests/cases $(MODEL_CHECK_DIR)/tests/cases
 
 # The 2:1 derivative's RTL, defines and bench are the strip's (its design description differs in the
 # flow's settings only), so CI runs that bench, its coverage and its mutants once, for fde_slice;
 # make signoff runs them for every level. They run below the layouts' priority, since the layouts
 # are CI's longest chains and the bench and mutants end well before them.
-CI_SIGNOFF_CHECKS := lock,design$(if $(filter fde_slice_2to1,$(LEVEL)),,$(comma)bench$(comma)coverage$(comma)mutants)
+# The ECO level's bench is the patched copy, which CI runs without coverage and mutants: the head
+# RTL's bench has both in CI, and make signoff runs them on the patched copy.
+CI_SIGNOFF_CHECKS := lock,design$(if $(filter fde_slice_2to1,$(LEVEL)),,$(comma)bench$(if $(filter fde_slice_uw2,$(LEVEL)),,$(comma)coverage$(comma)mutants))
 
-ci-signoff:
+ci-signoff: $(if $(filter fde_slice_uw2,$(LEVEL)),patched)
 	nice -n 10 signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/signoff
 
 # The reset check must fail on release 1.1's final netlist and pass on the patched one. The grade's
@@ -452,8 +540,8 @@ endif
 
 # Every level's bench, coverage and mutants run beside the layouts, which they do not read.
 # The layouts are the longest chains, so they take the first job slots.
-ci: tools model-check
-	$(MAKE) --no-print-directory -j8 $(LEVELS:%=ci-layout-%) $(LEVELS:%=ci-signoff-%)
+ci: tools
+	$(MAKE) --no-print-directory -j8 $(LEVELS:%=ci-layout-%) $(LEVELS:%=ci-signoff-%) model-check
 
 ci-signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* ci-signoff
@@ -467,7 +555,9 @@ ci-layout-%:
 parity-upset:
 	bash tests/parity_upset.sh $(BUILD)/parity_upset
 
-ci-layout: checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset)
+# The ECO level's layout is release 1.2's with its edit, which takes the strip's whole layout first,
+# so CI stops at its synthesis: the netlist's equivalence and the early run.
+ci-layout: $(if $(filter fde_slice_uw2,$(LEVEL)),equiv-synth early,checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset))
 
 clean:
 	rm -rf $(BUILD)

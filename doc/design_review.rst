@@ -26,8 +26,13 @@ them, before detailed routing, which added D6 to D10. The plan of the parity
 derivative was read for faults before it was filed, which added P1 to P3 and
 the smaller points P4 to P8, and its specification and RTL change were then
 read before layout by a reader with no part in them, who also simulated
-directed cases and mutants of the change, which added Q1 to Q4. The table keeps each failing case, its
-severity, the fix and the test or run that covers it.
+directed cases and mutants of the change, which added Q1 to Q4. The plan of
+the functional ECO with a second unique word was read for faults before it
+was filed, which added U1 to U5, and its specification, RTL patch, model and
+inserted logic were then read before the layout was signed off by a reader
+with no part in them, who also simulated the RTL and the ECO netlist, which
+added V1 to V6. The table keeps each failing case, its severity, the fix and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +689,114 @@ severity, the fix and the test or run that covers it.
        upset between reads is first found in pass 2.
      - The bench's recovery case; the upset test.
 
+   * - U1
+     - The plan kept the bench and the eleven locked cases, which send only
+       ``0xA5`` (and ``0xA4`` as a bad tag), and the strip's twelve runs
+       fill the bench's cap. A patch with one wrong bit of ``UW_B_I``, or
+       segment 7 picked by the wrong set, passed the bench, gate simulation,
+       coverage and mutants.
+     - high
+     - New cases from the model ride in the eleventh and twelfth runs:
+       ``0xA8`` then blocks, a last beat on the edge before a start both
+       ways, A to B to A in traffic, cut and discarded ``0xA8`` packets,
+       reset in mid-traffic with an ``0xA8`` packet on the first edge taken,
+       and UW B blocks into a UW A set. The generator checks that a wrong
+       word at either end, at symbol 0 or 1 alone, or any single wrong sign
+       of UW B changes the outputs.
+     - The ``uw2_`` runs on RTL, synthesis and the ECO netlist (sign-off
+       ``bench`` and ``gatesim``); mutants in the changed logic.
+   * - U2
+     - The input stage loads symbol 0's sign from ``start_next`` in the
+       cycle before the start beat, while a packet whose last beat stands
+       in the port register makes its set active only at the start. Where
+       the words differ on one axis, symbol 0 took UW A's sign, about 0.9
+       degrees of phase.
+     - medium
+     - Symbol 0's sign is picked in the cycle of the start beat from both
+       words' constants by the select of the set that the start takes. UW
+       A's lookup on ``start_next`` is left as it was.
+     - ``uw2_edges`` (A to B, B to B, B to A on the edge before a start);
+       the ports' timing in the views against release 1.2's.
+   * - U3
+     - Hanging each new register on the nearest clock net put the tag
+       register on a weight-stage gate that is shut on the header edge, and
+       a set's select on the other bank's gate. A register straight on a
+       gate's output stands one buffer early against its partners.
+     - medium
+     - Each new register takes the clock net that the resynthesized netlist
+       gives it, at that net's nearest leaf.
+     - Sign-off ``equiv``; the own clock check of the ECO, which compares
+       each new sink's gate with the resynthesized netlist's.
+   * - U4
+     - Copying the changed registers' fan-in cones from a new synthesis
+       leaves the old tag compare unused and swept, which removes start
+       cells, and duplicates the slicer's 200 gates of level slicing.
+       Every free site holds fill, so each new cell removes some.
+     - medium
+     - The edit is insertions on named nets, synthesized as three small
+       modules. The removed fill stands under the [frozen] ``except`` list
+       with its reason and count.
+     - Sign-off ``frozen`` and ``equiv``; the own cell count and fill list
+       checks.
+   * - U5
+     - The criterion for UW B aimed at the smallest largest cross-correlation
+       over all shifts, while the leak arrives near lag 0: the best of
+       200,000 random words still had \|R(0)\| = 10.2 of 64.
+     - low
+     - R(0) = 0 first, then the lags of 1 to 3 symbols, then all shifts,
+       with sidelobes no larger than UW A's.
+     - ``model/uw_search.py`` and the model's self-test.
+   * - V1
+     - The ECO joined the start accept to ``_411_``, which is the input
+       unit's reset, not the scheduler's accept. Every unique-word symbol
+       took symbol 0's sign, and ``workload`` with ``0xA5`` packets only
+       failed on the ECO netlist from its first output beat (edge 2192).
+     - high
+     - The join names ``_441_``, which follows the RTL's start accept on
+       every edge of ``config_change``. The longer path then missed setup
+       by 27.8 ps, which the stage's repair mended by sizing one new cell.
+     - Sign-off ``gatesim`` and ``equiv`` on the ECO netlist.
+   * - V2
+     - Nothing that CI runs checks the ECO netlist's function: CI stops at
+       the level's synthesis, and the first equivalence run of the ECO
+       netlist ended without an answer.
+     - medium
+     - Sign-off checks the ECO netlist by ``equiv``, ``rtl`` and
+       ``gatesim``. CI leaves it out because the strip's whole layout must
+       be built first, which the README lists.
+     - ``make signoff``; not covered in CI.
+   * - V3
+     - The plan called R(k) what a correlator gives on a shifted UW B. A
+       late leak meets UW A only over the overlap, and those partial sums
+       are not zero near lag 0: up to 4.47 for lags of 1 to 3 and 14.42
+       over all lags, against the cyclic 0 and 12.65.
+     - low
+     - The plan calls R(k) the cyclic cross-correlation and gives the
+       partial sums beside it, which the search now prints.
+     - ``model/uw_search.py``.
+   * - V4
+     - The plan did not say that ``phi_ref`` of a set that selects UW B is
+       measured with UW B. On the bench's channels the two references
+       differ by 11 to 30 units.
+     - low
+     - The plan says so.
+     - The bench's ``uw2_`` cases, which the model writes that way.
+   * - V5
+     - The plan's Test section promises chains balanced within one flop;
+       the ECO adds six flops to chain 5 and two to chain 12, so shift takes
+       868 cycles.
+     - low
+     - The ECO level's chain lengths are given with it, and its scan order
+       is part of its views.
+     - The own scan shift check on the ECO netlist, with the new lengths.
+   * - V6
+     - A block's trailing word is the next block's leading word on the link,
+       so the last block before a change of word carries one word at each
+       end, which the specification did not cover.
+     - low
+     - The plan states what that block gives and how a link avoids it.
+     - Not covered by a bench case.
+
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the
 shared CORDIC's windows, area and utilization, the macros' fit in the
@@ -710,3 +823,13 @@ number above 191, nothing left armed by a cut test packet), the detection of
 every one of the 384 words and halves at its edge, the table entry taken
 from the block's age, a packet completing while a detection returns, the
 new registers' reset and clock gating, and the RTL without the define.
+The reading of the functional ECO found sound the capture of ``0xA8`` and
+its select, written only on the last beat taken, packets cut on their 209th
+beat, discards for a wrong length or a held set, packets on consecutive
+edges, bit 31 of the constellation word and header bits 23:16 ignored at the
+port, symbols 0 and 1 with a packet ending just before the start both ways,
+an off-grid start that cuts an open block, the trailing word's signs across
+beat 255, the select's way to the phase estimator's banks (written about 5
+cycles after the last beat, first read near t0 + 878), segment 7's index,
+reset in mid-traffic, no X at an output in four-state runs, the scan chains'
+order, and the new registers' clocks.

@@ -10,7 +10,7 @@ OWN_STAGE_DIR := $(BUILD)/$(OWN_STAGE)
 SIMULATE ?= bash tools/simulate.sh
 export SIM_THREADS := $(OWN_THREADS)
 
-.PHONY: own-scan own-xsim own-reset own-masks own-dropin own-spares own-power own-figures own-checks
+.PHONY: own-scan own-xsim own-reset own-masks own-dropin own-spares own-eco own-power own-figures own-checks
 
 own-figures: THREADS := $(OWN_THREADS)
 
@@ -27,7 +27,7 @@ $(OWN_DIR)/models/asap7_cells.v: $(OWN_KIT_MODELS)
 # SCAN SHIFT
 own-scan: $(OWN_CELL_MODELS)
 	@SIMULATE="$(SIMULATE)" CELL_MODELS="$(OWN_CELL_MODELS)" bash signoff/own/scan_shift.sh \
-	  $(OWN_STAGE_DIR)/$(DESIGN).v $(if $(filter place,$(OWN_STAGE)),$(PLACE_DIR),$(CTS_DIR))/scan_chains.rpt $(OWN_DIR)/scan/$(OWN_STAGE)
+	  $(OWN_STAGE_DIR)/$(DESIGN).v $(if $(filter place,$(OWN_STAGE)),$(PLACE_DIR),$(SCAN_DIR))/scan_chains.rpt $(OWN_DIR)/scan/$(OWN_STAGE)
 
 # UNKNOWNS AFTER RESET
 OWN_XSIM_STIMULUS := tests/cases/reset/stim.hex
@@ -116,6 +116,40 @@ own-spares:
 	  fi
 	@python3 signoff/own/spares.py --def $(LAYOUT_DIR)/$(DESIGN).def --lef $(OWN_SPARES_LEFS) | tee $(OWN_SPARES_DIR)/spares.txt
 
+# FUNCTIONAL ECO
+# The ECO level against release 1.2's final layout and views: no existing cell moved, removed or
+# resized and at most 300 logic cells added, the clock tree unchanged with the new registers as its
+# only new sinks, each on a leaf of the gate that the resynthesized netlist gives it, the changed
+# wires by cause, the abstract byte for byte and the Liberty views within 1 ps. The checks must
+# first fail on faulty copies of release 1.2's layout.
+OWN_ECO_DIR := $(OWN_DIR)/eco
+OWN_ECO_BASE := build/fde_slice/metal_eco/$(DESIGN).def
+OWN_ECO_LEFS := $(SC_LEFS) $(MACRO_LEFS)
+
+own-eco: views
+	@rm -rf $(OWN_ECO_DIR) && mkdir -p $(OWN_ECO_DIR)
+	@status=0; \
+	timeout $(OWN_TIMEOUT) bash signoff/own/eco_checks_test.sh $(OWN_ECO_DIR)/selftest $(OWN_ECO_BASE) \
+	  $(SYNTH_DIR)/$(DESIGN).v views/$(DESIGN)_SS.lib $(OWN_ECO_LEFS) > $(OWN_ECO_DIR)/selftest.log 2>&1 || status=1; \
+	tail -1 $(OWN_ECO_DIR)/selftest.log | grep '^PASS\|^FAIL' \
+	  || { echo "FAIL eco_checks_selftest stopped, see $(OWN_ECO_DIR)/selftest.log"; status=1; }; \
+	timeout $(OWN_TIMEOUT) python3 signoff/own/eco_cells.py $(OWN_ECO_BASE) $(LAYOUT_DIR)/$(DESIGN).def \
+	  --lef $(OWN_ECO_LEFS) | tee $(OWN_ECO_DIR)/cells.txt || status=1; \
+	timeout $(OWN_TIMEOUT) python3 signoff/own/eco_clock.py $(OWN_ECO_BASE) $(LAYOUT_DIR)/$(DESIGN).def \
+	  $(SYNTH_DIR)/$(DESIGN).v | tee $(OWN_ECO_DIR)/clock.txt || status=1; \
+	timeout $(OWN_TIMEOUT) python3 signoff/own/eco_nets.py $(OWN_ECO_BASE) $(LAYOUT_DIR)/$(DESIGN).def \
+	  --lef $(OWN_ECO_LEFS) | tee $(OWN_ECO_DIR)/wires.txt || status=1; \
+	timeout $(OWN_TIMEOUT) python3 signoff/own/liberty_compare.py \
+	  $(foreach corner,SS TT FF,views/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib) \
+	  | tee $(OWN_ECO_DIR)/liberty.txt || status=1; \
+	python3 flow/frozen_except.py --check signoff/$(LEVEL).toml $(LAYOUT_DIR)/removed_fill.txt || status=1; \
+	if cmp -s views/$(DESIGN).lef $(VIEWS_DIR)/$(VIEW_NAME).lef; then \
+	  echo "PASS eco_abstract $(VIEWS_DIR)/$(VIEW_NAME).lef equals release 1.2's views/$(DESIGN).lef byte for byte"; \
+	else \
+	  echo "FAIL eco_abstract $(VIEWS_DIR)/$(VIEW_NAME).lef differs from release 1.2's views/$(DESIGN).lef"; status=1; \
+	fi; \
+	exit $$status
+
 # POWER RATIOS
 # Each run's activity is simulated on the stage's netlist over a window of its steady part.
 OWN_POWER_RUNS := workload half_load idle
@@ -152,11 +186,13 @@ own-power:
 
 # PLACEMENT AND CLOCK FIGURES
 OWN_FIGURES_DIR := $(OWN_DIR)/figures/$(OWN_STAGE)
+# The ECO level starts from release 1.2's floorplan.
+OWN_FLOORPLAN_DB := $(if $(filter fde_slice_uw2,$(LEVEL)),build/fde_slice/floorplan,$(FLOORPLAN_DIR))/$(DESIGN).odb
 
 own-figures:
 	@rm -rf $(OWN_FIGURES_DIR) && mkdir -p $(OWN_FIGURES_DIR)
 	@status=0; \
-	( OWN_DB=$(FLOORPLAN_DIR)/$(DESIGN).odb OWN_REPORT=$(OWN_FIGURES_DIR)/utilization.rpt \
+	( OWN_DB=$(OWN_FLOORPLAN_DB) OWN_REPORT=$(OWN_FIGURES_DIR)/utilization.rpt \
 	  timeout $(OWN_TIMEOUT) $(call run_pnr,signoff/own/utilization.tcl,$(OWN_FIGURES_DIR)/utilization.log) ) > /dev/null \
 	  || status=1; \
 	( OWN_DB=$(OWN_STAGE_DIR)/$(DESIGN).odb OWN_STAGE=$(OWN_STAGE) OWN_REPORT=$(OWN_FIGURES_DIR)/figures.rpt \

@@ -19,8 +19,8 @@ if {$::env(LEVEL) eq "fde_slice_2to1"} {
   set placed_cells_limit 54500
   set clock_slew_limit_ps 60.0
 }
-# The parity derivative is held to the strip's plan figures.
-if {$::env(LEVEL) eq "fde_slice_par"} {
+# The parity derivative and the ECO level are held to the strip's plan figures.
+if {$::env(LEVEL) in {fde_slice_par fde_slice_uw2}} {
   set insertion_limit_ps 400.0
   set hold_cells_limit 2500
   set placed_cells_limit 54500
