@@ -829,9 +829,9 @@ def uw2_discards():
     run.packet(gap_after(7), uw2_packet(UW2_THIRD, tag=model.PACKET_TAG))
     run.send_blocks(rng, range(8, 10), UW2_THIRD, model.UW)
 
-    # A block cut before its window leaves the beat count where the cut stopped it. After 13 beats
-    # the next start finds symbol 15 there, whose signs differ from symbol 1's on both axes, and
-    # block 13 must still take symbol 1 of UW B.
+    # A block cut before its window leaves the beat count where the cut stopped it, at 14 after 13
+    # beats, so the next start would look up symbol 15. Its signs differ from symbol 1's on both
+    # axes, and block 13 must still take symbol 1 of UW B.
     run.packet(slot(7) + HOLD_END + 1, uw2_packet(UW2_SECOND))
     run.send_block(rng, slot(12), UW2_SECOND, model.UW_B, length=13)
     run.send_blocks(rng, [13], UW2_SECOND, model.UW_B)
@@ -950,10 +950,11 @@ takes 0xA8 as a good tag in its packet rules (``eco/uw2-bench.patch``).
      - packets whose last beat is sampled on the edge before a block start
        (A to B, B to B, B to A), each set holding both words in turn
    * - ``uw2_discards``
-     - 7,039
+     - 9,087
      - 0xA8 packets cut by a start and by a gap, one with a wrong length and
        one for a held set, while UW A serves, then an 0xA5 packet cut while
-       UW B serves
+       UW B serves, and a UW B block cut by a gap after 13 beats ahead of a
+       whole one
    * - ``uw2_reset``
      - 6,892
      - a reset in mid-traffic with both sets valid, an 0xA8 packet on the
