@@ -312,10 +312,10 @@ $(ECO_UW2_DIR)/.key-%: | $(INSERT_STAMP) $(SYNTH_STAMP)
 	  > $(ECO_UW2_DIR)/gds.log 2>&1 || { tail -20 $(ECO_UW2_DIR)/gds.log; exit 1; }
 	touch $@
 
-# The fill that the stage removed, as the sign-off configuration's [frozen] except list.
-.PHONY: frozen-except
-frozen-except: eco_uw2
-	python3 flow/frozen_except.py --write $(ECO_UW2_DIR)/removed_fill.txt
+# The fill that the stage removed, as the committed list that the own ECO check compares.
+.PHONY: removed-fill
+removed-fill: eco_uw2
+	python3 flow/removed_fill.py --write $(ECO_UW2_DIR)/removed_fill.txt > eco/uw2_removed_fill.txt
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, and the slow session also writes
@@ -409,6 +409,19 @@ parity-paths: $(LAYOUT_STAMP)
 	$(call run_paths,SS)
 	$(call run_paths,FF)
 	cat $(PATHS_DIR)/SS.rpt $(PATHS_DIR)/FF.rpt
+
+# The worst setup at SS and hold at FF through each unit's new logic of the ECO level, in both
+# modes, each corner in a session of its own.
+ECO_PATHS_DIR := $(BUILD)/eco_paths
+run_eco_paths = PATHS_CORNER=$(1) PATHS_LIBS="$(call view_libs,$(1))" PATHS_REPORT=$(ECO_PATHS_DIR)/$(1).rpt \
+  $(call run_pnr,flow/eco_paths.tcl,$(ECO_PATHS_DIR)/$(1).log)
+
+.PHONY: eco-paths
+eco-paths: $(LAYOUT_STAMP)
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	$(call run_eco_paths,SS)
+	$(call run_eco_paths,FF)
+	cat $(ECO_PATHS_DIR)/SS.rpt $(ECO_PATHS_DIR)/FF.rpt
 
 # PICTURE
 # The final placement, coloured by unit.

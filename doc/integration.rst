@@ -363,6 +363,64 @@ group  x, um    y, um   gate  group  x, um    y, um   gate
 23     161.838  35.100  no    47     319.086  56.700  no
 =====  =======  ======  ====  =====  =======  ======  ====
 
+Second unique word
+------------------
+
+``fde_slice_uw2`` is release 1.2 with a second unique word, made as a
+functional ECO on release 1.2's final layout (``doc/uw2_eco.rst``). It takes
+the strip's slot as it is: its abstract is release 1.2's byte for byte, so
+the top's floorplan, pins, supply and routing need no change. Its views
+carry the cell name ``fde_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``views/fde_slice_uw2.lef``, equal to ``views/fde_slice.lef``
+   * - timing models
+     - ``views/fde_slice_uw2_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - layout, netlist, parasitics, constraints of both modes, power
+       reports, scan order
+     - ``build/fde_slice_uw2/views/`` after ``make LEVEL=fde_slice_uw2
+       views``
+
+Configuration. A configuration packet with the header tag ``0xA8`` writes a
+set that uses UW B, and one with ``0xA5`` a set that uses UW A. The link
+moves its second polarization to UW B, so the top sends ``0xA8`` packets to
+the two slices of that polarization and ``0xA5`` packets to the other two,
+and the constellation word's ``phi_ref`` of a UW B set is the reference
+measured with UW B. Bit 31 of that word is still ignored at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``UW_I``
+     - ``UW_Q``
+   * - UW A, tag ``0xA5``
+     - ``0x52E6B438``
+     - ``0xF2A74DE4``
+   * - UW B, tag ``0xA8``
+     - ``0x643DEE31``
+     - ``0x5D977106``
+
+Bit t set means -1 for symbol t, on each axis.
+
+Older releases. Release 1.2 and the other levels treat ``0xA8`` as a bad
+tag: the packet is rejected with ``m_status_reject`` and writes nothing, so
+the active set stays as it was. A top that mixes releases must send ``0xA8``
+only to ``fde_slice_uw2`` slices. With ``0xA5`` packets alone the ECO level
+is cycle for cycle release 1.2 on all 37 outputs.
+
+Footprint of the edit. 79 cells are added (71 gates and 8 registers) on
+sites that 108 filler and decap cells held, and no cell of release 1.2 moves,
+goes or changes size. Eight registers hang on existing clock leaves, no
+clock-tree cell is added, and chains 5 and 12 grow to 868 and 864 flops, so
+shift takes 868 cycles and the ECO level's test patterns are its own. The
+504 spare cells are all free.
+
 Outline
 -------
 

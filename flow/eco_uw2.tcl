@@ -195,7 +195,7 @@ set new_cells {}
 set flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set new_registers {}
 foreach {name gate} $insert_registers {
-  set inst [odb::dbInst_create $block $flop $name]
+  set inst [odb::dbInst_create $block $flop [string map {[ \\[ ] \\]} $name]]
   set qn [odb::dbNet_create $block "uw2_[regsub -all {[^A-Za-z0-9]+} [lindex [split $name \$] 0] _]_n"]
   [$inst findITerm QN] connect $qn
   dict set new_registers [lindex [split $name \$] 0] [list $inst $gate]
@@ -418,7 +418,7 @@ proc legalize_cells {cells} {
       odb::dbInst_destroy $inst
       incr covered_count
       if {![string match uw2_fill_* $name]} {
-        lappend ::removed [list $name $master]
+        lappend ::removed $item
       }
     }
   }
@@ -705,9 +705,41 @@ for {set round 1} {$round <= 5} {incr round} {
   route_edits
 }
 
+# A new cell that a later round resized or moved may leave the place of fill that an earlier round
+# took out. Such fill comes back under its old name.
+proc overlaps_cell {inst} {
+  set box [$inst getBBox]
+  foreach other $::new_cells {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set kept {}
+set restored 0
+foreach item $removed {
+  lassign $item name master x y orient status
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  if {[overlaps_cell $inst]} {
+    odb::dbInst_destroy $inst
+    lappend kept $item
+  } else {
+    incr restored
+  }
+}
+set removed $kept
+puts "eco_uw2: $restored fill cells put back where no new cell stands any more"
+
 set file [open $out/removed_fill.txt w]
 foreach item [lsort -index 0 $removed] {
-  puts $file [join $item " "]
+  puts $file "[lindex $item 0] [lindex $item 1]"
 }
 close $file
 

@@ -1,44 +1,40 @@
 import argparse
 import sys
-import tomllib
 
-# The [frozen] except list of the ECO level is the ECO stage's removed fill, written by --write and
-# held to the configuration by --check.
+# The filler and decap cells that the ECO stage removed, committed as a list that the stage's own
+# list must equal: --write turns the stage's list into the committed one, --check compares them.
 parser = argparse.ArgumentParser()
-parser.add_argument("--write", metavar="REMOVED_FILL")
-parser.add_argument("--check", nargs=2, metavar=("CONFIGURATION", "REMOVED_FILL"))
+parser.add_argument("--write", metavar="STAGE_LIST")
+parser.add_argument("--check", nargs=2, metavar=("COMMITTED_LIST", "STAGE_LIST"))
 arguments = parser.parse_args()
 
 
-def removed(path):
+def names(path):
     try:
-        names = [line.split()[0] for line in open(path) if line.strip()]
+        return [line.split() for line in open(path) if line.strip() and not line.startswith("#")]
     except OSError as error:
-        sys.exit(f"FAIL eco_fill_listed not measured: cannot read {path}: {error.strerror}")
-    return names
+        print(f"FAIL eco_fill_listed not measured: cannot read {path}: {error.strerror}")
+        sys.exit(1)
 
 
 if arguments.write:
-    names = removed(arguments.write)
-    print("except = [")
-    for start in range(0, len(names), 5):
-        print("  " + ", ".join(f'"{name}"' for name in names[start:start + 5]) + ",")
-    print("]")
-    print(f'reason = "the {len(names)} filler and decap cells under new cells, removed by the ECO stage '
-          '(its removed_fill.txt)"')
+    cells = names(arguments.write)
+    print(f"# The {len(cells)} filler and decap cells that the ECO stage removed, each under a new cell.")
+    print("# Written by make LEVEL=fde_slice_uw2 removed-fill from the stage's removed_fill.txt.")
+    for cell in cells:
+        print(" ".join(cell))
 elif arguments.check:
-    configuration, path = arguments.check
-    try:
-        listed = tomllib.load(open(configuration, "rb"))["frozen"]["except"]
-    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
-        sys.exit(f"FAIL eco_fill_listed not measured: no [frozen] except list in {configuration} ({error})")
-    names = removed(path)
-    if sorted(listed) != sorted(names):
-        extra = sorted(set(listed) - set(names))
-        missing = sorted(set(names) - set(listed))
-        print(f"FAIL eco_fill_listed {configuration} lists {len(listed)} cells, the stage removed {len(names)}: "
-              f"{len(missing)} not listed ({' '.join(missing[:5])}), {len(extra)} listed but kept ({' '.join(extra[:5])})")
+    committed, stage = (sorted(map(tuple, names(path))) for path in arguments.check)
+    if not stage:
+        print(f"FAIL eco_fill_listed not measured: {arguments.check[1]} lists no cell")
         sys.exit(1)
-    print(f"PASS eco_fill_listed the {len(names)} removed filler and decap cells are exactly the [frozen] except list")
+    if committed != stage:
+        missing = sorted(set(stage) - set(committed))
+        extra = sorted(set(committed) - set(stage))
+        print(f"FAIL eco_fill_listed {arguments.check[0]} lists {len(committed)} cells, the stage removed "
+              f"{len(stage)}: {len(missing)} not listed ({' '.join(cell[0] for cell in missing[:5])}), "
+              f"{len(extra)} listed but kept ({' '.join(cell[0] for cell in extra[:5])})")
+        sys.exit(1)
+    print(f"PASS eco_fill_listed the {len(stage)} removed filler and decap cells are exactly {arguments.check[0]}")
 else:
     parser.error("give --write or --check")

@@ -142,7 +142,7 @@ own-eco: views
 	timeout $(OWN_TIMEOUT) python3 signoff/own/liberty_compare.py \
 	  $(foreach corner,SS TT FF,views/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib) \
 	  | tee $(OWN_ECO_DIR)/liberty.txt || status=1; \
-	python3 flow/frozen_except.py --check signoff/$(LEVEL).toml $(LAYOUT_DIR)/removed_fill.txt || status=1; \
+	python3 flow/removed_fill.py --check eco/uw2_removed_fill.txt $(LAYOUT_DIR)/removed_fill.txt || status=1; \
 	if cmp -s views/$(DESIGN).lef $(VIEWS_DIR)/$(VIEW_NAME).lef; then \
 	  echo "PASS eco_abstract $(VIEWS_DIR)/$(VIEW_NAME).lef equals release 1.2's views/$(DESIGN).lef byte for byte"; \
 	else \
