@@ -442,12 +442,25 @@ ECO_CELLS_forward := spare_18_INVx2 spare_18_OR2x2 u_fwd_fft.u_control_gate.u_ic
 ECO_BOX_inverse := 212 27 228 40
 ECO_CELLS_inverse := spare_26_INVx2 spare_26_OR2x2 u_inv_fft.u_control_gate.u_icg
 
+# The second unique word's edit in the decoder and input stage (west) and the phase estimator
+# (east): the new cells in orange, new nets' M2 in blue, M3 in red and vias in black.
+ifeq ($(LEVEL),fde_slice_uw2)
+ECO_PICTURES := west east
+ECO_BOX_west := 56 55 97 71
+ECO_BOX_east := 256 41 307 67
+ECO_CELLS_west = $$(tr '\n' ' ' < $(LAYOUT_DIR)/new_cells.txt)
+ECO_CELLS_east = $(ECO_CELLS_west)
+ECO_NETS_FILE := $(LAYOUT_DIR)/new_nets.txt
+else
+ECO_NETS_FILE := $(LAYOUT_DIR)/touched_nets.txt
+endif
+
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURES:%=$(LAYOUT_DIR)/eco_%.png)
 
-$(LAYOUT_DIR)/eco_%.png: $(METAL_ECO_STAMP) flow/eco_picture.py
+$(LAYOUT_DIR)/eco_%.png: $(LAYOUT_STAMP) flow/eco_picture.py
 	klayout -zz -r flow/eco_picture.py -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd def_file=$(LAYOUT_DIR)/$(DESIGN).def \
-	  -rd nets="$$(tr '\n' ' ' < $(LAYOUT_DIR)/touched_nets.txt)" -rd box="$(ECO_BOX_$*)" -rd cells="$(ECO_CELLS_$*)" \
+	  -rd nets="$$(tr '\n' ' ' < $(ECO_NETS_FILE))" -rd box="$(ECO_BOX_$*)" -rd cells="$(ECO_CELLS_$*)" \
 	  -rd png=$@ -rd width_px=1200 > $(LAYOUT_DIR)/eco_picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco_picture_$*.log; exit 1; }
 
 # SIGN-OFF
@@ -466,7 +479,7 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 SIGNOFF_FLAGS ?=
 LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1 fde_slice_par fde_slice_uw2
 OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks) \
-  $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par fde_slice_uw2,$(LEVEL)),spares) \
+  $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par,$(LEVEL)),spares) \
   $(if $(filter eco_uw2,$(LAYOUT_STAGE)),eco)
 
 .PHONY: signoff-level

@@ -8,9 +8,12 @@ foreach lib [concat $::env(PATHS_LIBS) $::env(MACRO_LIB_FILES)] {
 }
 read_db $::env(LAYOUT_DIR)/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene shift_corner -mode shift -liberty [concat $::env(PATHS_LIBS) $::env(MACRO_LIB_FILES)]
+foreach mode {func shift} {
+  define_scene ${mode}_corner -mode $mode -liberty [concat $::env(PATHS_LIBS) $::env(MACRO_LIB_FILES)]
+}
 foreach mode {shift func} {
   set_mode $mode
   set_propagated_clock [all_clocks]
@@ -28,6 +31,7 @@ set report [open $::env(PATHS_REPORT) w]
 puts $report [format "%-6s %-9s %9s  %s" mode unit "slack ps" "path, $::env(PATHS_CORNER) [expr {$check eq "max" ? "setup" : "hold"}]"]
 foreach mode {func shift} {
   set_mode $mode
+  set scene ${mode}_corner
   foreach unit {u_config u_input u_phase} {
     set outputs [get_pins -quiet -filter "direction == output" uw2_${unit}_*/*]
     set inputs {}
@@ -36,8 +40,8 @@ foreach mode {func shift} {
         lappend inputs {*}[get_pins -quiet $name/D] {*}[get_pins -quiet $name/SI]
       }
     }
-    set paths [concat [find_timing_paths -path_delay $check -through $outputs -group_path_count 1] \
-                      [find_timing_paths -path_delay $check -to $inputs -group_path_count 1]]
+    set paths [concat [find_timing_paths -path_delay $check -through $outputs -scenes $scene -group_path_count 1] \
+                      [find_timing_paths -path_delay $check -to $inputs -scenes $scene -group_path_count 1]]
     if {![llength $paths]} {
       error "eco paths: no path through the new logic of $unit"
     }

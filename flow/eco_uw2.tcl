@@ -563,8 +563,9 @@ close $file
 # ROUTING
 # Only nets whose pins changed lose their wires. The router may move wires beside them.
 # New nets keep to M2 and M3 below the long port and trunk wires, which they would otherwise run
-# beside: the views' port timing must stay within 1 ps of release 1.2's. Nets of release 1.2 that
-# lost their wires take any layer, as they did before.
+# beside: the views' port timing must stay within 1 ps of release 1.2's. The two term selects, which
+# reach 14 loads each across the input stage, go on M4 and M5, so that they cross start_next's net
+# rather than run beside it. Nets of release 1.2 that lost their wires take any layer, as before.
 proc route_edits {} {
   global_connect
   global_route -start_incremental
@@ -576,6 +577,15 @@ proc route_edits {} {
     }
   }
   set_net_routing -layers M2-M3 $held
+  set across {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match uw2_sign_*_n_new [$net getName]] && [$net getWire] eq "NULL"} {
+      lappend across [get_nets [$net getName]]
+    }
+  }
+  if {[llength $across]} {
+    set_net_routing -layers M4-M5 $across
+  }
   global_route -end_incremental -congestion_report_file $::out/congestion.rpt
   detailed_route -output_drc $::out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
@@ -758,3 +768,11 @@ report_stage_timing $out patched
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$::env(DESIGN_NAME).spef
 save_stage $out $::env(DESIGN_NAME)
+
+# The new cells and nets by name, for the pictures of the edit.
+set file [open $out/new_cells.txt w]
+puts $file [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
+close $file
+set file [open $out/new_nets.txt w]
+puts $file [join [lsort [lmap net [$block getNets] {expr {[string match uw2_* [$net getName]] ? [$net getName] : [continue]}}]] \n]
+close $file
