@@ -54,7 +54,7 @@ reset_cycles: 4
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_BUDGET_S:-900}
 report_json: report.json
 log_file: eqcheck.log
 JOB
