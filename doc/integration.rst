@@ -415,7 +415,7 @@ only to ``fde_slice_uw2`` slices. With ``0xA5`` packets alone the ECO level
 is cycle for cycle release 1.2 on all 37 outputs.
 
 Footprint of the edit. 79 cells are added (71 gates and 8 registers) on
-sites that 108 filler and decap cells held, and no cell of release 1.2 moves,
+sites that 107 filler and decap cells held, and no cell of release 1.2 moves,
 goes or changes size. Eight registers hang on existing clock leaves, no
 clock-tree cell is added, and chains 5 and 12 grow to 868 and 864 flops, so
 shift takes 868 cycles and the ECO level's test patterns are its own. The

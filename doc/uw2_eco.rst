@@ -6,8 +6,8 @@ chosen per configuration set by the header tag ``0xA8``. The function is in
 the plan (Second unique word) and the ports' view of it in the interface
 description (Derivative with a second unique word). The strip's database is
 signed off and integrated, so the change is made on release 1.2's final
-database after its metal-only stage: 79 cells are added on sites that filler
-and decap held, no cell of release 1.2 moves, goes or changes size, and the
+database after its metal-only stage: 79 cells are added on sites that 107
+filler and decap cells held, no cell of release 1.2 moves, goes or changes size, and the
 die, the pins and the clock tree stay as they are.
 
 RTL change
@@ -106,8 +106,11 @@ have release 1.2's sha256.
 - Each new cell goes to the middle of the cells that it joins. Filler and
   decap near the targets are taken out, the new cells are legalized with
   every other cell locked, and the fill that no new cell covers comes back
-  under its old name. The 108 removed cells stand under the [frozen] table's
-  ``except`` (``make LEVEL=fde_slice_uw2 frozen-except`` writes the list).
+  under its old name, also where a later round moved a new cell away. The
+  107 removed cells are listed in ``eco/uw2_removed_fill.txt`` (``make
+  LEVEL=fde_slice_uw2 removed-fill`` writes the list). The [frozen] table's
+  placement item does not count filler and decap, and a list of them under
+  its ``except`` fails as matching no change.
 - Each new register hangs on the nearest leaf of the clock that the
   resynthesized netlist gives it, never on a gate's output (review row U3).
   Leaves that clock a register next to a data port are passed over, so that
@@ -115,8 +118,10 @@ have release 1.2's sha256.
 - Each new register is a scan flop stitched in after the nearest chain flop
   on its own leaf, so that the shift path sees no skew. Chains 5 and 12 grow
   by 6 and 2 flops, to 868 and 864.
-- New nets are routed on M2 and M3, below the long port and trunk wires.
-  Nets of release 1.2 whose pins changed are routed again on any layer.
+- New nets are routed on M2 and M3, below the long port and trunk wires, and
+  the two term selects, which reach 14 loads each across the input stage, on
+  M4 and M5, where they cross ``start_next``'s net instead of running beside
+  it. Nets of release 1.2 whose pins changed are routed again on any layer.
 - Setup is repaired with every cell of release 1.2 dont_touch, and hold on
   paths through the new logic only, with the flow's ECO hold margin of
   5.5 ps. No spare is used: they stay free for metal-only work.
@@ -140,6 +145,6 @@ release 1.2's layout:
   it;
 - wires: every net whose wires changed, as new, with other pins, or routed
   again beside them;
-- the [frozen] ``except`` list equal to the fill that the stage removed;
+- the committed list of removed fill equal to the stage's;
 - the abstract equal to release 1.2's byte for byte, and the ports' timing
   in the Liberty views within 1 ps of release 1.2's.

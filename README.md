@@ -11,7 +11,7 @@ order with their decisions, one block every 512 cycles. The block is hardened
 flat on ASAP7 with nine memory macros in a 5:1 strip, and in a 2:1 outline for
 the compact modem top.
 
-Four levels build from the same RTL:
+Five levels build from the same RTL:
 
 | level | clock at SS | layout | configuration |
 |---|---|---|---|
@@ -19,6 +19,7 @@ Four levels build from the same RTL:
 | `fde_slice_1g25` (release 1.3) | 800 ps, 1.25 GHz | laid out afresh in release 1.2's die and core, a drop-in for release 1.2 at the top (`doc/grade_1g25.rst`) | `signoff/fde_slice_1g25.toml` |
 | `fde_slice_2to1` (release 1.4) | 909 ps, 1.1 GHz | laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid and clock tree (`doc/derivative_2to1.rst`) | `signoff/fde_slice_2to1.toml` |
 | `fde_slice_par` (release 1.5) | 909 ps, 1.1 GHz | parity on the weight tables, laid out afresh in the strip's die and core with one more output pin, `m_status_parity` (`doc/plan.rst`, Parity on the weight tables) | `signoff/fde_slice_par.toml` |
+| `fde_slice_uw2` (release 1.6, in work) | 909 ps, 1.1 GHz | release 1.2 with a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final layout (`doc/uw2_eco.rst`) | `signoff/fde_slice_uw2.toml` |
 
 The grade is the same RTL synthesized at 800 ps, with the define `FDE_1G25`
 in its design description (`design_1g25.json`). No RTL line differs between
@@ -32,7 +33,10 @@ memories with a parity bit over each half word, every word read is checked,
 a block that read a bad word leaves with `m_status_parity` high on its first
 beat, and later starts are discarded until the next packet. Without the
 define the RTL elaborates as before, and the three other levels rebuild to
-their release 1.4 DEFs.
+their release 1.4 DEFs. The ECO level's RTL is the head RTL with the patch
+`eco/uw2.patch`, which make applies to a copy (`design_uw2.json` names the
+copy), and its bench is the locked bench with `eco/uw2-bench.patch`; the head
+RTL and bench are unchanged, so the four other levels build as before.
 
 ![Final layout of fde_slice, cells coloured by unit](doc/placement.png)
 
@@ -70,6 +74,17 @@ The two edits of release 1.2, drawn by `flow/eco_picture.py`
 gate over 34 um; east, spares 26 and the inverse transform's gate over 16 um.
 The used spares and the gate are orange, the rerouted nets' M2 blue, M3 red
 and their vias black.
+
+![The second unique word's edit in the decoder and input stage](doc/uw2_eco_west.png)
+
+![The second unique word's edit in the phase estimator](doc/uw2_eco_east.png)
+
+The edit of the ECO level `fde_slice_uw2`, drawn the same way
+(`make LEVEL=fde_slice_uw2 eco-picture`) from its final DEF: above, the
+decoder and the input stage over 41 um (x 56 to 97 um, north rows); below,
+the phase estimator's banks and the slicer over 51 um (x 256 to 307 um). Its
+79 new cells are orange, the new nets' M2 blue and M3 red; the two term
+selects run on M4 and M5, which the pictures leave out.
 
 ## Targets and results
 
@@ -258,10 +273,61 @@ more of weight memory outline (`make LEVEL=fde_slice_par parity-cost`).
 | wire length | 289,256 um | 289,616 um |
 
 `make signoff` signs off every level, one after the other. From an empty
-build folder all four give **SIGNOFF PASS** and every own check passes, and
-each level's release run passes, so all four levels are **signed off**
-(release 1.5, `runs/release-1.5.rst`). Nothing stands in `tb/pending` or
-`signoff/pending`.
+build folder the four levels of release 1.5 give **SIGNOFF PASS** and every
+own check passes, and each level's release run passes, so those four levels
+are **signed off** (release 1.5, `runs/release-1.5.rst`). The ECO level
+`fde_slice_uw2` is **not signed off yet**: its development build passes every
+sign-off check but the record, and one own check misses (below). Nothing
+stands in `tb/pending`; `signoff/pending` lists the own check that misses.
+
+### fde_slice_uw2, release 1.6 in work
+
+The figures are from the development build of commit b11fe3a: the ECO stage
+on release 1.2's final database, its views and own checks, and a whole
+sign-off run (`runs/release-1.6.rst`). The release run of all five levels
+from a clean checkout has not been made.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +15.0 ps (SS), hold +6.9 ps (FF), both modes, as release 1.2 | sign-off slack |
+| paths through the new logic | met | setup +16.0 ps at SS, hold +15.7 ps at FF (flow's extraction) | `make LEVEL=fde_slice_uw2 eco-paths` |
+| sustained rate, latency | one block per 512 cycles, 1,700 cycles | 512, 1,649 | bench, all twelve runs on RTL, synthesis and the ECO netlist |
+| [frozen] against release 1.2's final DEF | ports, placement, pins, pin order, outline | all kept | sign-off frozen |
+| logic cells added | 300 | 79 (71 gates, 8 scan flops), no repair cell | own ECO cell check |
+| cells of release 1.2 | none moved, removed or resized | none | own ECO cell check |
+| clock tree | cells and places unchanged, new registers the only new sinks, each on a leaf of its gate | 2,053 clock cells unchanged; 8 new sinks, each on a leaf of the gate that the resynthesized netlist gives it | own ECO clock check |
+| abstract | release 1.2's byte for byte | the same | own ECO check |
+| port timing in the Liberty views | within 1 ps of release 1.2's | 0.28 ps at TT, 0.17 ps at FF, **1.48 ps at SS** (`s_axis_tvalid`, `s_axis_tuser[0]` setup) | own Liberty comparison |
+| equivalence | ECO netlist equal to the patched RTL | proved by sign-off (equiv against the resynthesized RTL, rtl against the RTL); the equivalence tool gave no answer in 900 s | sign-off equiv and rtl, `make equiv` |
+| mean clock insertion at SS | 400 ps | 371.1 ps (249.7 ps at FF) | own figures |
+| local clock skew, both senses | 30 ps | 23.7 ps | own figures |
+| clock slew at the registers, TT | 60 ps | 49.9 ps | own figures |
+| port registers from the mean clock arrival | 30 ps | 5.2 ps | own figures |
+| hold-repair cells | 2,500 | 1,994 | own figures |
+| placed cells | 54,500 | 53,248, of them 504 spare cells, all free | own figures, own ECO cell check |
+| SLVT share | 35% of cells | 7.6% | own figures |
+| idle and half-load power | 15% and 62% of full load | 10.5% and 57.1% (full load 29.43 mW) | own power check |
+| static IR drop per rail | 3% | 1.96% VDD, 2.22% VSS (estimate), as release 1.2 | sign-off ir |
+| routing layers | M1 to M7 | M2 to M7, no violation | sign-off routing |
+| scan | 16 chains | 16 chains of 862 to 868 flops, all shift | own scan check |
+| reset | one edge from any power-up state | all 568 registers that the reset clears are clocked on its first edge | own reset clocking check |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 97% and 75% of mutants | sign-off coverage and mutants, `runs/uw2-mutants.rst` |
+
+The whole sign-off run passed every check but `record`, which has no row for
+the new level before its first run with `--record`.
+
+### The ECO level against release 1.2
+
+| figure | fde_slice (1.2) | fde_slice_uw2 |
+|---|---|---|
+| setup at SS, hold at FF | +15.0, +6.9 ps | +15.0, +6.9 ps |
+| mean clock insertion at SS and FF | 371.1, 249.7 ps | 371.1, 249.7 ps |
+| local skew, worst | 23.7 ps | 23.7 ps |
+| placed cells, hold-repair cells | 53,169, 1,994 | 53,248, 1,994 |
+| full-load power, idle and half-load ratios | 29.41 mW, 10.5%, 57.1% | 29.43 mW, 10.5%, 57.1% |
+| IR drop, VDD and VSS | 1.96%, 2.22% | 1.96%, 2.22% |
+| wire length | 289,256 um | 289,850 um |
 
 ### Release 1.2 against release 1.1
 
@@ -442,9 +508,12 @@ Every level:
   twelfth run (the one from a random start), each from its own reset, rather
   than as runs of their own.
 - In a mutant draw other than sign-off's, inverting the output stage's
-  parity flag register survived: the register toggles while it holds and
-  its output is inverted too, so the first beat still sees the right value.
-  This is an argument from the RTL, not a proof.
+  parity flag register survived. The equivalence tool gave no answer on the
+  whole block, for it and for a control mutant that the bench catches, and
+  found the output stage alone to differ, with a trace of two readout
+  commands one or three edges apart; the slice's scheduler issues them at
+  least 512 edges apart, so no bench case at the slice's ports can show it
+  (`runs/parity-open-items.rst`). It is argued, not proven, harmless.
 - The RTL's assertions, the parity ones among them, are not compiled into
   sign-off's bench; the directed runs and the upset test exercised them.
 - The scheduler finds the flagged block's table entry from its age, with a
@@ -454,10 +523,49 @@ Every level:
 - Five inputs on the clock network see more than 60 ps of slew at TT: the
   output memories' clock pins (70.9 and 63.2 ps, each behind its own buffer)
   and three clock gates on one leaf net of the output stage (62.6 to
-  64.3 ps). The registers see at most 39.3 ps.
+  64.3 ps). The registers see at most 39.3 ps. All five lie inside their
+  cells' characterized tables at SS, TT and FF (the memory's clock pin to
+  227 ps, the gate's to 320 ps), 146.6 ps or more from those limits; the
+  flow gives the tree no slew limit of its own, and sign-off's 60 ps holds
+  at the registers only (`runs/parity-open-items.rst`).
 - The parity cost counts the logic whose every load is parity logic; gates
   shared with the strip's logic, such as the header decode, are not in it.
 - Its test patterns are its own.
+
+`fde_slice_uw2`, release 1.6 in work:
+
+- Not signed off as a release: the release run of all five levels from a
+  clean checkout, with the record and each level's release run, has not been
+  made. The development build's sign-off run passed every check but
+  `record`.
+- The views' port timing misses the ECO's 1 ps bar at SS by 0.48 ps
+  (1.48 ps on the `s_axis_tvalid` and `s_axis_tuser[0]` setup arcs, at the
+  table's slowest input transition; 0.2 ps at the nominal point); TT and FF
+  are within 0.28 ps. New wires beside `start_next`'s net and the input
+  buffers' nets couple to them. Six routings of the new nets were measured
+  (`runs/release-1.6.rst`).
+- The equivalence tool gave no answer on the ECO netlist within its 900 s
+  budget, twice, while it proves the patched synthesis in CI; sign-off's
+  `equiv` and `rtl` prove the ECO netlist. A run with a budget of 3,000 s was
+  started.
+- CI does not build the ECO level's layout: it needs the strip's whole
+  layout first, which would take CI over its time. CI runs the level's lock,
+  design and bench checks on the patched copy, its synthesis with
+  equivalence and the early run on that netlist; the ECO netlist's function
+  is checked by `make signoff` only (equiv, rtl, gatesim).
+- The four named nets of release 1.2 that the edit joins were found by
+  simulating the netlist against their functions; their names hold only for
+  release 1.2's netlist, which the stage checks by the DEF's sha256.
+- The [frozen] table cannot list the removed filler and decap under
+  `except`, because its placement item does not count them; the list stands
+  in `eco/uw2_removed_fill.txt`, held by the own ECO check.
+- Nine of 51 mutants in the changed logic are equivalent, two proved and
+  seven argued (`runs/uw2-mutants.rst`). The wiring in the phase estimator
+  and the top and the bench patch were not mutated.
+- A change of word in a stream degrades the last block of the old set
+  (plan, Second unique word); no bench case covers it.
+- Chains 5 and 12 hold 868 and 864 flops, so shift takes 868 cycles, and the
+  level's test patterns are its own.
 
 ## Layout
 
@@ -480,17 +588,19 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors, bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off |
+| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors (written again in a copy), bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off; for the ECO level `fde_slice_uw2` its lock, design and bench checks on the patched copy, its synthesis, that netlist's equivalence and the early run on it |
 | `make signoff` | every level's whole sign-off run and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make LEVEL=... signoff-level` | the same for one level |
 | `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
 | `make metal_eco` | the metal-only change on that layout: patched database, DEF, GDS, netlist and SPEF |
 | `make LEVEL=fde_slice_1g25 final` | the grade's layout from synthesis to the final database, DEF and GDS; likewise `LEVEL=fde_slice_2to1` |
+| `make LEVEL=fde_slice_uw2 eco_uw2` | the ECO level: the patched RTL's synthesis, the inserted logic's synthesis, and the ECO stage on release 1.2's final database (which the strip's level rebuilds first) |
+| `make LEVEL=fde_slice_uw2 eco-paths`, `removed-fill` | the worst setup at SS and hold at FF through the new logic of each unit; the fill that the stage removed, written to `eco/uw2_removed_fill.txt` |
 | `make LEVEL=fde_slice_2to1 plan-compare` | one of the derivative's floorplans (`FLOORPLAN_PLAN=A` or `B`, each in a build folder of its own, `BUILD=...`) through the tree and a global route, with the comparison figures and congestion map |
 | `make views` | a level's hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of both modes, power reports |
 | `make views-check` | the views read as the top reads them, against the block's own timing |
-| `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 |
-| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`), the drop-in check (the grade) or the spares check (the derivative) |
+| `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 (of the ECO level's edit with `LEVEL=fde_slice_uw2`) |
+| `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`), the drop-in check (the grade), the spares check (the derivatives and the ECO level) or the ECO's cell, clock, wire, fill, abstract and port timing checks (the ECO level) |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `LEVEL` is `fde_slice` by default. Each level builds under `build/LEVEL/`.
@@ -508,8 +618,11 @@ only when the content of its inputs changes.
   drop-in checks
 - `doc/derivative_2to1.rst`: the 2:1 derivative, its outline, floorplans,
   stage places, clock plan and spares
+- `doc/uw2_eco.rst`: the functional ECO of the second unique word, its RTL
+  change, netlist edit, layout stage and checks
 - `release/README.rst` and `eco/`: how release 1.1's RTL is rebuilt for
-  release 1.2's layout
+  release 1.2's layout, and the ECO level's RTL and bench patches, inserted
+  logic and removed fill
 - `runs/`: the table of runs and a record of each run that decided something
 - `views/`: the abstract and the Liberty models of each level's signed-off
   layout, as `make views` writes them; sign-off holds them equal to the
