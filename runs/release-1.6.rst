@@ -209,3 +209,28 @@ What was not run
   on a clean build.
 - CI on the final commit was measured on this machine once, while a sign-off run and an
   equivalence run shared it (25 min 27 s, exit 0); a measurement on an idle machine follows.
+
+Sign-off of the development build
+---------------------------------
+
+On the build of b11fe3a, ``make LEVEL=fde_slice_uw2 signoff-level SIGNOFF_FLAGS=--record`` (42 min,
+beside other work)::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed, 2103 s
+    SIGNOFF PASS fde_slice_uw2: 30 passed; not applicable: antenna, levels, faults, record
+
+The own checks passed but one::
+
+    FAIL liberty_compare fde_slice_uw2_SS.lib against fde_slice_SS.lib: ... largest difference
+         1.480 ps (pin s_axis_tvalid setup_rising from clk rise_constraint, limit 1 ps)
+    PASS liberty_compare fde_slice_uw2_TT.lib ... largest difference 0.280 ps
+    PASS liberty_compare fde_slice_uw2_FF.lib ... largest difference 0.170 ps
+
+The stage keys of the four older levels (synthesis to views) are the same with this commit's
+Makefile as with release 1.5's, so their stages are not run again; their DEFs are not yet shown on
+a clean build.

@@ -276,8 +276,9 @@ more of weight memory outline (`make LEVEL=fde_slice_par parity-cost`).
 build folder the four levels of release 1.5 give **SIGNOFF PASS** and every
 own check passes, and each level's release run passes, so those four levels
 are **signed off** (release 1.5, `runs/release-1.5.rst`). The ECO level
-`fde_slice_uw2` is **not signed off yet**: its development build passes every
-sign-off check but the record, and one own check misses (below). Nothing
+`fde_slice_uw2` is **not signed off yet**: its development build gives
+SIGNOFF PASS, but the release run has not been made and one own check misses
+(below). Nothing
 stands in `tb/pending`; `signoff/pending` lists the own check that misses.
 
 ### fde_slice_uw2, release 1.6 in work
@@ -314,8 +315,9 @@ from a clean checkout has not been made.
 | DRC and LVS | clean | clean | sign-off drc, lvs |
 | bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 97% and 75% of mutants | sign-off coverage and mutants, `runs/uw2-mutants.rst` |
 
-The whole sign-off run passed every check but `record`, which has no row for
-the new level before its first run with `--record`.
+A whole sign-off run with `--record` on that build gave **SIGNOFF PASS** with
+30 checks and wrote the level's rows of `runs/signoff.csv`; every own check
+passed but the Liberty comparison at SS.
 
 ### The ECO level against release 1.2
 
@@ -536,8 +538,8 @@ Every level:
 
 - Not signed off as a release: the release run of all five levels from a
   clean checkout, with the record and each level's release run, has not been
-  made. The development build's sign-off run passed every check but
-  `record`.
+  made. The development build's sign-off run with `--record` gave SIGNOFF
+  PASS.
 - The views' port timing misses the ECO's 1 ps bar at SS by 0.48 ps
   (1.48 ps on the `s_axis_tvalid` and `s_axis_tuser[0]` setup arcs, at the
   table's slowest input transition; 0.2 ps at the nominal point); TT and FF
