@@ -200,16 +200,6 @@ level's are from the development build of b11fe3a.
      - 70,723
      - 70,763
 
-What was not run
-----------------
-
-- The release run: ``make signoff`` of all five levels from a clean checkout with an empty build
-  folder, the record, and each level's ``--release`` run. The four older levels' inputs are
-  unchanged, so their DEFs are expected to be release 1.5's, but that is not yet shown by sha256
-  on a clean build.
-- CI on the final commit was measured on this machine once, while a sign-off run and an
-  equivalence run shared it (25 min 27 s, exit 0); a measurement on an idle machine follows.
-
 Sign-off of the development build
 ---------------------------------
 
@@ -231,6 +221,31 @@ The own checks passed but one::
     PASS liberty_compare fde_slice_uw2_TT.lib ... largest difference 0.280 ps
     PASS liberty_compare fde_slice_uw2_FF.lib ... largest difference 0.170 ps
 
+``make LEVEL=fde_slice_uw2 views-check`` read the views as a top reads them: with the block's
+derates on the model, input setup and hold agree with the block's own timing to 0.0 ps and clock to
+output to 1.2 ps or less at SS, TT and FF, as for release 1.2; the hand-off folder's constraints
+alone give +6.8 ps of setup and +18.7 ps of hold at SS in the functional mode.
+
 The stage keys of the four older levels (synthesis to views) are the same with this commit's
 Makefile as with release 1.5's, so their stages are not run again; their DEFs are not yet shown on
 a clean build.
+
+CI
+--
+
+``make ci`` now runs the five levels side by side, with the model check among them: it writes the
+vectors again in a copy under ``build/``, so that the benches beside it read the committed ones.
+For the ECO level CI runs its lock, design and bench checks on the patched copy, its synthesis,
+that netlist's equivalence (proved in under a minute) and the early run on it. From fresh clones
+with an empty HOME on this machine:
+
+- 25 min 27 s at aa7eb09, exit 0, while a sign-off run and an equivalence run shared the machine;
+- 18 min 21 s at ae6e8d4, exit 0, with the tail of one sign-off run beside it.
+
+What was not run
+----------------
+
+- The release run: ``make signoff`` of all five levels from a clean checkout with an empty build
+  folder, the record, and each level's ``--release`` run. The four older levels' inputs are
+  unchanged, so their DEFs are expected to be release 1.5's, but that is not yet shown by sha256
+  on a clean build.
