@@ -86,10 +86,12 @@ or one of four nets found by their function in release 1.2's netlist.
      - the scheduler's accept of a start
      - symbol 0's sign, ``block_uw_b``, UW B's lookup
 
-The nets were found by simulating release 1.2's netlist and comparing each
-net with the function over random register values. The equivalence checks
-hold the result. The edit moves 38 pins: the tag compare's load, the data
-pins of ``g_cfg_stage[0].data_q[31]`` and of ``corr_ref_re[4:1]`` and
+The first three were found by simulating release 1.2's netlist over random
+register values and comparing every net with the function. The start accept
+is the data input of ``u_input.term_first`` beside the unit's reset, and it
+follows the RTL's ``start_accept`` on every edge of a bench run. The
+equivalence checks hold the result. The edit moves 38 pins: the tag
+compare's load, the data pins of ``g_cfg_stage[0].data_q[31]`` and of ``corr_ref_re[4:1]`` and
 ``corr_ref_im[4:1]``, and the term logic's 28 loads of ``sign_i`` and
 ``sign_q``, whose scan connections stay.
 
