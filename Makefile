@@ -474,9 +474,12 @@ $(dir $(BUILD))signoff/$(LEVEL).toml: signoff/$(LEVEL).toml
 	sed 's|build/$(LEVEL)/|$(BUILD)/|' $< > $@
 
 # The own checks run whatever the verdict, which is kept for the end. SIGNOFF_FLAGS passes
-# --record or --release to the command. make signoff signs off every level, one after the other;
-# make signoff-level signs off the level that LEVEL names.
+# --record or --release to the command. make signoff signs off every level, one after the other,
+# or SIGNOFF_JOBS of them side by side, each with its output in build/signoff/LEVEL.log; the
+# strip's layout is built first, since the ECO level's is made on it. make signoff-level signs off
+# the level that LEVEL names.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 1
 LEVELS := fde_slice fde_slice_1g25 fde_slice_2to1 fde_slice_par fde_slice_uw2
 OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STAGE)),masks) \
   $(if $(filter fde_slice_1g25 fde_slice_par,$(LEVEL)),dropin) $(if $(filter fde_slice_2to1 fde_slice_par,$(LEVEL)),spares) \
@@ -484,9 +487,21 @@ OWN_CHECKS := scan xsim reset power figures $(if $(filter metal_eco,$(LAYOUT_STA
 
 .PHONY: signoff-level
 signoff:
+ifeq ($(SIGNOFF_JOBS),1)
 	status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; exit $$status
+else
+	$(MAKE) --no-print-directory LEVEL=fde_slice metal_eco
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(LEVELS:%=signoff-side-%)
+endif
+
+# One level beside others: its verdict and the own checks' lines that failed are printed at its end.
+signoff-side-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level > build/signoff/$*.log 2>&1; status=$$?; \
+	  grep -E '^(SIGNOFF |FAIL)' build/signoff/$*.log || echo "$*: no verdict, see build/signoff/$*.log"; \
+	  exit $$status
 
 signoff-level: synth $(LAYOUT_STAGE) views $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
