@@ -1,4 +1,4 @@
-# The 107 filler and decap cells that the ECO stage removed, each under a new cell.
+# The 109 filler and decap cells that the ECO stage removed, each under a new cell.
 # Written by make LEVEL=fde_slice_uw2 removed-fill from the stage's removed_fill.txt.
 FILLER_155_5014 DECAPx4_ASAP7_75t_L
 FILLER_155_5024 FILLER_ASAP7_75t_L
@@ -37,30 +37,20 @@ FILLER_187_5519 FILLERxp5_ASAP7_75t_L
 FILLER_196_4847 DECAPx10_ASAP7_75t_L
 FILLER_196_4869 DECAPx6_ASAP7_75t_L
 FILLER_196_4883 DECAPx2_ASAP7_75t_L
-FILLER_207_1385 DECAPx2_ASAP7_75t_L
-FILLER_207_1391 FILLERxp5_ASAP7_75t_L
-FILLER_207_1402 DECAPx2_ASAP7_75t_R
-FILLER_207_1408 FILLER_ASAP7_75t_R
 FILLER_207_1617 DECAPx2_ASAP7_75t_R
-FILLER_208_1375 DECAPx4_ASAP7_75t_L
-FILLER_208_1385 FILLERxp5_ASAP7_75t_L
 FILLER_209_1091 DECAPx10_ASAP7_75t_R
 FILLER_209_1113 DECAPx2_ASAP7_75t_R
 FILLER_209_1119 FILLER_ASAP7_75t_R
 FILLER_209_1129 DECAPx10_ASAP7_75t_R
-FILLER_209_1389 DECAPx4_ASAP7_75t_R
 FILLER_209_1593 DECAPx10_ASAP7_75t_R
 FILLER_209_1615 DECAPx4_ASAP7_75t_R
 FILLER_209_1625 FILLER_ASAP7_75t_R
 FILLER_209_1627 FILLERxp5_ASAP7_75t_R
 FILLER_210_1122 DECAPx2_ASAP7_75t_R
 FILLER_210_1128 FILLERxp5_ASAP7_75t_R
-FILLER_210_1316 DECAPx10_ASAP7_75t_R
-FILLER_210_1338 DECAPx2_ASAP7_75t_R
 FILLER_210_1609 DECAPx6_ASAP7_75t_R
 FILLER_211_1106 DECAPx2_ASAP7_75t_R
 FILLER_211_1112 FILLERxp5_ASAP7_75t_R
-FILLER_211_1309 DECAPx2_ASAP7_75t_R
 FILLER_211_1576 DECAPx6_ASAP7_75t_L
 FILLER_211_1590 DECAPx1_ASAP7_75t_L
 FILLER_211_1594 FILLERxp5_ASAP7_75t_L
@@ -74,19 +64,13 @@ FILLER_213_1089 DECAPx6_ASAP7_75t_L
 FILLER_213_1103 FILLER_ASAP7_75t_L
 FILLER_213_1105 FILLERxp5_ASAP7_75t_L
 FILLER_213_1117 DECAPx4_ASAP7_75t_R
-FILLER_213_1282 DECAPx10_ASAP7_75t_L
-FILLER_213_1304 DECAPx10_ASAP7_75t_L
 FILLER_213_1598 DECAPx10_ASAP7_75t_R
 FILLER_213_1620 DECAPx4_ASAP7_75t_R
 FILLER_213_1630 FILLER_ASAP7_75t_R
 FILLER_214_1093 DECAPx6_ASAP7_75t_R
 FILLER_214_1107 FILLER_ASAP7_75t_R
-FILLER_214_1218 DECAPx10_ASAP7_75t_R
-FILLER_214_1240 DECAPx10_ASAP7_75t_R
 FILLER_214_4812 DECAPx4_ASAP7_75t_R
-FILLER_215_1316 DECAPx10_ASAP7_75t_L
 FILLER_215_4816 DECAPx4_ASAP7_75t_L
-FILLER_216_1217 DECAPx6_ASAP7_75t_L
 FILLER_216_1631 FILLER_ASAP7_75t_R
 FILLER_216_1633 FILLERxp5_ASAP7_75t_R
 FILLER_217_1587 DECAPx1_ASAP7_75t_L
@@ -95,6 +79,24 @@ FILLER_218_1576 FILLERxp5_ASAP7_75t_R
 FILLER_218_1582 DECAPx6_ASAP7_75t_R
 FILLER_218_1628 DECAPx10_ASAP7_75t_R
 FILLER_218_4798 DECAPx2_ASAP7_75t_L
+FILLER_219_1135 DECAPx10_ASAP7_75t_R
+FILLER_219_1157 DECAPx4_ASAP7_75t_R
+FILLER_220_1107 DECAPx6_ASAP7_75t_R
+FILLER_222_1096 DECAPx10_ASAP7_75t_L
+FILLER_222_1140 DECAPx10_ASAP7_75t_L
+FILLER_222_1162 DECAPx6_ASAP7_75t_L
+FILLER_222_1225 DECAPx10_ASAP7_75t_R
+FILLER_224_1025 DECAPx10_ASAP7_75t_R
+FILLER_225_1126 DECAPx10_ASAP7_75t_R
+FILLER_226_1028 DECAPx10_ASAP7_75t_L
+FILLER_226_1050 DECAPx4_ASAP7_75t_L
+FILLER_226_1075 DECAPx10_ASAP7_75t_R
+FILLER_226_1097 DECAPx2_ASAP7_75t_R
+FILLER_226_1103 FILLER_ASAP7_75t_R
+FILLER_226_1105 FILLERxp5_ASAP7_75t_R
+FILLER_227_1096 DECAPx6_ASAP7_75t_R
+FILLER_227_1138 DECAPx10_ASAP7_75t_R
+FILLER_227_1160 DECAPx4_ASAP7_75t_R
 FILLER_231_1544 DECAPx10_ASAP7_75t_R
 FILLER_231_1566 DECAPx6_ASAP7_75t_R
 FILLER_231_4767 DECAPx10_ASAP7_75t_SL

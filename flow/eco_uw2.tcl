@@ -63,6 +63,7 @@ proc pin_net {inst pin} {
 # PORTS OF THE INSERTION
 # Each port bit joins release 1.2 as one of:
 #   net N          the named net, found by its function in release 1.2's netlist
+#   tap N          the named net through a buffer of the edit's own, so that the net gains one load
 #   qn R           register R's inverted output
 #   d R            the net on register R's data pin
 #   new R          the new register R: its data pin for an output, its inverted output for an input
@@ -71,6 +72,9 @@ proc pin_net {inst pin} {
 #   to_loads R     output that takes over the loads of R's inverted output but the scan chain's
 # The named nets are the tag compare (header bits 31:24 equal to 0xA5), the set's completion on the
 # last beat (word taken and last word), the last word itself and the scheduler's accept of a start.
+# The accept of a start already drives 17 loads, among them logic on the paths from s_axis_tvalid
+# and s_axis_tuser[0]; the insertion's seven loads of it hang behind one buffer, since on the net
+# itself they slowed its edges and, through them, those ports' setup arcs in the views.
 set joins {
   tag_a5_old       {net u_config._0247_}
   tag_a5_new       {loads u_config._0247_}
@@ -96,7 +100,7 @@ set joins {
   set_uw_b_d[1]    {new u_config.set_uw_b[1]}
   data31_old       {d u_config.g_cfg_stage[0].data_q[31]}
   data31_new       {to_d u_config.g_cfg_stage[0].data_q[31]}
-  start_accept     {net _441_}
+  start_accept     {tap _441_}
   block_uw_b_n     {new u_input.block_uw_b}
   block_uw_b_d     {new u_input.block_uw_b}
   beat_count_n[0]  {qn u_input.beat_count[0]}
@@ -211,10 +215,25 @@ proc new_register {name} {
 
 # Nets inside the insertion, then its cells.
 set port_nets {}
+set taps {}
+set own_pins {}
 foreach {port direction} $insert_ports {
   lassign [dict get $joins $port] kind name
   switch -- $kind {
     net { dict set port_nets $port [find Net $name] }
+    tap {
+      set net [odb::dbNet_create $block "uw2_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+      set unit [lindex [lsort [lmap {cell_name master pins} $insert_cells {
+        expr {[string match "*port:$port*" $pins] ? [regsub {^uw2_(u_[a-z]+)_.*$} $cell_name {\1}] : [continue]}
+      }]] 0]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] uw2_${unit}_tap_$port]
+      join_net [$buffer findITerm A] [find Net $name]
+      join_net [$buffer findITerm Y] $net
+      lappend own_pins [$buffer findITerm A]
+      lappend new_cells $buffer
+      lappend taps $buffer
+      dict set port_nets $port $net
+    }
     qn { dict set port_nets $port [pin_net [lindex [register $name] 0] QN] }
     d { dict set port_nets $port [pin_net [lindex [register $name] 0] D] }
     new {
@@ -234,7 +253,6 @@ foreach {port direction} $insert_ports {
 }
 
 set inner_nets {}
-set own_pins {}
 foreach {name master pins} $insert_cells {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -323,7 +341,9 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getLocation]
   }
 }
-set waiting $new_cells
+# A tap buffer goes last, to the middle of the loads that it drives, so that the net that it taps
+# reaches out to the new logic once.
+set waiting [lmap inst $new_cells {expr {$inst in $taps ? [continue] : $inst}}]
 while {[llength $waiting]} {
   set round {}
   set left {}
@@ -344,6 +364,21 @@ while {[llength $waiting]} {
     $inst setLocation {*}$target
   }
   set waiting $left
+}
+foreach inst $taps {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [dict get $placed [[$iterm getInst] getName]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set target [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                   [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  dict set placed [$inst getName] $target
+  $inst setLocation {*}$target
 }
 
 # Group membership follows the unit, so that the unit's region takes its new cells.
