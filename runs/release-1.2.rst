@@ -127,7 +127,7 @@ With M3 left off the allowed list the same comparison failed, naming M3.
 The reset clocking check passed on the patched netlist (568 registers
 judged, none failing; ``reset-clocking-1.2-patched.rpt``, and the whole mask
 comparison is ``mask-compare-1.2.rpt``), and equivalence with the resynthesised RTL passed in
-eqcheck and in sign-off. The equivalence and RTL checks start from a reset of
+the equivalence tool and in sign-off. The equivalence and RTL checks start from a reset of
 several edges, so they prove the patched netlist to be the new design but do
 not tell it from release 1.1; the reset clocking check is the proof for
 every power-up state.
