@@ -6,9 +6,9 @@ chosen per configuration set by the header tag ``0xA8``. The function is in
 the plan (Second unique word) and the ports' view of it in the interface
 description (Derivative with a second unique word). The strip's database is
 signed off and integrated, so the change is made on release 1.2's final
-database after its metal-only stage: 79 cells are added on sites that 107
-filler and decap cells held, no cell of release 1.2 moves, goes or changes size, and the
-die, the pins and the clock tree stay as they are.
+database after its metal-only stage: 80 cells are added on sites that 109
+filler and decap cells held, no cell of release 1.2 moves, goes or changes
+size, and the die, the pins and the clock tree stay as they are.
 
 RTL change
 ----------
@@ -65,7 +65,12 @@ logic is written as three small modules, one for each unit, in
 (``make LEVEL=fde_slice_uw2 insert``). Each of their ports joins release
 1.2's netlist as the table ``joins`` in ``flow/eco_uw2.tcl`` says: a
 register's inverted output, the net on a register's data pin, a new register,
-or one of four nets found by their function in release 1.2's netlist.
+or one of four nets found by their function in release 1.2's netlist. The
+inserted logic reads the scheduler's accept of a start through one buffer of
+the edit's own, so that the net gains one load instead of seven: that net
+also feeds the ``s_axis_tvalid`` and ``s_axis_tuser[0]`` setup paths, and
+the seven loads on it slowed its edges enough to move those arcs in the
+views by 1.48 ps at SS (``runs/release-1.6.rst``, Attempts).
 
 .. list-table:: Nets of release 1.2 that the edit joins by name
    :header-rows: 1
@@ -84,7 +89,7 @@ or one of four nets found by their function in release 1.2's netlist.
      - puts the select into bit 31 of the first configuration stage
    * - ``_441_``
      - the scheduler's accept of a start
-     - symbol 0's sign, ``block_uw_b``, UW B's lookup
+     - symbol 0's sign, ``block_uw_b``, UW B's lookup, through one buffer
 
 The first three were found by simulating release 1.2's netlist over random
 register values and comparing every net with the function. The start accept
@@ -105,11 +110,12 @@ have release 1.2's sha256.
 - The stage first reports the free room beside each unit: about 10,000 to
   13,000 sites of filler and decap within 10 um of the decoder's, the input
   stage's and the slicer's anchor registers.
-- Each new cell goes to the middle of the cells that it joins. Filler and
+- Each new cell goes to the middle of the cells that it joins, and the
+  start accept's buffer to the middle of the loads that it drives. Filler and
   decap near the targets are taken out, the new cells are legalized with
   every other cell locked, and the fill that no new cell covers comes back
   under its old name, also where a later round moved a new cell away. The
-  107 removed cells are listed in ``eco/uw2_removed_fill.txt`` (``make
+  109 removed cells are listed in ``eco/uw2_removed_fill.txt`` (``make
   LEVEL=fde_slice_uw2 removed-fill`` writes the list). The [frozen] table's
   placement item does not count filler and decap, and a list of them under
   its ``except`` fails as matching no change.

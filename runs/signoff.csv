@@ -57,15 +57,15 @@ fde_slice_par,timed_endpoints,70971
 fde_slice_par,wire_length_um,289616
 fde_slice_uw2,bench_block_interval_cycles,512
 fde_slice_uw2,bench_latency_cycles,1649
-fde_slice_uw2,cell_area_um2,9639.29
+fde_slice_uw2,cell_area_um2,9639.36
 fde_slice_uw2,core_area_um2,21921.8
 fde_slice_uw2,die_area_um2,23653.2
 fde_slice_uw2,excepted_endpoints,0
 fde_slice_uw2,exceptions,1
 fde_slice_uw2,hold_slack_ns,0.006948
 fde_slice_uw2,period_ns,0.909
-fde_slice_uw2,power_mw,63.4725
+fde_slice_uw2,power_mw,63.4728
 fde_slice_uw2,setup_slack_ns,0.014955
 fde_slice_uw2,synth_cells,46342
 fde_slice_uw2,timed_endpoints,70763
-fde_slice_uw2,wire_length_um,289846
+fde_slice_uw2,wire_length_um,289823
