@@ -34,14 +34,6 @@ gatesyn ref --top "$DESIGN_NAME" "${defines[@]}" "${libs[@]}" --remove-port scan
   --findings in/findings.txt -o in/reference.v "${rtl[@]}" > reference.log 2>&1
 python3 "$root/tools/remove_ports.py" scan_out < "$netlist" > in/netlist.v
 cp -r "$stages" in/stages
-# More stage folders may guide the search, such as those of the netlist that an ECO edited.
-hints="'in/stages'"
-count=0
-for extra in ${EQUIV_HINTS:-}; do
-  count=$((count + 1))
-  cp -r "$root/$extra" "in/stages_$count"
-  hints="$hints, 'in/stages_$count'"
-done
 
 # The reference holds an x where the RTL leaves a case open, and that x may take any value.
 # The reset reaches every unit three cycles after the port and is held for four.
@@ -60,7 +52,7 @@ clock: ['clk']
 reset: {rst_n: 0}
 reset_cycles: 4
 constants: {scan_en: 0}
-hints: [$hints]
+hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: ${EQUIV_BUDGET_S:-900}
 report_json: report.json

@@ -17,9 +17,6 @@ run_pnr = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > 
 
 # EQUIVALENCE: eqcheck
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/$(DESIGN_NAME).v
-# The ECO level's netlist is release 1.2's with the insertion, so release 1.2's synthesis stages
-# guide the search beside those of the resynthesized RTL.
-EQUIV_HINTS = $(if $(filter $(LAYOUT_DIR)/$(DESIGN_NAME).v,$(EQUIV_NETLIST)),$(if $(filter eco_uw2,$(LAYOUT_STAGE)),build/fde_slice/released/synth/stages))
-RUN_EQUIV = EQUIV_HINTS="$(EQUIV_HINTS)" bash tools/equiv.sh $(EQUIV_NETLIST)
+RUN_EQUIV = bash tools/equiv.sh $(EQUIV_NETLIST)
 
 TOOL_COMMANDS := gatesyn laypnr eqcheck
