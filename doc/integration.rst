@@ -414,12 +414,14 @@ the active set stays as it was. A top that mixes releases must send ``0xA8``
 only to ``fde_slice_uw2`` slices. With ``0xA5`` packets alone the ECO level
 is cycle for cycle release 1.2 on all 37 outputs.
 
-Footprint of the edit. 79 cells are added (71 gates and 8 registers) on
-sites that 107 filler and decap cells held, and no cell of release 1.2 moves,
-goes or changes size. Eight registers hang on existing clock leaves, no
-clock-tree cell is added, and chains 5 and 12 grow to 868 and 864 flops, so
-shift takes 868 cycles and the ECO level's test patterns are its own. The
-504 spare cells are all free.
+Footprint of the edit. 80 cells are added (71 gates, one buffer and 8
+registers) on sites that 109 filler and decap cells held, and no cell of
+release 1.2 moves, goes or changes size. Eight registers hang on existing
+clock leaves, no clock-tree cell is added, and chains 5 and 12 grow to 868
+and 864 flops, so shift takes 868 cycles and the ECO level's test patterns
+are its own. The 504 spare cells are all free. The views' port timing is
+within 0.48 ps of release 1.2's at SS, 0.38 ps at TT and 0.23 ps at FF, and
+the abstract is release 1.2's byte for byte.
 
 Outline
 -------

@@ -380,16 +380,16 @@ column.
      - 0
      - 12,769
      - 53,365
-   * - ``release-1.6``, ``fde_slice_uw2``, development build
-     - b11fe3a
-     - functional ECO on release 1.2's final database, whole sign-off without record: every check but record passes, own Liberty comparison misses at SS
+   * - ``release-1.6``, ``fde_slice_uw2``
+     - 4947e44
+     - functional ECO on release 1.2's final database, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, own checks pass
      - +15.0
      - 0
      - +6.9
      - 0
      - 0
      - 12,659
-     - 53,248
+     - 53,249
 
 Areas are cell and macro area. The three-tap clock-tree row counts the tap
 cells too.

@@ -1,16 +1,16 @@
-Release 1.6 in work: a second unique word as a functional ECO
-=============================================================
+Release 1.6: a second unique word as a functional ECO
+=====================================================
 
 Release 1.6 adds ``fde_slice_uw2``, release 1.2 with a second unique word chosen per configuration
 set by the header tag ``0xA8``, made on release 1.2's final database (``doc/uw2_eco.rst``). This
-record keeps what was built and run on the development build. The release run of all five levels
-from a clean checkout has not been made yet.
+record keeps what was built and run on the development build, and the release run of all five
+levels from a clean checkout (Release run, below).
 
 RTL, model and bench
 --------------------
 
 - The specification, the model with UW B and its search, and five bench runs were written from the
-  specification by another engineer than the RTL's (commit 2da3114). UW B is ``0x643DEE31``,
+  specification, apart from the RTL (commit 2da3114). UW B is ``0x643DEE31``,
   ``0x5D977106``: zero cross-correlation with UW A at lag 0 and at lags of 1 to 3, 12.65 of 64 over
   all cyclic lags, sidelobes 20.00 against UW A's 21.54.
 - The RTL change is ``eco/uw2.patch`` on a copy of the RTL; the bench takes ``0xA8`` as a good tag
@@ -33,16 +33,17 @@ The edit
    * - figure
      - value
    * - logic cells added
-     - 79: 71 gates of the synthesized insertion and 8 scan flops
+     - 80: 71 gates of the synthesized insertion, the start accept's buffer and 8 scan flops
    * - repair cells added
-     - none; setup repair sized up one new cell, no hold repair was needed
+     - none; setup repair sized up one new cell and swapped two to a faster flavour, no hold
+       repair was needed
    * - pins of release 1.2 moved
      - 38: the tag compare's load, 9 register data pins, the term logic's 28 loads of ``sign_i`` and
        ``sign_q``
    * - nets whose wires changed
-     - 153: 79 new, 62 with other pins, 12 routed again beside them
+     - 156: 80 new, 60 with other pins, 16 routed again beside them
    * - filler and decap removed
-     - 107, each under a new cell (``eco/uw2_removed_fill.txt``)
+     - 109, each under a new cell (``eco/uw2_removed_fill.txt``)
    * - spare cells used
      - none, all 504 free
    * - new clock sinks
@@ -52,8 +53,11 @@ The edit
      - 5 and 12 grow to 868 and 864 flops
 
 The nets routed again beside the edit are ``_285_``, ``_298_``, ``_300_``, ``_311_``,
-``scan_enable_1_432_net``, ``u_config._0258_``, ``u_config._0394_``, ``u_input._0287_``,
-``u_input._0366_``, ``u_input._0768_``, ``u_input._0975_`` and ``u_phase._11151_``.
+``clknet_leaf_0_clock_tap_6_clk``, ``net27``, ``scan_enable_1_432_net``, ``u_config._0258_``,
+``u_input._0147_``, ``u_input._0366_``, ``u_input._0457_``, ``u_input._0917_``,
+``u_phase._00783_``, ``u_phase._08378_``, ``u_phase._08379_`` and ``u_phase._11151_``
+(``make LEVEL=fde_slice_uw2 own-eco``, wires). One is a clock leaf, whose cells and sinks stay;
+the clock figures below are release 1.2's.
 
 Attempts
 --------
@@ -113,26 +117,42 @@ Each attempt is the ECO stage on release 1.2's final database, about two minutes
         - 0.17 ps
         - 12
 
-   The last is the stage's routing. What remains is on ``s_axis_tvalid`` and
-   ``s_axis_tuser[0]``, whose paths run through ``start_next`` (``_513_``) beside the new logic:
-   its capacitance grew by 0.04 fF, the path by 0.2 ps at the nominal point and by 1.48 ps at the
-   table's slowest input transition. It stays a miss of the ECO's 1 ps bar at SS.
+   The last is the stage's routing. Each of these runs took the cause to be coupling from new
+   wires beside ``start_next`` (``_513_``); attempt 8 found another.
 6. The [frozen] table listed the removed fill under ``except``; sign-off failed it, because its
    placement item does not count filler and decap and an ``except`` name must match a change. The
    list moved to ``eco/uw2_removed_fill.txt``, which the own ECO check holds to the stage's.
 7. The new registers first had their names unescaped in the database, and sign-off could not find
    their pins in the parasitics (``power``, ``ir`` and ``parasitics`` could not run). They now take
    the escaped names that the rest of the database uses.
+8. The setup path from ``s_axis_tvalid`` was compared stage by stage on release 1.2's database and
+   the ECO's, each at SS with the views' constraints and its extracted parasitics (the flow's
+   timer). The worst rising path moved from ``term_enable`` (+234.57 ps) to ``sign_q``
+   (+233.09 ps): 1.48 ps, on every entry of the arc's table. Along ``sign_q``'s path every wire
+   and load was release 1.2's within 0.04 fF, but the slew at the output of ``u_input._1651_``
+   rose from 38.1 to 42.0 ps. That NOR gate's other input is the scheduler's start accept
+   (``_441_``), which the insertion had given seven loads more: its load went from 16.5 to
+   20.5 fF and its slew from 114 to 135 ps, and the timer carries the worst slew of a gate's
+   inputs to its output. The insertion now reads the start accept through one buffer of its
+   own, placed among the loads that it drives. Before repair the new paths missed setup by
+   59.8 ps; the repair, with every cell of release 1.2 dont_touch, sized up one new cell and
+   swapped two to a faster flavour, and no hold repair was needed. The views then differed from
+   release 1.2's by 0.48 ps at SS (``s_axis_tdata[19]`` setup), 0.38 ps at TT and 0.23 ps at FF
+   (commit c486788).
 
-The equivalence tool ran twice on the ECO netlist against the patched RTL, with its 900 s budget,
-and ended without an answer both times: the first on the netlist with V1, the second on the mended
-one ("no relation between the registers was found"). Sign-off's ``equiv`` proved the mended netlist
-equal to the resynthesized patched RTL.
+The equivalence tool ran on the ECO netlist against the patched RTL and ended without an answer
+each time: twice with its 900 s budget, on the netlist with V1 and on the mended one, once with
+3,000 s, and once more, on the netlist with the start accept's buffer, with release 1.2's
+synthesis stages given beside the resynthesized RTL's to guide it (900 s). The search did not take
+the second set, and its step from the resynthesized netlist to the ECO netlist used up the budget.
+On the same machine it proves release 1.2's netlist equal to the head RTL in 21 s. Sign-off's
+``equiv`` proved the ECO netlist equal to the resynthesized patched RTL, and ``rtl`` equal to the
+patched RTL.
 
 Worst paths through the new logic
 ---------------------------------
 
-``make LEVEL=fde_slice_uw2 eco-paths`` on the final database of b11fe3a, with its extracted
+``make LEVEL=fde_slice_uw2 eco-paths`` on the final database of c486788, with its extracted
 parasitics, each corner in a session of its own (the flow's timer, not sign-off's):
 
 .. list-table::
@@ -144,19 +164,20 @@ parasitics, each corner in a session of its own (the flow's timer, not sign-off'
      - hold at FF
      - path
    * - decoder
-     - +220.4 ps
+     - +223.8 ps
      - ``active_set`` to ``term_re_i[4]``, through the start's select
      - +15.7 ps
      - ``cfg_enable`` to ``set_uw_b[0]``/SI
    * - input stage
-     - +26.5 ps
-     - ``port_valid`` to ``term_re_q[12]``, through the start accept and the term select
-     - +18.1 ps
-     - ``block_spec_buf[1]`` to ``block_uw_b``/SI
+     - +28.8 ps
+     - ``port_valid`` to ``term_re_q[12]``, through the start accept, its buffer and the term
+       select
+     - +20.1 ps
+     - ``sign_b_q`` to ``sign_b_i``/SI
    * - phase estimator
-     - +16.0 ps
+     - +15.8 ps
      - ``sample_im[11]`` to ``corr_ref_im[4]``, through the slicer's level logic and the new select
-     - +18.9 ps
+     - +19.2 ps
      - ``g_bank[1].g_word[0].value[9]`` to ``bank_uw_b``/SI
 
 In the shift mode every hold figure is the same, and setup has the test clock's margin. Sign-off
@@ -167,7 +188,8 @@ The ECO level beside release 1.2
 --------------------------------
 
 Release 1.2's figures are those of its release run (``runs/release-1.5.rst``, same DEF); the ECO
-level's are from the development build of b11fe3a.
+level's are from the development build of c486788 with its sign-off run of e3b812a, which the
+release run repeated (below).
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +208,19 @@ level's are from the development build of b11fe3a.
      - 23.7 ps
    * - placed cells, hold-repair cells
      - 53,169, 1,994
-     - 53,248, 1,994
+     - 53,249, 1,994
    * - standard-cell power at full load, idle and half-load ratios (TT)
      - 29.41 mW, 10.5%, 57.1%
      - 29.43 mW, 10.5%, 57.1%
    * - sign-off power, macros included
      - 63.46 mW
      - 63.47 mW
+   * - static IR drop, VDD and VSS (sign-off ir)
+     - 1.96%, 2.22%
+     - 1.96%, 2.22%
    * - wire length
      - 289,256 um
-     - 289,850 um
+     - 289,823 um
    * - timed endpoints
      - 70,723
      - 70,763
@@ -203,49 +228,148 @@ level's are from the development build of b11fe3a.
 Sign-off of the development build
 ---------------------------------
 
-On the build of b11fe3a, ``make LEVEL=fde_slice_uw2 signoff-level SIGNOFF_FLAGS=--record`` (42 min,
-beside other work)::
+On the build of b11fe3a, before the start accept's buffer, ``make LEVEL=fde_slice_uw2 signoff-level
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks (42 min, beside other work), and every
+own check passed but the Liberty comparison at SS (1.480 ps on ``s_axis_tvalid``).
 
-    PASS  frozen       5 of 5 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  rtl          7 of 7 items passed, 2103 s
-    SIGNOFF PASS fde_slice_uw2: 30 passed; not applicable: antenna, levels, faults, record
+On the build of c486788, with the buffer, the same run (21 min) failed one check, ``rebuilt``: the
+committed views were still b11fe3a's. Every other check passed, and so did every own check::
 
-The own checks passed but one::
+    FAIL  rebuilt      1 of 4 items passed
+    SIGNOFF FAIL fde_slice_uw2 (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+    PASS liberty_compare fde_slice_uw2_SS.lib against fde_slice_SS.lib: ... largest difference 0.480 ps
+         (pin s_axis_tdata[19] setup_rising from clk rise_constraint, limit 1 ps)
+    PASS liberty_compare fde_slice_uw2_TT.lib ... largest difference 0.380 ps
+    PASS liberty_compare fde_slice_uw2_FF.lib ... largest difference 0.230 ps
 
-    FAIL liberty_compare fde_slice_uw2_SS.lib against fde_slice_SS.lib: ... largest difference
-         1.480 ps (pin s_axis_tvalid setup_rising from clk rise_constraint, limit 1 ps)
-    PASS liberty_compare fde_slice_uw2_TT.lib ... largest difference 0.280 ps
-    PASS liberty_compare fde_slice_uw2_FF.lib ... largest difference 0.170 ps
+The new views and the run's record rows were committed (e3b812a), and ``--only rebuilt`` then
+passed. ``make LEVEL=fde_slice_uw2 views-check`` read the new views as a top reads them: with the
+block's derates on the model, input setup and hold agree with the block's own timing to 0.0 ps and
+clock to output to 1.2 ps or less at SS, TT and FF, as for release 1.2; the hand-off folder's
+constraints alone give +6.8 ps of setup and +18.7 ps of hold at SS in the functional mode.
 
-``make LEVEL=fde_slice_uw2 views-check`` read the views as a top reads them: with the block's
-derates on the model, input setup and hold agree with the block's own timing to 0.0 ps and clock to
-output to 1.2 ps or less at SS, TT and FF, as for release 1.2; the hand-off folder's constraints
-alone give +6.8 ps of setup and +18.7 ps of hold at SS in the functional mode.
+Release run
+-----------
 
-The stage keys of the four older levels (synthesis to views) are the same with this commit's
-Makefile as with release 1.5's, so their stages are not run again; their DEFs are not yet shown on
-a clean build.
+Release 1.6 is commit 4947e44. A clean checkout of it beside the specification's lock, with an
+empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2``: the strip's layout
+first, then each level's layout, views, release sign-off run and own checks, two levels side by
+side (72 min in all)::
+
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_2to1: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_uw2: 31 passed; not applicable: antenna, levels, faults
+
+    make signoff exit 0, 4,321 s
+
+Each release run held the level's record rows (``record``) and its committed views (``rebuilt``),
+and nothing stood on the pending lists. Every own check of the five levels passed: 16, 23, 24, 28
+and 33 PASS lines in the levels' logs (``build/signoff/LEVEL.log``), none FAIL. The ECO level's
+among them::
+
+    PASS eco_cells_added 80 logic cells added (limit 300), 8 of them registers ...; 0 repair cells
+    PASS eco_nets_signal 156 of 58317 nets differ in their wiring: 80 new, 60 with other pins, 16 re-routed beside them
+    PASS liberty_compare fde_slice_uw2_SS.lib against fde_slice_SS.lib: ... largest difference 0.480 ps
+    PASS eco_abstract build/fde_slice_uw2/views/fde_slice_uw2.lef equals release 1.2's views/fde_slice.lef byte for byte
+
+Sign-off's slack of each level, with its placed cells and wire length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+     - placed cells
+     - wire length
+     - sign-off power
+     - IR drop, worst rail
+   * - ``fde_slice``
+     - +14.955 ps
+     - +6.948 ps
+     - 53,169
+     - 289,256 um
+     - 63.46 mW
+     - 2.22%
+   * - ``fde_slice_1g25``
+     - +12.856 ps
+     - +8.291 ps
+     - 54,278
+     - 293,028 um
+     - 72.38 mW
+     - 2.27%
+   * - ``fde_slice_2to1``
+     - +15.666 ps
+     - +7.950 ps
+     - 52,319
+     - 286,615 um
+     - 63.10 mW
+     - 1.55%
+   * - ``fde_slice_par``
+     - +19.920 ps
+     - +9.757 ps
+     - 53,365
+     - 289,616 um
+     - 64.26 mW
+     - 1.80%
+   * - ``fde_slice_uw2``
+     - +14.955 ps
+     - +6.948 ps
+     - 53,249
+     - 289,823 um
+     - 63.47 mW
+     - 2.22%
+
+The final DEFs, by sha256 (first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF
+     - release 1.5's
+   * - ``fde_slice`` (final, then metal-only)
+     - ``e6421cfef3ba1ef4``, ``c705cc160698acdf``
+     - the same
+   * - ``fde_slice_1g25``
+     - ``0a31063eeb41a43e``
+     - the same
+   * - ``fde_slice_2to1``
+     - ``6c819ee1bcaaa81c``
+     - the same
+   * - ``fde_slice_par``
+     - ``2b8068cc27950a60``
+     - the same
+   * - ``fde_slice_uw2``
+     - ``433edd03d4511cac``, as the development build of c486788
+     - (new)
+
+Release 1.5's lock check, beside the lock as it stands for release 1.6, fails on
+``signoff/fde_slice_uw2.limits.toml`` alone; the older commits' lock checks were not run again.
+
+Later commits change the records, the documents and the equivalence script of the tools, which no
+stage and no sign-off run reads.
 
 CI
 --
 
-``make ci`` now runs the five levels side by side, with the model check among them: it writes the
+``make ci`` runs the five levels side by side, with the model check among them: it writes the
 vectors again in a copy under ``build/``, so that the benches beside it read the committed ones.
 For the ECO level CI runs its lock, design and bench checks on the patched copy, its synthesis,
 that netlist's equivalence (proved in under a minute) and the early run on it. From fresh clones
 with an empty HOME on this machine:
 
 - 25 min 27 s at aa7eb09, exit 0, while a sign-off run and an equivalence run shared the machine;
-- 18 min 21 s at ae6e8d4, exit 0, with the tail of one sign-off run beside it.
+- 18 min 21 s at ae6e8d4, exit 0, with the tail of one sign-off run beside it;
+CI_LINE
 
 What was not run
 ----------------
 
-- The release run: ``make signoff`` of all five levels from a clean checkout with an empty build
-  folder, the record, and each level's ``--release`` run. The four older levels' inputs are
-  unchanged, so their DEFs are expected to be release 1.5's, but that is not yet shown by sha256
-  on a clean build.
+- The equivalence tool's proof of the ECO netlist: four runs gave no answer (Attempts, above, and
+  ``tools/README.rst``).
+- CI leaves out the ECO level's layout, views, coverage and mutants: the layout needs the strip's
+  whole layout first, and the head RTL's bench has coverage and mutants in CI; ``make signoff``
+  runs them all on the patched copy and the ECO netlist.

@@ -19,7 +19,7 @@ Five levels build from the same RTL:
 | `fde_slice_1g25` (release 1.3) | 800 ps, 1.25 GHz | laid out afresh in release 1.2's die and core, a drop-in for release 1.2 at the top (`doc/grade_1g25.rst`) | `signoff/fde_slice_1g25.toml` |
 | `fde_slice_2to1` (release 1.4) | 909 ps, 1.1 GHz | laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid and clock tree (`doc/derivative_2to1.rst`) | `signoff/fde_slice_2to1.toml` |
 | `fde_slice_par` (release 1.5) | 909 ps, 1.1 GHz | parity on the weight tables, laid out afresh in the strip's die and core with one more output pin, `m_status_parity` (`doc/plan.rst`, Parity on the weight tables) | `signoff/fde_slice_par.toml` |
-| `fde_slice_uw2` (release 1.6, in work) | 909 ps, 1.1 GHz | release 1.2 with a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final layout (`doc/uw2_eco.rst`) | `signoff/fde_slice_uw2.toml` |
+| `fde_slice_uw2` (release 1.6) | 909 ps, 1.1 GHz | release 1.2 with a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final layout (`doc/uw2_eco.rst`) | `signoff/fde_slice_uw2.toml` |
 
 The grade is the same RTL synthesized at 800 ps, with the define `FDE_1G25`
 in its design description (`design_1g25.json`). No RTL line differs between
@@ -83,7 +83,7 @@ The edit of the ECO level `fde_slice_uw2`, drawn the same way
 (`make LEVEL=fde_slice_uw2 eco-picture`) from its final DEF: above, the
 decoder and the input stage over 41 um (x 56 to 97 um, north rows); below,
 the phase estimator's banks and the slicer over 51 um (x 256 to 307 um). Its
-79 new cells are orange, the new nets' M2 blue and M3 red; the two term
+80 new cells are orange, the new nets' M2 blue and M3 red; the two term
 selects run on M4 and M5, which the pictures leave out.
 
 ## Targets and results
@@ -272,40 +272,42 @@ more of weight memory outline (`make LEVEL=fde_slice_par parity-cost`).
 | IR drop, VDD and VSS | 1.96%, 2.22% | 1.80%, 1.78% |
 | wire length | 289,256 um | 289,616 um |
 
-`make signoff` signs off every level, one after the other. From an empty
-build folder the four levels of release 1.5 give **SIGNOFF PASS** and every
-own check passes, and each level's release run passes, so those four levels
-are **signed off** (release 1.5, `runs/release-1.5.rst`). The ECO level
-`fde_slice_uw2` is **not signed off yet**: its development build gives
-SIGNOFF PASS, but the release run has not been made and one own check misses
-(below). Nothing
-stands in `tb/pending`; `signoff/pending` lists the own check that misses.
+`make signoff` signs off every level, one after the other, or
+`SIGNOFF_JOBS` of them side by side. From a clean checkout of release 1.6
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=2` gave **SIGNOFF PASS** for all five levels with their release
+bars, and every own check passed, so the five levels are **signed off**
+(release 1.6, `runs/release-1.6.rst`). The four older levels came out at
+release 1.5's final DEFs. Nothing stands in `tb/pending` or
+`signoff/pending`.
 
-### fde_slice_uw2, release 1.6 in work
+### fde_slice_uw2, release 1.6
 
-The figures are from the development build of commit b11fe3a: the ECO stage
-on release 1.2's final database, its views and own checks, and a whole
-sign-off run (`runs/release-1.6.rst`). The release run of all five levels
-from a clean checkout has not been made.
+The figures are from the release run of commit 4947e44 from a clean
+checkout with an empty build folder: the ECO stage on release 1.2's final
+database, its views, its sign-off run with `--release` and its own checks
+(`runs/release-1.6.rst`). The worst paths through the new logic and the
+views' check are from the development build of the same layout (commit
+c486788, same DEF).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup slack +15.0 ps (SS), hold +6.9 ps (FF), both modes, as release 1.2 | sign-off slack |
-| paths through the new logic | met | setup +16.0 ps at SS, hold +15.7 ps at FF (flow's extraction) | `make LEVEL=fde_slice_uw2 eco-paths` |
+| paths through the new logic | met | setup +15.8 ps at SS, hold +15.7 ps at FF (flow's extraction) | `make LEVEL=fde_slice_uw2 eco-paths` |
 | sustained rate, latency | one block per 512 cycles, 1,700 cycles | 512, 1,649 | bench, all twelve runs on RTL, synthesis and the ECO netlist |
 | [frozen] against release 1.2's final DEF | ports, placement, pins, pin order, outline | all kept | sign-off frozen |
-| logic cells added | 300 | 79 (71 gates, 8 scan flops), no repair cell | own ECO cell check |
+| logic cells added | 300 | 80 (71 gates, the start accept's buffer, 8 scan flops), no repair cell | own ECO cell check |
 | cells of release 1.2 | none moved, removed or resized | none | own ECO cell check |
 | clock tree | cells and places unchanged, new registers the only new sinks, each on a leaf of its gate | 2,053 clock cells unchanged; 8 new sinks, each on a leaf of the gate that the resynthesized netlist gives it | own ECO clock check |
 | abstract | release 1.2's byte for byte | the same | own ECO check |
-| port timing in the Liberty views | within 1 ps of release 1.2's | 0.28 ps at TT, 0.17 ps at FF, **1.48 ps at SS** (`s_axis_tvalid`, `s_axis_tuser[0]` setup) | own Liberty comparison |
-| equivalence | ECO netlist equal to the patched RTL | proved by sign-off (equiv against the resynthesized RTL, rtl against the RTL); the equivalence tool gave no answer in 900 s | sign-off equiv and rtl, `make equiv` |
+| port timing in the Liberty views | within 1 ps of release 1.2's | 0.48 ps at SS, 0.38 ps at TT, 0.23 ps at FF | own Liberty comparison |
+| equivalence | ECO netlist equal to the patched RTL | proved by sign-off (equiv against the resynthesized RTL, rtl against the RTL); **the equivalence tool gave no answer** (four runs, up to 3,000 s) | sign-off equiv and rtl, `make equiv` |
 | mean clock insertion at SS | 400 ps | 371.1 ps (249.7 ps at FF) | own figures |
 | local clock skew, both senses | 30 ps | 23.7 ps | own figures |
 | clock slew at the registers, TT | 60 ps | 49.9 ps | own figures |
 | port registers from the mean clock arrival | 30 ps | 5.2 ps | own figures |
 | hold-repair cells | 2,500 | 1,994 | own figures |
-| placed cells | 54,500 | 53,248, of them 504 spare cells, all free | own figures, own ECO cell check |
+| placed cells | 54,500 | 53,249, of them 504 spare cells, all free | own figures, own ECO cell check |
 | SLVT share | 35% of cells | 7.6% | own figures |
 | idle and half-load power | 15% and 62% of full load | 10.5% and 57.1% (full load 29.43 mW) | own power check |
 | static IR drop per rail | 3% | 1.96% VDD, 2.22% VSS (estimate), as release 1.2 | sign-off ir |
@@ -315,9 +317,9 @@ from a clean checkout has not been made.
 | DRC and LVS | clean | clean | sign-off drc, lvs |
 | bench coverage and mutants | 90%, 85% and 70% | 100% lines, 99.7% branches, 97% and 75% of mutants | sign-off coverage and mutants, `runs/uw2-mutants.rst` |
 
-A whole sign-off run with `--record` on that build gave **SIGNOFF PASS** with
-30 checks and wrote the level's rows of `runs/signoff.csv`; every own check
-passed but the Liberty comparison at SS.
+The release run gave **SIGNOFF PASS** with 31 checks, its record rows and
+committed views among them, and every own check of the level passed. The
+ECO's target of a proof by the equivalence tool is not met (Open items).
 
 ### The ECO level against release 1.2
 
@@ -326,10 +328,10 @@ passed but the Liberty comparison at SS.
 | setup at SS, hold at FF | +15.0, +6.9 ps | +15.0, +6.9 ps |
 | mean clock insertion at SS and FF | 371.1, 249.7 ps | 371.1, 249.7 ps |
 | local skew, worst | 23.7 ps | 23.7 ps |
-| placed cells, hold-repair cells | 53,169, 1,994 | 53,248, 1,994 |
+| placed cells, hold-repair cells | 53,169, 1,994 | 53,249, 1,994 |
 | full-load power, idle and half-load ratios | 29.41 mW, 10.5%, 57.1% | 29.43 mW, 10.5%, 57.1% |
 | IR drop, VDD and VSS | 1.96%, 2.22% | 1.96%, 2.22% |
-| wire length | 289,256 um | 289,850 um |
+| wire length | 289,256 um | 289,823 um |
 
 ### Release 1.2 against release 1.1
 
@@ -377,6 +379,7 @@ and supply pins are unchanged, and so is the abstract.
 | 1.3 | 93b046f | 2026-12-21 | the 1.25 GHz grade `fde_slice_1g25` beside release 1.2: same RTL synthesized at 800 ps, laid out afresh in release 1.2's die and core, mean clock arrival held to release 1.2's, its own views; release 1.2's layout rebuilt from release 1.1's RTL instead of a committed netlist |
 | 1.4 | 0bf9f4e | 2026-12-21 | the 2:1 derivative `fde_slice_2to1` beside releases 1.2 and 1.3: the RTL at 909 ps laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid, tap places, bus stage places and views; the strip and the grade rebuild unchanged |
 | 1.5 | 46ff9cc | 2026-12-21 | the parity derivative `fde_slice_par` beside releases 1.2, 1.3 and 1.4: the RTL with the define `FDE_WGT_PARITY`, two parity bits a word in both weight tables (`fakeram7_256x34`), the flag `m_status_parity` and error-injection test packets, laid out afresh in the strip's slot with one more pin, its own views; the three other levels rebuild unchanged |
+| 1.6 | 4947e44 | 2026-12-22 | the ECO level `fde_slice_uw2` beside releases 1.2 to 1.5: a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final database (80 cells on free sites, no cell of release 1.2 moved, the abstract unchanged), its own views; the four other levels rebuild to release 1.5's DEFs |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
@@ -399,7 +402,9 @@ on the vectors of `reset_one_edge` and the case description
 list the derivative's limits as well, and release 1.3 lists those alone
 (`runs/release-1.4.rst`). Beside the lock as it stands for release 1.5,
 release 1.4's lock check fails on the parity derivative's limits alone
-(`runs/release-1.5.rst`); the older commits' lock checks were not run again.
+(`runs/release-1.5.rst`), and beside the lock as it stands for release 1.6,
+release 1.5's fails on the ECO level's limits alone (`runs/release-1.6.rst`);
+the older commits' lock checks were not run again.
 Their sign-off verdict is then SIGNOFF FAIL for the lock check alone.
 
 At the head, release 1.2 needs no older commit: the `released` stage
@@ -534,22 +539,15 @@ Every level:
   shared with the strip's logic, such as the header decode, are not in it.
 - Its test patterns are its own.
 
-`fde_slice_uw2`, release 1.6 in work:
+`fde_slice_uw2`, release 1.6:
 
-- Not signed off as a release: the release run of all five levels from a
-  clean checkout, with the record and each level's release run, has not been
-  made. The development build's sign-off run with `--record` gave SIGNOFF
-  PASS.
-- The views' port timing misses the ECO's 1 ps bar at SS by 0.48 ps
-  (1.48 ps on the `s_axis_tvalid` and `s_axis_tuser[0]` setup arcs, at the
-  table's slowest input transition; 0.2 ps at the nominal point); TT and FF
-  are within 0.28 ps. New wires beside `start_next`'s net and the input
-  buffers' nets couple to them. Six routings of the new nets were measured
-  (`runs/release-1.6.rst`).
-- The equivalence tool gave no answer on the ECO netlist within its 900 s
-  budget, twice, while it proves the patched synthesis in CI; sign-off's
-  `equiv` and `rtl` prove the ECO netlist. A run with a budget of 3,000 s was
-  started.
+- The equivalence tool gave no answer on the ECO netlist in four runs (two
+  of 900 s, one of 3,000 s, one of 900 s with release 1.2's synthesis
+  stages as hints beside the patched RTL's), while it proves the patched
+  synthesis in CI and release 1.2's netlist against the head RTL in 21 s.
+  Sign-off's `equiv` (against the resynthesized patched RTL) and `rtl`
+  (against the patched RTL) prove the ECO netlist. The ECO's target of a
+  proof by the equivalence tool stands open (`runs/release-1.6.rst`).
 - CI does not build the ECO level's layout: it needs the strip's whole
   layout first, which would take CI over its time. CI runs the level's lock,
   design and bench checks on the patched copy, its synthesis with
