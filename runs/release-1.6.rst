@@ -47,8 +47,8 @@ The edit
    * - spare cells used
      - none, all 504 free
    * - new clock sinks
-     - the 8 new registers, on 6 existing leaves of the clock, the framing gate and the two bank
-       gates
+     - the 8 new registers, on 5 existing leaves: two of the free-running clock, one below the
+       framing gate and one below each bank gate (``eco_uw2/new_sinks.rpt``)
    * - scan chains
      - 5 and 12 grow to 868 and 864 flops
 
@@ -363,7 +363,8 @@ with an empty HOME on this machine:
 
 - 25 min 27 s at aa7eb09, exit 0, while a sign-off run and an equivalence run shared the machine;
 - 18 min 21 s at ae6e8d4, exit 0, with the tail of one sign-off run beside it;
-CI_LINE
+- 11 min 24 s at 8c7e4c7, exit 0, with a three-minute equivalence run of two threads at low
+  priority beside its start.
 
 What was not run
 ----------------
