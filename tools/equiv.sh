@@ -34,6 +34,13 @@ gatesyn ref --top "$DESIGN_NAME" "${defines[@]}" "${libs[@]}" --remove-port scan
   --findings in/findings.txt -o in/reference.v "${rtl[@]}" > reference.log 2>&1
 python3 "$root/tools/remove_ports.py" scan_out < "$netlist" > in/netlist.v
 cp -r "$stages" in/stages
+# The synthesis stages guide the search from the RTL to a netlist that grew from them. A netlist that
+# was edited after another synthesis is searched unguided (EQUIV_HINTS=none), since the stages then
+# lead the search astray.
+hints="hints: ['in/stages']"
+if [ "${EQUIV_HINTS:-stages}" = none ]; then
+  hints="# no hints"
+fi
 
 # The reference holds an x where the RTL leaves a case open, and that x may take any value.
 # The reset reaches every unit three cycles after the port and is held for four.
@@ -52,7 +59,7 @@ clock: ['clk']
 reset: {rst_n: 0}
 reset_cycles: 4
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints
 threads: $THREADS
 budget_wall_s: ${EQUIV_BUDGET_S:-900}
 report_json: report.json

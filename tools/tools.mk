@@ -17,6 +17,11 @@ run_pnr = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > 
 
 # EQUIVALENCE: eqcheck
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/$(DESIGN_NAME).v
-RUN_EQUIV = bash tools/equiv.sh $(EQUIV_NETLIST)
+# The ECO level's layout netlist is release 1.2's, edited, so its search runs unguided and with a
+# budget of 7,000 s: the checker gives each of its ways a share of the budget, and under 900 s the
+# way that proves this netlist (in under a minute) does not get its turn.
+EQUIV_HINTS = $(if $(filter $(LAYOUT_DIR)/$(DESIGN_NAME).v,$(EQUIV_NETLIST)),$(if $(filter eco_uw2,$(LAYOUT_STAGE)),none,stages),stages)
+EQUIV_BUDGET = $(or $(EQUIV_BUDGET_S),$(if $(filter none,$(EQUIV_HINTS)),7000,900))
+RUN_EQUIV = EQUIV_HINTS=$(EQUIV_HINTS) EQUIV_BUDGET_S=$(EQUIV_BUDGET) bash tools/equiv.sh $(EQUIV_NETLIST)
 
 TOOL_COMMANDS := gatesyn laypnr eqcheck
