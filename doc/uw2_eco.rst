@@ -141,7 +141,10 @@ The sign-off configuration ``signoff/fde_slice_uw2.toml`` has the strip's
 limits and a [frozen] table against release 1.2's final DEF that keeps
 ports, placement, pins, pin order and outline. Its ``equiv`` check compares
 the ECO netlist with the resynthesized patched RTL, and ``rtl`` with the
-patched RTL. The project's own checks hold the rest (``make
+patched RTL. ``make LEVEL=fde_slice_uw2 equiv`` has the equivalence tool
+prove the ECO netlist equal to the patched RTL; its search runs without the
+synthesis stages as hints, which lead it astray on a netlist edited after
+another synthesis (``tools/README.rst``). The project's own checks hold the rest (``make
 LEVEL=fde_slice_uw2 own-eco``), each seen to fail first on a faulty copy of
 release 1.2's layout:
 

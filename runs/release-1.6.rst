@@ -145,7 +145,10 @@ each time: twice with its 900 s budget, on the netlist with V1 and on the mended
 3,000 s, and once more, on the netlist with the start accept's buffer, with release 1.2's
 synthesis stages given beside the resynthesized RTL's to guide it (900 s). The search did not take
 the second set, and its step from the resynthesized netlist to the ECO netlist used up the budget.
-On the same machine it proves release 1.2's netlist equal to the head RTL in 21 s. Sign-off's
+On the same machine it proves release 1.2's netlist equal to the head RTL in 21 s. Without the
+stages as hints, and with a budget of 7,000 s, it proved the ECO netlist equal to the patched RTL in
+46 s, and through ``make LEVEL=fde_slice_uw2 equiv`` (commit f513042, the netlist of the release
+run) in 37 s; without hints and with 900 s it gave no answer (``tools/README.rst``). Sign-off's
 ``equiv`` proved the ECO netlist equal to the resynthesized patched RTL, and ``rtl`` equal to the
 patched RTL.
 
@@ -369,8 +372,6 @@ with an empty HOME on this machine:
 What was not run
 ----------------
 
-- The equivalence tool's proof of the ECO netlist: four runs gave no answer (Attempts, above, and
-  ``tools/README.rst``).
 - CI leaves out the ECO level's layout, views, coverage and mutants: the layout needs the strip's
   whole layout first, and the head RTL's bench has coverage and mutants in CI; ``make signoff``
   runs them all on the patched copy and the ECO netlist.

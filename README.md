@@ -301,7 +301,7 @@ c486788, same DEF).
 | clock tree | cells and places unchanged, new registers the only new sinks, each on a leaf of its gate | 2,053 clock cells unchanged; 8 new sinks, each on a leaf of the gate that the resynthesized netlist gives it | own ECO clock check |
 | abstract | release 1.2's byte for byte | the same | own ECO check |
 | port timing in the Liberty views | within 1 ps of release 1.2's | 0.48 ps at SS, 0.38 ps at TT, 0.23 ps at FF | own Liberty comparison |
-| equivalence | ECO netlist equal to the patched RTL | proved by sign-off (equiv against the resynthesized RTL, rtl against the RTL); **the equivalence tool gave no answer** (four runs, up to 3,000 s) | sign-off equiv and rtl, `make equiv` |
+| equivalence | ECO netlist equal to the patched RTL | proved by sign-off (equiv against the resynthesized RTL, rtl against the RTL) and by the equivalence tool against the patched RTL (37 s) | sign-off equiv and rtl, `make LEVEL=fde_slice_uw2 equiv` |
 | mean clock insertion at SS | 400 ps | 371.1 ps (249.7 ps at FF) | own figures |
 | local clock skew, both senses | 30 ps | 23.7 ps | own figures |
 | clock slew at the registers, TT | 60 ps | 49.9 ps | own figures |
@@ -319,7 +319,9 @@ c486788, same DEF).
 
 The release run gave **SIGNOFF PASS** with 31 checks, its record rows and
 committed views among them, and every own check of the level passed. The
-ECO's target of a proof by the equivalence tool is not met (Open items).
+equivalence tool proves the ECO netlist equal to the patched RTL when its
+search runs without the synthesis stages as hints (`tools/README.rst`);
+with them it gave no answer in four runs.
 
 ### The ECO level against release 1.2
 
@@ -541,13 +543,6 @@ Every level:
 
 `fde_slice_uw2`, release 1.6:
 
-- The equivalence tool gave no answer on the ECO netlist in four runs (two
-  of 900 s, one of 3,000 s, one of 900 s with release 1.2's synthesis
-  stages as hints beside the patched RTL's), while it proves the patched
-  synthesis in CI and release 1.2's netlist against the head RTL in 21 s.
-  Sign-off's `equiv` (against the resynthesized patched RTL) and `rtl`
-  (against the patched RTL) prove the ECO netlist. The ECO's target of a
-  proof by the equivalence tool stands open (`runs/release-1.6.rst`).
 - CI does not build the ECO level's layout: it needs the strip's whole
   layout first, which would take CI over its time. CI runs the level's lock,
   design and bench checks on the patched copy, its synthesis with
