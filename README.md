@@ -584,7 +584,7 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors (written again in a copy), bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off; for the ECO level `fde_slice_uw2` its lock, design and bench checks on the patched copy, its synthesis, that netlist's equivalence and the early run on it |
-| `make signoff` | every level's whole sign-off run and own checks, one after the other (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | every level's whole sign-off run and own checks, one after the other, or `SIGNOFF_JOBS` levels side by side with a log each in `build/signoff/` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make LEVEL=... signoff-level` | the same for one level |
 | `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
 | `make metal_eco` | the metal-only change on that layout: patched database, DEF, GDS, netlist and SPEF |
