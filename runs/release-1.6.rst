@@ -367,7 +367,9 @@ with an empty HOME on this machine:
 - 25 min 27 s at aa7eb09, exit 0, while a sign-off run and an equivalence run shared the machine;
 - 18 min 21 s at ae6e8d4, exit 0, with the tail of one sign-off run beside it;
 - 11 min 24 s at 8c7e4c7, exit 0, with a three-minute equivalence run of two threads at low
-  priority beside its start.
+  priority beside its start;
+- 16 min 41 s at f745743, exit 0, with two equivalence runs of 12 threads in all at the lowest
+  priority beside it.
 
 What was not run
 ----------------
