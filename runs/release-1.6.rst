@@ -148,7 +148,9 @@ the second set, and its step from the resynthesized netlist to the ECO netlist u
 On the same machine it proves release 1.2's netlist equal to the head RTL in 21 s. Without the
 stages as hints, and with a budget of 7,000 s, it proved the ECO netlist equal to the patched RTL in
 46 s, and through ``make LEVEL=fde_slice_uw2 equiv`` (commit f513042, the netlist of the release
-run) in 37 s; without hints and with 900 s it gave no answer (``tools/README.rst``). Sign-off's
+run) in 37 s; without hints and with 900 s it gave no answer (``tools/README.rst``). On a copy of
+the ECO netlist with one new inverter made a buffer, the same job gave no answer after about an hour
+rather than a difference, so only its exit 0 counts. Sign-off's
 ``equiv`` proved the ECO netlist equal to the resynthesized patched RTL, and ``rtl`` equal to the
 patched RTL.
 
