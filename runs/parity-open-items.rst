@@ -142,11 +142,19 @@ Conclusion
 The item is not settled by a proof. The checker gave no answer for the whole block on the mutant
 and on the control alike, so at this budget it does not tell an equivalent mutant from a wrong
 one. A proof needs the scheduler's command spacing and the separation of writes and reads as
-invariants, which the checker did not find and which we did not supply. The argument is now
+invariants, which the checker did not find and which were not supplied. The argument is now
 exact: the mutant changes ``m_status_parity`` only under the two conditions above, which the
 output stage alone meets within a few edges of a reset. The mutant stays on the survivor list
 with that reason. ``tests/mutant_equiv.sh`` repeats the six checks in about 27 minutes and exits
 1 until the whole-block check proves the mutant equivalent and tells the control apart.
+
+The checker proved the ECO level's netlist once its search ran without the synthesis stages as
+hints and with a budget of 7,000 s (``runs/release-1.6.rst``). The same job was tried here:
+``EQUIV_HINTS=none EQUIV_BUDGET_S=7000 THREADS=4 bash tests/mutant_equiv.sh`` (commit a57e3c8)
+proved the unchanged RTL's netlist equal for the whole block and for the output stage, and the
+output stage's mutant different, but on the mutant's whole block it again gave no answer: the
+search for a relation used up its share at 4,531 s. The control case was not run. The item stays
+as it was.
 
 Clock slew at five network inputs
 ---------------------------------
