@@ -522,7 +522,8 @@ Every level:
   found the output stage alone to differ, with a trace of two readout
   commands one or three edges apart; the slice's scheduler issues them at
   least 512 edges apart, so no bench case at the slice's ports can show it
-  (`runs/parity-open-items.rst`). It is argued, not proven, harmless.
+  (`runs/parity-open-items.rst`); an unguided run with a budget of 7,000 s
+  gave no answer either. It is argued, not proven, harmless.
 - The RTL's assertions, the parity ones among them, are not compiled into
   sign-off's bench; the directed runs and the upset test exercised them.
 - The scheduler finds the flagged block's table entry from its age, with a
