@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tools/simulate.sh --name | [--netlist] TOP FILE... [+PLUSARG...]
+# Usage: tools/simulate.sh --name | [--netlist] TOP[,TOP...] FILE... [+PLUSARG...]
 set -euo pipefail
 
 if [ "${1:-}" = --name ]; then
@@ -14,6 +14,11 @@ if [ "${1:-}" = --netlist ]; then
   shift
 fi
 
-top=$1
+# TOP may name several top modules, separated by commas.
+tops=()
+IFS=, read -ra names <<< "$1"
+for name in "${names[@]}"; do
+  tops+=(--top "$name")
+done
 shift
-exec poppy sim --threads "${SIM_THREADS:-3}" "${options[@]}" --top "$top" "$@"
+exec poppy sim --threads "${SIM_THREADS:-3}" "${options[@]}" "${tops[@]}" "$@"
