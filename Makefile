@@ -188,7 +188,7 @@ SCAN_DIR = $(if $(filter eco_uw2,$(LAYOUT_STAGE)),$(ECO_UW2_DIR),$(CTS_DIR))
 .PHONY: synth patched released floorplan place cts route trim eco final metal_eco insert eco_uw2 views picture signoff check-flow check-floorplan checks equiv early ci ci-signoff ci-layout ci-reset model-check tools clean
 
 tools:
-	@for command in $(TOOL_COMMANDS) signoff python3 patch klayout; do \
+	@for command in $(TOOL_COMMANDS) signoff python3 patch klayout yosys sby yosys-abc yosys-smtbmc yices-smt2; do \
 	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
@@ -596,9 +596,15 @@ ci-layout-%:
 parity-upset:
 	bash tests/parity_upset.sh $(BUILD)/parity_upset
 
+# The proof that the parity derivative's surviving flag mutant equals the RTL at the ports: the
+# output stage's equivalence and the slice's properties (tests/parity_flag_proof.sh), under a minute.
+.PHONY: parity-flag-proof
+parity-flag-proof:
+	bash tests/parity_flag_proof.sh $(BUILD)/parity_flag_proof
+
 # The ECO level's layout is release 1.2's with its edit, which takes the strip's whole layout first,
 # so CI stops at its synthesis: the netlist's equivalence and the early run.
-ci-layout: $(if $(filter fde_slice_uw2,$(LEVEL)),equiv-synth early,checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset))
+ci-layout: $(if $(filter fde_slice_uw2,$(LEVEL)),equiv-synth early,checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset parity-flag-proof))
 
 clean:
 	rm -rf $(BUILD)

@@ -11,17 +11,20 @@ set -uo pipefail
 #      (FIRST_BEAT_ODD), since that is the only place where the two flag inputs are read. The
 #      property checker proves FIRST_BEAT_ODD on the output stage alone under two assumptions,
 #      COMMAND_SPACING and SINGLE_ACCESS, and finds a run that breaks it without them.
-#   3. The property checker proves both assumptions on the whole slice.
-# Every job must give its expected verdict; a job with no answer fails the script. One more job
-# looks for a run of the slice that breaks SINGLE_ACCESS within PROOF_DEPTH edges of reset: a
-# bounded check, which stands beside the proof and does not replace it.
+#   3. The property checker proves both assumptions on the whole slice: COMMAND_SPACING by PDR,
+#      SINGLE_ACCESS by 4-induction with the lemmas of tests/parity_proof/slice_lemmas.sv, which
+#      tie every register on the way from the scheduler to the output memories to the in-flight
+#      table. A copy whose reads take the other buffer must fail it.
+# The slice's properties hold for every run that starts with the port reset low for one edge, with
+# every input free after it and any memory content. The lemmas are also checked on every edge of
+# two bench runs in the simulator. Every job must give its expected verdict; a job with no answer
+# fails the script.
 
 out=${1:-build/fde_slice_par/parity_flag_proof}
 level=fde_slice_par
 design=design_par.json
 threads=${THREADS:-4}
-budget=${PROOF_BUDGET_S:-3600}
-depth=${PROOF_DEPTH:-2500}
+budget=${PROOF_BUDGET_S:-1800}
 here=tests/parity_proof
 
 status=0
@@ -48,15 +51,18 @@ declare -A patches=(
   [recoded]=$here/recoded.patch
   [recoded_wrong]=$here/recoded_wrong.patch
   [properties]=$here/properties.patch
+  [properties_wrong_buffer]="$here/properties.patch $here/read_buffer_wrong.patch"
 )
 for name in "${!patches[@]}"; do
   mkdir -p "$out/$name"
   cp --parents "${rtl[@]}" "$out/$name/"
   printf '%s\n' "${rtl[@]}" > "$out/$name/files.txt"
-  if ! patch --quiet --no-backup-if-mismatch -d "$out/$name" -p1 < "${patches[$name]}"; then
-    echo "FAIL parity_flag_proof ${patches[$name]} does not apply"
-    exit 1
-  fi
+  for file in ${patches[$name]}; do
+    if ! patch --quiet --no-backup-if-mismatch -d "$out/$name" -p1 < "$file"; then
+      echo "FAIL parity_flag_proof $file does not apply"
+      exit 1
+    fi
+  done
 done
 
 # LINK 1: THE OUTPUT STAGE, MUTANT AGAINST RECODED
@@ -74,17 +80,17 @@ done
 
 # LINKS 2 AND 3: PROPERTIES
 jobs=(
-  "output_alone output_top FIRST_BEAT_ODD 1"
-  "output_assumed output_top FIRST_BEAT_ODD,UNIT_ASSUME 0"
-  "slice_spacing slice_top COMMAND_SPACING 0"
-  "slice_single_access slice_top SINGLE_ACCESS 0"
-  "slice_single_access_bounded slice_top SINGLE_ACCESS 0 $depth"
+  "output_alone properties output_top FIRST_BEAT_ODD pdr 1"
+  "output_assumed properties output_top FIRST_BEAT_ODD,UNIT_ASSUME pdr 0"
+  "slice_spacing properties slice_top COMMAND_SPACING pdr 0"
+  "slice_single_access properties slice_top SINGLE_ACCESS,SINGLE_ACCESS_LEMMAS induction:4 0"
+  "slice_single_access_wrong_buffer properties_wrong_buffer slice_top SINGLE_ACCESS,SINGLE_ACCESS_LEMMAS induction:4 1"
 )
 pids=()
 for job in "${jobs[@]}"; do
-  read -r name top properties wanted bound <<< "$job"
+  read -r name copy top properties method wanted <<< "$job"
   ( got=0
-    line=$(bash $here/formal.sh "$out/$name" "$out/properties" "$top" "$properties" "$budget" $bound) || got=$?
+    line=$(bash $here/formal.sh "$out/$name" "$out/$copy" "$top" "$properties" "$budget" "$method") || got=$?
     echo "$got $wanted $line" > "$out/$name.verdict" ) &
   pids+=($!)
 done
@@ -98,5 +104,20 @@ for job in "${jobs[@]}"; do
   fi
   read -r got wanted line < "$out/$name.verdict"
   judge "$name" "$got" "$wanted" "$line"
+done
+
+# THE LEMMAS ON BENCH RUNS
+# The RTL as it stands with the level's define, the bench, and the lemma checker, whose immediate
+# assertions end the run with a failure.
+files=(sim/asap7_icg.v sim/fakeram7_256x32.v sim/fakeram7_256x34.v sim/fakeregfile_128x64.v
+       "${rtl[@]}" tb/fde_slice_tb.sv $here/slice_lemmas.sv $here/lemma_sim.sv)
+for tests in workload reset_one_edge,parity_words,parity_other_set,parity_edges; do
+  name=lemmas_${tests%%,*}
+  got=0
+  bash tools/simulate.sh fde_slice_tb,lemma_sim "${files[@]}" +define+FDE_WGT_PARITY \
+    +define+LEMMA_ROOT=fde_slice_tb.dut +test=$tests +period_ns=0.909 > "$out/$name.log" 2>&1 || got=$?
+  line=$(grep -h '^LEMMAS' "$out/$name.log" | tail -1)
+  [ -n "$line" ] || got=${got/#0/5}
+  judge "$name" "$got" 0 "$tests: ${line:-no LEMMAS line, see $out/$name.log}"
 done
 exit $status

@@ -1,5 +1,6 @@
 // Formal model only: the parity derivative's slice with scan_en held at 0 and the port reset low
-// for the first six edges. Every other input is free on every edge, resets included.
+// on the first edge. Every other input is free on every edge, resets included. The reset reaches
+// every unit three edges after the port, so from the fourth edge on all have been reset.
 module slice_top (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,14 +10,14 @@ module slice_top (
   input  logic [15:0] scan_in
 );
 
-  logic [2:0] f_edges = 3'd0;
+  logic [3:0] f_edges = 4'd0;
 
   always_ff @(posedge clk)
-    if (f_edges != 3'd7)
-      f_edges <= f_edges + 3'd1;
+    if (f_edges != 4'd15)
+      f_edges <= f_edges + 4'd1;
 
   always_comb
-    if (f_edges < 3'd6)
+    if (f_edges == 4'd0)
       assume (!rst_n);
 
   fde_slice u_dut (
@@ -36,5 +37,9 @@ module slice_top (
     .scan_in         (scan_in),
     .scan_out        ()
   );
+
+`ifdef SINGLE_ACCESS_LEMMAS
+  slice_lemmas u_lemmas (.clk(clk), .edges(f_edges));
+`endif
 
 endmodule
