@@ -139,7 +139,7 @@ They pass on the mutant as on the RTL. The control fails them, first at edge 219
 Conclusion
 ~~~~~~~~~~
 
-The item is not settled by a proof. The checker gave no answer for the whole block on the mutant
+Before the proof below, the item was not settled. The checker gave no answer for the whole block on the mutant
 and on the control alike, so at this budget it does not tell an equivalent mutant from a wrong
 one. A proof needs the scheduler's command spacing and the separation of writes and reads as
 invariants, which the checker did not find and which were not supplied. The argument is now
@@ -153,8 +153,111 @@ hints and with a budget of 7,000 s (``runs/release-1.6.rst``). The same job was 
 ``EQUIV_HINTS=none EQUIV_BUDGET_S=7000 THREADS=4 bash tests/mutant_equiv.sh`` (commit a57e3c8)
 proved the unchanged RTL's netlist equal for the whole block and for the output stage, and the
 output stage's mutant different, but on the mutant's whole block it again gave no answer: the
-search for a relation used up its share at 4,531 s. The control case was not run. The item stays
-as it was.
+search for a relation used up its share at 4,531 s. The control case was not run.
+
+The proof
+~~~~~~~~~
+
+A later attempt split the claim into links that each tool can settle, and proved it.
+``tests/parity_flag_proof.sh`` (``make LEVEL=fde_slice_par parity-flag-proof``) runs them; the
+figures below are from its run at commit 33129cc, which took about 10 s.
+
+The recoded copy (``tests/parity_proof/recoded.patch``) is the RTL with its flag register read as
+``read_weight_error ^ ~read_count[0]``. From the first command on, the mutant's register equals
+the RTL's XOR ``read_count[0]`` (see above), so:
+
+1. **Output stage, mutant against recoded.** The equivalence checker proves the mutant's
+   ``fde_output``, synthesized, equal to the recoded ``fde_output``'s reference, in mode replace,
+   from one edge of ``rst_n`` with every other input free (``tools/unit_equiv.sh``): exit 0 in
+   about 2 s. A copy recoded with the other polarity gives exit 1, not equivalent.
+2. **Recoded against the RTL.** The two flag inputs differ only where ``beat_valid`` and
+   ``!m_axis_tvalid`` are sampled with ``read_count`` even. Property ``FIRST_BEAT_ODD`` says that
+   this never happens once the unit has been reset. On the output stage alone, with every input
+   free, PDR finds a run that breaks it; under two assumptions, ``COMMAND_SPACING`` (no command
+   arrives within three edges of another) and ``SINGLE_ACCESS`` (the RTL's ``single_access``
+   check: no read and write meet on one memory), PDR proves it.
+3. **The assumptions on the slice.** On the whole slice, with scan held at 0, the port reset low
+   for one edge and every input free after it (resets included), and the nine memories' read
+   data free, PDR proves ``COMMAND_SPACING``. ``SINGLE_ACCESS`` is proved by 4-induction with the
+   lemmas of ``tests/parity_proof/slice_lemmas.sv``.
+
+The properties are a patch on a copy (``tests/parity_proof/properties.patch``); the RTL is
+unchanged. The formal model is read by Yosys, flattened, and each clock gate becomes the enable
+of the flip-flops behind it (``tests/parity_proof/ungate.py``), which is what a clock gate does
+in a synchronous design; the script stops on any gate output that reaches something other than a
+clock pin.
+
+The lemmas tie every register on the way from the scheduler to the output memories to the
+in-flight table, by block age (512 times the entry plus the slot phase): the pass pipeline, the
+frequency-domain stage's read sequence, valid and first chains and tags, the inverse transform's
+count, windows and tag queue, the slicer's frame tags and write flag, and the output stage's
+command pipeline and sequencer. From them, a pass-2 write takes place at ages 1631 to 1886 of its
+block, in table entry 3, on the buffer of that entry's parity, and a readout at ages 1931 to 2154,
+in entries 3 and 4. In entry 3 the two are at different slot phases; a readout in entry 4 is of
+the block before, whose parity is the other one. PDR had run 20 minutes on ``SINGLE_ACCESS``
+without an answer, and ABC's other engines (interpolation, ``dprove``) gave none either; with
+the lemmas, k-induction proves it in about 3 s.
+
+.. list-table:: Jobs of the run at commit 33129cc
+   :header-rows: 1
+
+   * - job
+     - method
+     - expected
+     - result
+   * - output stage, mutant against recoded
+     - equivalence checker
+     - equivalent
+     - equivalent (exit 0)
+   * - output stage, mutant against the wrong polarity
+     - equivalence checker
+     - different
+     - not equivalent (exit 1)
+   * - ``FIRST_BEAT_ODD``, output stage, inputs free
+     - PDR
+     - broken
+     - broken
+   * - ``FIRST_BEAT_ODD``, output stage, under both assumptions
+     - PDR
+     - proved
+     - proved
+   * - ``COMMAND_SPACING``, slice
+     - PDR
+     - proved
+     - proved
+   * - ``SINGLE_ACCESS`` and the lemmas, slice
+     - 4-induction
+     - proved
+     - proved
+   * - the same, reads taking the other buffer (``read_buffer_wrong.patch``)
+     - 4-induction
+     - fails
+     - fails at ``single_access``
+   * - the lemmas, bench case ``workload``
+     - simulator
+     - no failure
+     - 8,058 edges checked, 2,688 with a write, 2,688 reading, 121 both
+   * - the lemmas, ``reset_one_edge`` and the three parity cases
+     - simulator
+     - no failure
+     - 31,735 edges checked, 6,944 with a write, 6,944 reading, 176 both
+
+Checks made once by hand, not kept in the script: the induction fails on the output command's
+lemma when the scheduler's ``out_buf`` is inverted; the simulation fails when the readout's
+lemma is moved by one edge; BMC finds an assertion ``edges < 3`` false at step 4 of the same
+model, so the model's assumptions leave its runs open. A run of the same lemmas on a second
+model, with a latch model of the clock gate and two steps per clock, passed, but it passed that
+false assertion too, so it proved nothing and is not counted.
+
+What the proof covers: every run of the slice that starts with the port reset low for one edge,
+with ``scan_en`` at 0, any inputs after that and any memory content; the outputs are compared
+from the unit's first reset on, as in the equivalence checks. What it leaves to argument: link 2's
+step from ``FIRST_BEAT_ODD`` to the equality of the two flag inputs, which is the one line above;
+and that the clock gates act as enables, which is the design's own timing assumption.
+
+The mutant is equivalent to the RTL at the slice's ports, so no bench case can kill it. It stays
+a survivor of that draw, now with a proof rather than an argument. ``tests/mutant_equiv.sh`` is
+unchanged and still exits 1, since the whole-block equivalence check alone gives no answer.
 
 Clock slew at five network inputs
 ---------------------------------

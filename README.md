@@ -517,13 +517,20 @@ Every level:
   twelfth run (the one from a random start), each from its own reset, rather
   than as runs of their own.
 - In a mutant draw other than sign-off's, inverting the output stage's
-  parity flag register survived. The equivalence tool gave no answer on the
-  whole block, for it and for a control mutant that the bench catches, and
-  found the output stage alone to differ, with a trace of two readout
-  commands one or three edges apart; the slice's scheduler issues them at
-  least 512 edges apart, so no bench case at the slice's ports can show it
-  (`runs/parity-open-items.rst`); an unguided run with a budget of 7,000 s
-  gave no answer either. It is argued, not proven, harmless.
+  parity flag register survived. It is now proven equivalent to the RTL at
+  the slice's ports, in three links (`make LEVEL=fde_slice_par
+  parity-flag-proof`, in CI, `runs/parity-open-items.rst`): the equivalence
+  tool proves the mutant's output stage equal to a copy whose flag register
+  is read as `read_weight_error ^ ~read_count[0]`; the property checker
+  proves that a first beat is always sampled with `read_count` odd, on the
+  output stage under two assumptions, which it proves on the whole slice
+  (command spacing by PDR, the RTL's `single_access` check by 4-induction
+  with lemmas that tie each register between the scheduler and the output
+  memories to the in-flight table). The proof takes scan at 0, memories of
+  any content, and clock gates as enables; the step from the property to the
+  equality of the two flag inputs is argued in one line. The equivalence
+  tool alone still gives no answer on the whole block, so
+  `tests/mutant_equiv.sh` still exits 1.
 - The RTL's assertions, the parity ones among them, are not compiled into
   sign-off's bench; the directed runs and the upset test exercised them.
 - The scheduler finds the flagged block's table entry from its age, with a
@@ -579,12 +586,13 @@ Every level:
 
 The project needs these tools installed: the `signoff` command (the
 project's sign-off), the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`, OpenROAD, KLayout, Verilator and Python 3 with
-the ASAP7 kit of OpenROAD-flow-scripts.
+named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with
+SymbiYosys, ABC and Yices (the flag mutant's property proofs) and Python 3
+with the ASAP7 kit of OpenROAD-flow-scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors (written again in a copy), bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off; for the ECO level `fde_slice_uw2` its lock, design and bench checks on the patched copy, its synthesis, that netlist's equivalence and the early run on it |
+| `make ci` | the test command that CI runs, for every level side by side: model self-test and vectors (written again in a copy), bench with coverage and mutants (the strip's run stands for the 2:1 derivative, whose RTL, defines and bench are the same), the whole layout (with the metal-only change for `fde_slice`), floorplan and constraint checks, equivalence of the layout netlist, the reset clocking check, early sign-off, and for the parity derivative its upset test and the flag mutant's proof; for the ECO level `fde_slice_uw2` its lock, design and bench checks on the patched copy, its synthesis, that netlist's equivalence and the early run on it |
 | `make signoff` | every level's whole sign-off run and own checks, one after the other, or `SIGNOFF_JOBS` levels side by side with a log each in `build/signoff/` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make LEVEL=... signoff-level` | the same for one level |
 | `make final` | release 1.1's layout from its RTL: every stage to the routed database, DEF and GDS |
@@ -597,6 +605,7 @@ the ASAP7 kit of OpenROAD-flow-scripts.
 | `make views-check` | the views read as the top reads them, against the block's own timing |
 | `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 (of the ECO level's edit with `LEVEL=fde_slice_uw2`) |
 | `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`), the drop-in check (the grade), the spares check (the derivatives and the ECO level) or the ECO's cell, clock, wire, fill, abstract and port timing checks (the ECO level) |
+| `make LEVEL=fde_slice_par parity-flag-proof` | the proof that the parity derivative's surviving flag register mutant equals the RTL at the ports: the output stage's equivalence and the slice's properties, nine jobs in about 10 s (`tests/parity_flag_proof.sh`) |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `LEVEL` is `fde_slice` by default. Each level builds under `build/LEVEL/`.
