@@ -160,7 +160,7 @@ The proof
 
 A later attempt split the claim into links that each tool can settle, and proved it.
 ``tests/parity_flag_proof.sh`` (``make LEVEL=fde_slice_par parity-flag-proof``) runs them; the
-figures below are from its run at commit 33129cc, which took about 10 s.
+figures below are from its run at commit e339647, which took about 10 s.
 
 The recoded copy (``tests/parity_proof/recoded.patch``) is the RTL with its flag register read as
 ``read_weight_error ^ ~read_count[0]``. From the first command on, the mutant's register equals
@@ -198,7 +198,7 @@ the block before, whose parity is the other one. PDR had run 20 minutes on ``SIN
 without an answer, and ABC's other engines (interpolation, ``dprove``) gave none either; with
 the lemmas, k-induction proves it in about 3 s.
 
-.. list-table:: Jobs of the run at commit 33129cc
+.. list-table:: Jobs of the run at commit e339647
    :header-rows: 1
 
    * - job

@@ -357,7 +357,7 @@ Release 1.5's lock check, beside the lock as it stands for release 1.6, fails on
 Later commits change the records, the documents and the equivalence script of the tools, which no
 stage and no sign-off run reads.
 
-After release 1.6, commits a638ed3 to 33129cc add the proof that release 1.5's surviving flag
+After release 1.6, commits a638ed3 to e339647 add the proof that release 1.5's surviving flag
 register mutant equals the RTL (``runs/parity-open-items.rst``): new test files, a unit
 equivalence script in ``tools/``, ``parity-flag-proof`` in the parity derivative's CI chain and
 the formal commands in the tools check. ``tools/simulate.sh`` now takes several top modules
