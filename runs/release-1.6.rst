@@ -379,8 +379,8 @@ with an empty HOME on this machine:
   priority beside its start;
 - 16 min 41 s at f745743, exit 0, with two equivalence runs of 12 threads in all at the lowest
   priority beside it.
-- 15 min 38 s at d9f442e, exit 0, with a two-minute sign-off probe beside its start, and the flag mutant
-  proof in its chain (nine PASS lines).
+- 15 min 38 s at d9f442e, exit 0, with a two-minute sign-off probe beside its start and the
+  flag mutant's proof in its chain (nine PASS lines).
 
 What was not run
 ----------------
