@@ -117,8 +117,11 @@ have release 1.2's sha256.
   under its old name, also where a later round moved a new cell away. The
   109 removed cells are listed in ``eco/uw2_removed_fill.txt`` (``make
   LEVEL=fde_slice_uw2 removed-fill`` writes the list). The [frozen] table's
-  placement item does not count filler and decap, and a list of them under
-  its ``except`` fails as matching no change.
+  placement item does not count filler and decap, so the table also keeps the
+  base layers, which do: its ``except`` names the edit's cells (``uw2_*`` and
+  the 8 scan flops by their registers) and the 109 removed cells one by one,
+  with the reason and counts, and sign-off fails any base-layer change that
+  the list leaves out and any name that matches no change.
 - Each new register hangs on the nearest leaf of the clock that the
   resynthesized netlist gives it, never on a gate's output (review row U3).
   Leaves that clock a register next to a data port are passed over, so that

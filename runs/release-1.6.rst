@@ -122,6 +122,8 @@ Each attempt is the ECO stage on release 1.2's final database, about two minutes
 6. The [frozen] table listed the removed fill under ``except``; sign-off failed it, because its
    placement item does not count filler and decap and an ``except`` name must match a change. The
    list moved to ``eco/uw2_removed_fill.txt``, which the own ECO check holds to the stage's.
+   After the release, the table also keeps ``base_layers``, which counts filler and decap, and the
+   list stands under ``except`` with the edit's own cells (commit 13148f5; release 1.6.1).
 7. The new registers first had their names unescaped in the database, and sign-off could not find
    their pins in the parasitics (``power``, ``ir`` and ``parasitics`` could not run). They now take
    the escaped names that the rest of the database uses.

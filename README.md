@@ -559,9 +559,10 @@ Every level:
 - The four named nets of release 1.2 that the edit joins were found by
   simulating the netlist against their functions; their names hold only for
   release 1.2's netlist, which the stage checks by the DEF's sha256.
-- The [frozen] table cannot list the removed filler and decap under
-  `except`, because its placement item does not count them; the list stands
-  in `eco/uw2_removed_fill.txt`, held by the own ECO check.
+- The [frozen] table's placement item does not count filler and decap, so
+  the table keeps the base layers too, and lists the edit's cells and the 109
+  removed filler and decap cells under `except`; the list is also in
+  `eco/uw2_removed_fill.txt`, held by the own ECO check.
 - Nine of 51 mutants in the changed logic are equivalent, two proved and
   seven argued (`runs/uw2-mutants.rst`). The wiring in the phase estimator
   and the top and the bench patch were not mutated.
