@@ -366,6 +366,31 @@ the formal commands in the tools check. ``tools/simulate.sh`` now takes several 
 separated by commas; the own checks call it with one, as before. No stage input, RTL, bench,
 constraint or sign-off configuration changed.
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 is commit d88c421. Its one change to a stage or a sign-off input is the ECO level's
+[frozen] table (13148f5): it now keeps the base layers as well, and lists the edit's footprint under
+``except``, the 109 removed filler and decap cells among it (``doc/uw2_eco.rst``). Sign-off's
+placement item does not count filler and decap, and a name under ``except`` that matches no change
+fails, so the list can stand only beside the base layers. The flag mutant's proof above is in it
+too.
+
+A clean checkout of d88c421 beside the specification's lock, on a replaced machine with an empty
+build folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` (65 min 30 s)::
+
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_2to1: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_uw2: 31 passed; not applicable: antenna, levels, faults
+
+    make signoff exit 0, 3,930 s
+
+The ECO level's frozen item read ``7 of 7 items passed`` with ``frozen.except allows 312 changes``
+on the base layers. Every own check passed: 16, 23, 24, 28 and 34 PASS lines in the levels' logs,
+none FAIL. All six final DEFs came out with release 1.6's sha256, listed above.
+
 CI
 --
 

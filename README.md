@@ -382,6 +382,7 @@ and supply pins are unchanged, and so is the abstract.
 | 1.4 | 0bf9f4e | 2026-12-21 | the 2:1 derivative `fde_slice_2to1` beside releases 1.2 and 1.3: the RTL at 909 ps laid out afresh in the compact top's 216 x 108 um slot, with its own floorplan, grid, tap places, bus stage places and views; the strip and the grade rebuild unchanged |
 | 1.5 | 46ff9cc | 2026-12-21 | the parity derivative `fde_slice_par` beside releases 1.2, 1.3 and 1.4: the RTL with the define `FDE_WGT_PARITY`, two parity bits a word in both weight tables (`fakeram7_256x34`), the flag `m_status_parity` and error-injection test packets, laid out afresh in the strip's slot with one more pin, its own views; the three other levels rebuild unchanged |
 | 1.6 | 4947e44 | 2026-12-22 | the ECO level `fde_slice_uw2` beside releases 1.2 to 1.5: a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final database (80 cells on free sites, no cell of release 1.2 moved, the abstract unchanged), its own views; the four other levels rebuild to release 1.5's DEFs |
+| 1.6.1 | d88c421 | 2026-12-22 | the ECO level's [frozen] table keeps the base layers and lists the edit's footprint under `except`, the 109 removed filler and decap cells among it; the proof that release 1.5's surviving flag register mutant equals the RTL (`make LEVEL=fde_slice_par parity-flag-proof`); all five levels rebuild to release 1.6's DEFs (`runs/release-1.6.rst`, Release 1.6.1) |
 
 A release is named by its commit. The tag `v1.0` is not carried by every
 copy of the repository, so nothing depends on it. A release is rebuilt from
