@@ -408,6 +408,7 @@ with an empty HOME on this machine:
   priority beside it.
 - 15 min 38 s at d9f442e, exit 0, with a two-minute sign-off probe beside its start and the
   flag mutant's proof in its chain (nine PASS lines).
+- 9 min 54 s at be6b594, exit 0, on the replaced machine with nothing beside it.
 
 What was not run
 ----------------
