@@ -602,9 +602,15 @@ parity-upset:
 parity-flag-proof:
 	bash tests/parity_flag_proof.sh $(BUILD)/parity_flag_proof
 
+# The proof that the ECO level's surviving mutants in the decoder, the input stage and the slicer
+# equal the patched RTL (tests/uw2_mutant_proof.sh), under a minute.
+.PHONY: uw2-mutant-proof
+uw2-mutant-proof: | $(PATCHED_STAMP)
+	bash tests/uw2_mutant_proof.sh $(BUILD)/uw2_mutant_proof
+
 # The ECO level's layout is release 1.2's with its edit, which takes the strip's whole layout first,
 # so CI stops at its synthesis: the netlist's equivalence and the early run.
-ci-layout: $(if $(filter fde_slice_uw2,$(LEVEL)),equiv-synth early,checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset parity-flag-proof))
+ci-layout: $(if $(filter fde_slice_uw2,$(LEVEL)),equiv-synth early uw2-mutant-proof,checks equiv ci-reset early $(if $(filter fde_slice_par,$(LEVEL)),parity-upset parity-flag-proof))
 
 clean:
 	rm -rf $(BUILD)
