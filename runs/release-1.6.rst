@@ -397,7 +397,8 @@ CI
 ``make ci`` runs the five levels side by side, with the model check among them: it writes the
 vectors again in a copy under ``build/``, so that the benches beside it read the committed ones.
 For the ECO level CI runs its lock, design and bench checks on the patched copy, its synthesis,
-that netlist's equivalence (proved in under a minute) and the early run on it. From fresh clones
+that netlist's equivalence (proved in under a minute) and the early run on it, and, from the
+commit after be6b594, the proof of its equivalent mutants (``runs/uw2-mutants.rst``). From fresh clones
 with an empty HOME on this machine:
 
 - 25 min 27 s at aa7eb09, exit 0, while a sign-off run and an equivalence run shared the machine;

@@ -352,10 +352,73 @@ low for four cycles, ``scan_en`` held at 0, 900 s budget):
      - 2, no answer, at 798 s
 
 Each run without an answer reported that paired registers differed while no port showed it. The
-two constant edits are proved. The four others rest on the arguments above, which need the
-packet and block framing as invariants that the check did not find. We did not give it
-``set_select_last_word``, ``block_select_every_edge`` or ``frame_select_late``, which need the
-same kind of invariant.
+two constant edits are proved. The four others need the packet and block framing as invariants
+that the check did not find; three of them are proved by the property checker below. We did not
+give it ``set_select_last_word``, ``block_select_every_edge`` or ``frame_select_late``, which need
+the same kind of invariant. On ``fde_config`` alone, with every input free, the equivalence tool
+also proved ``packet_select_low_bits`` (24 s), gave no answer on ``packet_select_on_accept``
+(92 s) and showed ``set_select_last_word`` to differ at ``active_uw_b`` while no set is valid, which
+the slice never reads. On ``fde_slicer`` alone it showed ``frame_select_late`` to differ, since a
+first sample may then come at any index.
+
+Proofs of the equivalent mutants
+--------------------------------
+
+Six of the seven argued mutants are now proved by the property checker (Yosys and SymbiYosys, PDR)
+in ``tests/uw2_mutant_proof.sh`` (``make LEVEL=fde_slice_uw2 uw2-mutant-proof``, in CI). Each job
+is a miter: the patched RTL and a mutant copy of one unit, on the same free inputs, with the reset
+low on the first edge and ``scan_en`` at 0. Registers without a reset power up apart in the two
+copies, so every valid flag is compared on every edge and each payload with its flag. Clock gates
+are modelled as enables and the transform's memories are left free, as in the parity flag proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - units and inputs
+     - proved
+     - must break
+   * - decoder
+     - ``fde_config``, every input free; the active select compared while the active set is valid,
+       since the slice reads it only on an accepted start
+     - ``packet_select_low_bits`` (4 s), ``packet_select_on_accept`` (4 s),
+       ``set_select_last_word`` (2 s)
+     - ``packet_select_tag_a9``, ``set_select_active_set``: broken
+   * - front end
+     - ``fde_input`` with the ``fde_config`` that gives it the active select; the start accepted as
+       the scheduler's ``block_start & active_valid`` and a free in-flight term; the term registers
+       compared in place of the sums
+     - ``block_select_every_edge`` (21 s), ``term_select_active_set`` (16 s)
+     - ``block_select_from_set``, ``term_select_inverted``: broken
+   * - slicer
+     - ``fde_slicer``, every input free but the framing: a first sample has index 0 and comes ahead
+       of every other sample since the reset
+     - ``frame_select_late`` (1 s)
+     - the same mutant without the framing assumption, ``frame_select_other_set``: broken
+   * - transform
+     - the inverse ``fde_fft`` alone, every input free: the framing holds from the edge after its
+       reset
+     - the framing (1 s)
+     - a copy whose index runs one ahead of its first flag: broken
+
+The links between the miters and the slice are these:
+
+- The front-end miter compares the term registers and their flags, not the correlation sums. Both
+  copies form the sums and the result pipeline with the same logic, started by ``term_first`` and
+  loaded from the term registers on ``term_valid``, so equal terms give equal sums. This step is
+  argued, not run: with the sums in the miter, PDR gave no answer within 600 s, not even on a mutant
+  that breaks it.
+- The slicer's framing assumption is proved on the inverse transform from its reset. The transform
+  and the slicer take the same stage of the reset tree, so from the port's fourth edge on both have
+  been reset on the same edge.
+- The decoder, input stage and scheduler take the same reset stage too, and the front-end miter
+  gives them one reset.
+
+``bank_select_every_word`` stays argued. Its argument needs the fact that no frame reads a set's
+bank while a packet writes that set, which ties the scheduler's hold of a set to every frame in the
+two transforms, and we did not prove it. The miters read internal registers of the two copies by
+hierarchical name, which the control mutants show to be live: ``term_select_inverted`` changes
+only the terms, and the miter breaks on it.
 
 Coverage and the mutants check
 ------------------------------
@@ -407,6 +470,13 @@ What was run
 - ``signoff run signoff/fde_slice_uw2.toml --only lock,design,bench,coverage,mutants -j 4`` with
   an output folder of its own: design 35 s, bench 80 s, coverage 83 s, mutants 533 s.
 - The six equivalence runs above, at 2 threads each.
+- ``make LEVEL=fde_slice_uw2 uw2-mutant-proof`` at the commit that adds it: 14 jobs, two at a time,
+  78 s, 14 PASS lines, exit 0.
+- The equivalence tool on one unit (``tools/unit_equiv.sh``, reset low for one edge, every other
+  input free), at 2 threads each, run by hand and not in a script: ``fde_config`` against
+  ``packet_select_low_bits``, ``packet_select_on_accept``, ``set_select_last_word``,
+  ``packet_select_tag_a9`` and ``set_select_active_set`` (the last two differ), and ``fde_slicer``
+  against ``frame_select_late`` and ``frame_select_other_set`` (both differ).
 
 What was not checked:
 

@@ -555,7 +555,8 @@ Every level:
 - CI does not build the ECO level's layout: it needs the strip's whole
   layout first, which would take CI over its time. CI runs the level's lock,
   design and bench checks on the patched copy, its synthesis with
-  equivalence and the early run on that netlist; the ECO netlist's function
+  equivalence, the early run on that netlist and the mutant proof; the ECO
+  netlist's function
   is checked by `make signoff` only (equiv, rtl, gatesim).
 - The four named nets of release 1.2 that the edit joins were found by
   simulating the netlist against their functions; their names hold only for
@@ -564,9 +565,15 @@ Every level:
   the table keeps the base layers too, and lists the edit's cells and the 109
   removed filler and decap cells under `except`; the list is also in
   `eco/uw2_removed_fill.txt`, held by the own ECO check.
-- Nine of 51 mutants in the changed logic are equivalent, two proved and
-  seven argued (`runs/uw2-mutants.rst`). The wiring in the phase estimator
-  and the top and the bench patch were not mutated.
+- Nine of 51 mutants in the changed logic are equivalent (`runs/uw2-mutants.rst`).
+  Two are proved by the equivalence tool and six by the property checker
+  (`make LEVEL=fde_slice_uw2 uw2-mutant-proof`, in CI), as miters of one
+  unit with its neighbours' facts proved or taken from their RTL; the step
+  from the input stage's terms to its sums is argued in one line. One,
+  `bank_select_every_word`, stays argued: it needs the fact that no frame
+  reads a set's bank while a packet writes the set, across the whole slice.
+  The wiring in the phase estimator and the top and the bench patch were not
+  mutated.
 - A change of word in a stream degrades the last block of the old set
   (plan, Second unique word); no bench case covers it.
 - Chains 5 and 12 hold 868 and 864 flops, so shift takes 868 cycles, and the
@@ -608,6 +615,7 @@ with the ASAP7 kit of OpenROAD-flow-scripts.
 | `make picture`, `make eco-picture` | the layout picture, and the close-ups of the two edits of release 1.2 (of the ECO level's edit with `LEVEL=fde_slice_uw2`) |
 | `make own-checks` | the own checks: scan shift, reset unknowns, reset clocking, power ratios, layout figures, and the mask comparison (`fde_slice`), the drop-in check (the grade), the spares check (the derivatives and the ECO level) or the ECO's cell, clock, wire, fill, abstract and port timing checks (the ECO level) |
 | `make LEVEL=fde_slice_par parity-flag-proof` | the proof that the parity derivative's surviving flag register mutant equals the RTL at the ports: the output stage's equivalence and the slice's properties, nine jobs in about 10 s (`tests/parity_flag_proof.sh`) |
+| `make LEVEL=fde_slice_uw2 uw2-mutant-proof` | the proof that six of the ECO level's equivalent mutants equal the patched RTL: miters of the decoder, the input stage and the slicer, the transform's framing, and a breaking mutant beside each, 14 jobs in about 80 s (`tests/uw2_mutant_proof.sh`) |
 | `make causes` | tables of hold repair, clock insertion, scan order and clock power on a build (`CAUSES_BUILD`) |
 
 `LEVEL` is `fde_slice` by default. Each level builds under `build/LEVEL/`.
