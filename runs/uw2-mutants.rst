@@ -470,7 +470,7 @@ What was run
 - ``signoff run signoff/fde_slice_uw2.toml --only lock,design,bench,coverage,mutants -j 4`` with
   an output folder of its own: design 35 s, bench 80 s, coverage 83 s, mutants 533 s.
 - The six equivalence runs above, at 2 threads each.
-- ``make LEVEL=fde_slice_uw2 uw2-mutant-proof`` at the commit that adds it: 14 jobs, two at a time,
+- ``make LEVEL=fde_slice_uw2 uw2-mutant-proof`` at abaf035: 14 jobs, two at a time,
   78 s, 14 PASS lines, exit 0.
 - The equivalence tool on one unit (``tools/unit_equiv.sh``, reset low for one edge, every other
   input free), at 2 threads each, run by hand and not in a script: ``fde_config`` against
@@ -485,3 +485,7 @@ What was not checked:
 - The simulator's runs compile the RTL's assertions and Verilator's runs do not, as in sign-off.
   No assertion fired on any mutant.
 - ``tests/uw2_mutants.sh`` is not yet called by the Makefile or by CI.
+- The miters compare a payload only while its valid flag is high. That its readers read it only
+  then is taken from their RTL, not proved; for the active select it is the scheduler's accept.
+- ``bank_select_every_word`` is argued only, and the step from equal terms to equal sums in the
+  front-end miter is argued in one line.
