@@ -410,6 +410,8 @@ with an empty HOME on this machine:
 - 15 min 38 s at d9f442e, exit 0, with a two-minute sign-off probe beside its start and the
   flag mutant's proof in its chain (nine PASS lines).
 - 9 min 54 s at be6b594, exit 0, on the replaced machine with nothing beside it.
+- 9 min 46 s at e98f187, exit 0, with nothing beside it and the ECO level's mutant proof in its
+  chain (14 PASS lines).
 
 What was not run
 ----------------
