@@ -556,8 +556,8 @@ Every level:
   layout first, which would take CI over its time. CI runs the level's lock,
   design and bench checks on the patched copy, its synthesis with
   equivalence, the early run on that netlist and the mutant proof; the ECO
-  netlist's function
-  is checked by `make signoff` only (equiv, rtl, gatesim).
+  netlist's function is checked by `make signoff` only (equiv, rtl,
+  gatesim).
 - The four named nets of release 1.2 that the edit joins were found by
   simulating the netlist against their functions; their names hold only for
   release 1.2's netlist, which the stage checks by the DEF's sha256.
@@ -565,8 +565,8 @@ Every level:
   the table keeps the base layers too, and lists the edit's cells and the 109
   removed filler and decap cells under `except`; the list is also in
   `eco/uw2_removed_fill.txt`, held by the own ECO check.
-- Nine of 51 mutants in the changed logic are equivalent (`runs/uw2-mutants.rst`).
-  Two are proved by the equivalence tool and six by the property checker
+- Nine of 51 mutants in the changed logic are equivalent
+  (`runs/uw2-mutants.rst`). Two are proved by the equivalence tool and six by the property checker
   (`make LEVEL=fde_slice_uw2 uw2-mutant-proof`, in CI), as miters of one
   unit with its neighbours' facts proved or taken from their RTL; the step
   from the input stage's terms to its sums is argued in one line. One,
