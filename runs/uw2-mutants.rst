@@ -416,7 +416,10 @@ The links between the miters and the slice are these:
 
 ``bank_select_every_word`` stays argued. Its argument needs the fact that no frame reads a set's
 bank while a packet writes that set, which ties the scheduler's hold of a set to every frame in the
-two transforms, and we did not prove it. The miters read internal registers of the two copies by
+two transforms, and we did not prove it. A scratch run on the patched RTL of e98f187, whose files
+were not kept, put that fact to PDR on the whole slice as a property: at every decision of a pass 1
+sample in segment 7, the last write to the bank of the frame's set was its constellation word. PDR
+gave no answer within 1,500 s. The miters read internal registers of the two copies by
 hierarchical name, which the control mutants show to be live: ``term_select_inverted`` changes
 only the terms, and the miter breaks on it.
 
