@@ -370,34 +370,171 @@ Outcome
 
 The layout of commit 66036ae (``runs/release-1.4.rst``, run 5) routed without a violation and
 needed no repair after routing. Release 1.4 (commit 0bf9f4e) builds the same final DEF from an
-empty build folder, and on it the record run, the release run and every own check passed:
+empty build folder, and on it the record run, the release run and every own check passed. The
+figures below are from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+0bf9f4e with an empty build folder, and from the project's own checks on that layout
+(``runs/release-1.4.rst``, Release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - clock at SS, 0.63 V, 100 C, 5% OCV
+     - 909 ps
+     - setup slack +15.7 ps (SS), hold +8.0 ps (FF), both modes
+     - sign-off slack
+   * - sustained rate, latency
+     - one block per 512 cycles, 1,700 cycles
+     - 512, 1,649
+     - bench, all twelve runs on RTL, synthesis and final netlists
+   * - outline
+     - 216.000 x 108.000 um, 23,327 to 23,329 um2
+     - 23,328 um2
+     - sign-off goals, own floorplan check
+   * - starting utilization
+     - 54% within one point
+     - 53.74%
+     - own utilization check
+   * - mean clock insertion at SS
+     - 340 ps
+     - 329.3 ps (216.4 ps at FF)
+     - own figures
+   * - local clock skew, both senses, SS and FF
+     - 30 ps
+     - 21.4 ps
+     - own figures
+   * - clock slew at the registers, TT
+     - 60 ps
+     - 38.5 ps; sign-off's own figure 33.8 ps
+     - own figures, sign-off clocks
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 5.0 ps
+     - own figures
+   * - hold-repair cells
+     - 2,500
+     - 1,364
+     - own figures
+   * - placed cells
+     - 54,500
+     - 52,319, of them 504 spare cells
+     - own figures
+   * - SLVT share
+     - 35% of cells
+     - 8.6%
+     - own figures
+   * - idle and half-load power
+     - 15% and 62% of full load
+     - 10.8% and 57.2% (full load 28.92 mW)
+     - own power check
+   * - static IR drop per rail
+     - 3%
+     - 1.55% VDD, 1.31% VSS (estimate)
+     - sign-off ir
+   * - scan
+     - 16 chains ordered by clock group
+     - 16 chains of 862 or 863 flops, all shift
+     - own scan check
+   * - reset
+     - one edge from any power-up state
+     - all 568 registers that the reset clears are clocked on its first edge
+     - own reset clocking check
+   * - spare cells
+     - 504 in groups over the core, free, ties on M2 or M3
+     - 504 in 48 groups, all free, every cell within 24.3 um of a tie, tie nets on M1 to M3
+     - own spares check
+   * - routing layers
+     - M1 to M7
+     - M2 to M7, no violation
+     - sign-off routing
+   * - DRC and LVS
+     - clean
+     - clean
+     - sign-off drc, lvs
+   * - bench coverage and mutants
+     - 90%, 85% and 70%
+     - 100% lines, 99.7% branches, 100% and 75% of mutants
+     - sign-off coverage and mutants
+
+The estimate of 331 ps before the tree came within 2 ps of the extracted mean.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The strip's figures are release 1.2's record (development build of commit 1352580), the
+derivative's those of the release run of 0bf9f4e. The comparison with its run and commit for each
+figure is in ``runs/release-1.4.rst`` (The derivative beside the strip).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - limit
-     - measured
+     - ``fde_slice`` (1.2)
+     - ``fde_slice_2to1``
+   * - die
+     - 334.368 x 70.740 um
+     - 216.000 x 108.000 um
    * - setup at SS, hold at FF
-     - 0
-     - +15.7 ps, +8.0 ps
-   * - mean clock insertion at SS, at FF
-     - 340 ps
-     - 329.3 ps, 216.4 ps
-   * - local skew, both senses, SS and FF
-     - 30 ps
+     - +15.0, +6.9 ps
+     - +15.7, +8.0 ps
+   * - mean clock insertion at SS and FF
+     - 371.1, 249.7 ps
+     - 329.3, 216.4 ps
+   * - local skew, worst
+     - 23.7 ps
      - 21.4 ps
-   * - clock slew at the registers, TT
-     - 60 ps
-     - 38.5 ps
-   * - hold-repair cells, placed cells
-     - 2,500, 54,500
-     - 1,364, 52,319
+   * - placed cells, hold-repair cells
+     - 53,169, 1,994
+     - 52,319, 1,364
    * - utilization, start and final
-     - 54% within a point
+     - 54.00%, 58.16%
      - 53.74%, 57.64%
-   * - static IR drop, VDD and VSS
-     - 3%
+   * - SLVT share
+     - 7.6%
+     - 8.6%
+   * - full-load power, idle and half-load ratios
+     - 29.41 mW, 10.5%, 57.1%
+     - 28.92 mW, 10.8%, 57.2%
+   * - IR drop, VDD and VSS
+     - 1.96%, 2.22%
      - 1.55%, 1.31%
+   * - supply current per rail, supply crossings
+     - 90.7 mA, 186 and 186
+     - 90.1 mA, 200 and 180
+   * - wire length
+     - 289,256 um
+     - 286,615 um
 
-The estimate of 331 ps before the tree came within 2 ps of the extracted mean.
+Final layout
+~~~~~~~~~~~~
+
+.. image:: placement_2to1.png
+   :alt: Final layout of fde_slice_2to1, cells coloured by unit
+
+The derivative's final layout, drawn by ``flow/picture.py`` (``make LEVEL=fde_slice_2to1
+picture``) from the final DEF of commit 66036ae (run 5), the same file as release 1.4's. The cells
+are coloured by unit as in the strip's picture (integration notes, Outline). The forward transform
+fills the west, and the stores stand on the south edge in the centre with the frequency-domain
+stage east of them. The inverse transform is north of the stores, and the phase estimator and
+output stage take the east beside the output memories. The small blocks in the inverse
+transform's area are the bus stages, placed along their buses.
+
+Open items
+----------
+
+- 14 registers reach another more than 100 um away, against the plan's rule of a register every
+  100 um on the buses between units: the stores' weight-write registers (100.0 to 107.1 um to the
+  weight memories, inside their unit), one control register of the frequency-domain stage
+  (160 um) and three unit reset registers, whose fan-out spans their unit. All meet timing. The
+  bus stages are held to their places by settings in um, which a changed netlist or floorplan
+  must revisit.
+- The placed bus stages cost about 10% of the wire (262,883 against 290,163 um at global route in
+  two scratch builds) and left four gcells of overflow at global route, which detailed routing
+  cleared.
+- Three leaf buffers behind one of the inverse transform's clock gates see 63.3 ps of slew at TT,
+  over the 60 ps that the specification sets at the registers. The registers see at most
+  38.5 ps.
+- Its test patterns are its own.

@@ -313,3 +313,156 @@ from a clean checkout, the grade gave SIGNOFF PASS with setup +12.9 ps at SS
 and hold +8.3 ps at FF, and its mean arrival came to 370.5 ps at SS and
 249.5 ps at FF. The record of the release keeps the attempts and the figures
 of both grades.
+
+Targets and results
+-------------------
+
+Figures are from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of commit 93b046f with an empty build folder, and from the project's own
+checks on that layout (``runs/release-1.3.rst``, Release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - clock at SS, 0.63 V, 100 C, 5% OCV
+     - 800 ps
+     - setup slack +12.9 ps (SS), hold +8.3 ps (FF), both modes
+     - sign-off slack
+   * - sustained rate, latency
+     - one block per 512 cycles, 1,700 cycles
+     - 512, 1,649, as release 1.2 on every port edge
+     - bench, all twelve runs on RTL, synthesis and final netlists
+   * - mean clock arrival at the registers
+     - within 5 ps of 371.1 ps (SS) and 249.7 ps (FF)
+     - 370.5 and 249.5 ps
+     - own figures
+   * - abstract, pins, memories, spare groups
+     - release 1.2's
+     - the same LEF byte for byte; pins and memories unchanged; 504 spares in
+       the same groups, all free
+     - own drop-in check
+   * - full-load standard-cell power, TT
+     - 36.8 mW
+     - 33.91 mW
+     - own power check
+   * - idle and half-load power
+     - 15% and 62% of full load
+     - 10.6% and 57.1%
+     - own power check
+   * - static IR drop per rail
+     - 3%
+     - 2.27% VDD, 2.01% VSS (estimate)
+     - sign-off ir
+   * - SLVT share
+     - 35% of cells
+     - 8.1%
+     - own figures
+   * - starting utilization
+     - at most 57% (routability)
+     - 54.58%
+     - own utilization check
+   * - outline
+     - 23,653 to 23,654 um2
+     - 23,653 um2
+     - sign-off goals
+   * - hold-repair cells
+     - 2,500
+     - 1,440
+     - own figures
+   * - local clock skew, both senses
+     - 30 ps
+     - 20.1 ps
+     - own figures
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 5.6 ps
+     - own figures
+   * - scan
+     - 16 chains at 200 MHz
+     - 16 chains, all shift
+     - own scan check
+   * - reset
+     - one edge from any power-up state
+     - all 568 registers that the reset clears are clocked on its first edge
+     - own reset clocking check
+   * - DRC and LVS
+     - clean
+     - clean
+     - sign-off drc, lvs
+
+The grade against release 1.2
+-----------------------------
+
+Release 1.2's figures are its record (development build of commit 1352580),
+the grade's those of the table above (``runs/release-1.3.rst``, The two
+grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice`` (1.2)
+     - ``fde_slice_1g25``
+   * - setup at SS, hold at FF
+     - +15.0, +6.9 ps
+     - +12.9, +8.3 ps
+   * - mean clock insertion at SS and FF
+     - 371.1, 249.7 ps
+     - 370.5, 249.5 ps
+   * - local skew, worst
+     - 23.7 ps
+     - 20.1 ps
+   * - placed cells, hold-repair cells
+     - 53,169, 1,994
+     - 54,278, 1,440
+   * - utilization, start and final
+     - 54.00%, 58.16%
+     - 54.58%, 58.68%
+   * - SLVT share
+     - 7.6%
+     - 8.1%
+   * - full-load power, idle and half-load ratios
+     - 29.41 mW, 10.5%, 57.1%
+     - 33.91 mW, 10.6%, 57.1%
+   * - IR drop, worst rail
+     - 2.22%
+     - 2.27%
+   * - wire length
+     - 289,256 um
+     - 293,028 um
+
+Final layout
+------------
+
+.. image:: placement_1g25.png
+   :alt: Final layout of fde_slice_1g25, cells coloured by unit
+
+The grade's final layout, drawn by ``flow/picture.py`` (``make
+LEVEL=fde_slice_1g25 picture``) from the final DEF of the development build
+of commit 02c9b5b (``runs/release-1.3.rst``, attempt 5), which the release
+build reproduced. The cells are coloured by unit as in release 1.2's picture
+(integration notes, Outline), and the memories, pins and supply pins are in
+release 1.2's places.
+
+Open items
+----------
+
+- The define ``FDE_1G25`` selects no RTL line, because no path called for an
+  RTL change. Probes in scratch copies showed it reaching synthesis, the
+  bench, coverage, mutants, equivalence (a probed netlist proven equal with
+  the define and different without it) and the own X check
+  (``runs/release-1.3.rst``). No committed run shows it.
+- The 57% bound on the starting utilization is derived, and one scratch
+  build that stood in for it (extra spare groups) routed clean with +0.7 ps
+  of setup in the flow's timing. It was not signed off.
+- The root delay buffers bring the slow corner's mean arrival to its target,
+  and the fast one follows (it lands 0.2 ps under release 1.2's). A tree that
+  comes out late cannot be corrected by them, and the own figures check
+  would then fail the layout.
+- The grade's test patterns are its own. Its scan chains are stitched on its
+  own placement and differ from release 1.2's.
+- Setup slack at SS is +12.9 ps, against +15.0 ps in release 1.2 at 909 ps.

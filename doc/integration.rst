@@ -5,6 +5,39 @@ Integration notes
 and the FEC decoder (south). Both neighbours abut it. These notes give what
 the top needs to place, feed, clock and test it.
 
+The block comes in five levels, and the views of each carry the cell name
+``fde_slice``. The sections from Outline to Views as read at the top describe
+release 1.2 in the strip. Each other level has a section of its own, which
+gives what differs from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slot at the top
+     - section
+     - level's document
+   * - ``fde_slice`` (release 1.2)
+     - the 5:1 strip
+     - Outline to Views as read at the top
+     - ``doc/metal_eco.rst``
+   * - ``fde_slice_1g25`` (release 1.3)
+     - the strip, a drop-in for release 1.2
+     - Speed grades
+     - ``doc/grade_1g25.rst``
+   * - ``fde_slice_2to1`` (release 1.4)
+     - the compact top's 2:1 slot
+     - Compact top
+     - ``doc/derivative_2to1.rst``
+   * - ``fde_slice_par`` (release 1.5)
+     - the strip, with one more output pin
+     - Parity derivative
+     - ``doc/parity_derivative.rst``
+   * - ``fde_slice_uw2`` (release 1.6)
+     - the strip, with release 1.2's abstract
+     - Second unique word
+     - ``doc/uw2_eco.rst``
+
 Release 1.2 is release 1.1 with one metal-only change, so that one edge of
 ``rst_n`` resets the block from any power-up state (see Reset). Cells,
 places, pins, the outline, the clock tree and every layer except V1, M2, V2
@@ -435,6 +468,50 @@ therefore 11,837.1 / 0.54 = 21,921 um\ :sup:`2`, which at 5:1 is about
 sites, so the core is 330.048 x 66.420 um and the die 334.368 x 70.740 um
 (2.16 um margin, a common multiple of the row height and the M4 pitch). These
 figures are from commit 3f77096.
+
+.. figure:: placement.png
+   :alt: Final layout of fde_slice, cells coloured by unit
+
+   The final layout of release 1.2, drawn by ``flow/picture.py`` (``make
+   picture``) from the final DEF of release 1.1 (3a02c3e), whose placement
+   release 1.2 keeps.
+
+West to east, the picture shows the forward transform (blue) with its delay
+memory on the south edge, the input stage and decoder (red, green) in the
+north rows under the input pins, the spectrum and weight memories on the
+south edge, the inverse transform (cyan) with its delay memory on the north
+edge, the frequency-domain stage (purple), and the phase estimator
+(magenta) and output buffer (lime) beside the output memories. Grey cells
+are clock, scan, hold, repair and spare cells. The other levels' pictures,
+in their documents, use the same colours.
+
+The main layout figures of the strip and the 2:1 derivative follow. Those
+of release 1.2 are from the records of releases 1.1 and 1.2 (3a02c3e and
+1352580), which share the placement and the clock tree, and those of the
+grade and the derivative from the runs of 93b046f and 0bf9f4e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 334.368 x 70.740 um (23,653 um2); 216.000 x 108.000 um (23,328 um2) for
+       the derivative
+   * - core
+     - 330.048 x 66.420 um; 211.680 x 103.680 um for the derivative
+   * - memories
+     - 7 x fakeram7_256x32, 2 x fakeregfile_128x64
+   * - deconvolution taps (``ICI_TAPS``)
+     - 1, chosen from the trial synthesis (``runs/size-trial.rst``)
+   * - clock latency at SS
+     - 371 ps mean at the registers (362 to 380) in release 1.2, 370.5 ps in
+       the grade, 329.3 ps in the derivative
+   * - spare cells
+     - 504 in 48 groups, listed under Spare cells; 500 free after release
+       1.2, all 504 free in the grade and in the derivative
+   * - flops
+     - 13,795
 
 Pins
 ----

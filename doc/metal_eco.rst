@@ -61,6 +61,18 @@ now feeds the OR gate alone. Ten nets are routed again: the four new ones,
 the two old enables, the two reset nets, which each gain one load, and the
 two tie nets, which lose three loads each.
 
+.. image:: metal_eco_forward.png
+   :alt: The forward transform's edit
+
+.. image:: metal_eco_inverse.png
+   :alt: The inverse transform's edit
+
+The two edits as built, drawn by ``flow/eco_picture.py`` (``make
+eco-picture``). The first picture is the west edit, spares 18 and the forward
+transform's control gate over 34 um. The second is the east edit, spares 26
+and the inverse transform's gate over 16 um. The used spares and the gate
+are orange, the rerouted nets' M2 blue, M3 red and their vias black.
+
 Cells, layers and masks
 -----------------------
 
@@ -141,3 +153,88 @@ Checks
   failed from one start in four.
 - Routing, DRC, LVS, antenna and electrical checks of sign-off run on the
   patched GDS.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.1's figures are from its release build of 3a02c3e. Release 1.2's
+are from the record run of commit 1352580, whose patched DEF the release
+build of d055370 reproduced byte for byte (``runs/release-1.2.rst``, Release
+1.1 against release 1.2). The gate enable slacks are the stage's report on
+the flow's extraction (see Timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted, masks changed
+     -
+     - 10; V1, M2, V2, M3
+   * - setup at SS, hold at FF, functional
+     - +14.945, +6.948 ps
+     - +14.955, +6.948 ps
+   * - forward and inverse gate enable, setup at SS (flow's extraction)
+     - +593.2, +550.2 ps
+     - +391.7, +354.2 ps
+   * - forward and inverse gate enable, hold at FF (flow's extraction)
+     - +90.1, +126.0 ps
+     - +140.2, +145.7 ps
+   * - wire length
+     - 289,134 um
+     - 289,256 um
+   * - full-load standard-cell power, TT
+     - 29.41 mW
+     - 29.41 mW
+   * - idle and half-load ratios
+     - 10.5%, 57.1%
+     - 10.5%, 57.1%
+   * - IR drop
+     - 2.22%
+     - 2.22%
+   * - registers that one reset edge reaches
+     - 264 of 568
+     - 568 of 568
+   * - spare cells free
+     - 504
+     - 500
+
+Freeze
+------
+
+The RTL was frozen as of commit 5e84862, and its assertions changed in
+commit cb3cd16. Release 1.2 changes it at one place, for a failing test and a
+report. The bench case ``reset_one_edge`` failed on release 1.1's final
+netlist from one of four starts, and the reset clocking check reported 304
+registers behind the transforms' control gates that one reset edge does not
+reach (``runs/reset-one-edge-1.1.rst``,
+``runs/reset-clocking-1.1-final.rpt``). Commit ca817f0 makes the control
+gate's enable ``control_enable || !rst_n``, and commit 6e983d3 starts the RTL
+checks three edges after the first reset edge.
+
+The layout is frozen too. Release 1.2's layout is release 1.1's final
+layout, rebuilt from release 1.1's RTL (``rtl/`` with
+``eco/release-1.1.patch`` applied to a copy, ``release/README.rst``), with
+the metal-only change of the ``metal_eco`` stage. The bench and all eleven
+cases' vectors are locked with both levels' limits, and ``signoff lock``
+holds them unchanged.
+
+Open items
+----------
+
+- Of the 1,994 hold-repair cells, about 800 serve the memories' inputs,
+  whose hold time no clock change removes, and about 170 the input ports,
+  whose budget allows a zero minimum delay at the mean clock arrival.
+- Setup slack at SS is +15.0 ps, against 27.0 ps in release 1.0.
+- Release 1.1's test patterns load and unload unchanged in release 1.2, but
+  their expected responses must be simulated again (integration notes,
+  Scan).
+- The forward transform's edit takes about 90 um of new wire, because the
+  spare group beside its gate has its tie net on M4.
+- Equivalence and the RTL check start from a reset of several edges, so they
+  prove release 1.2's netlist to be the new design but do not tell it from
+  release 1.1's.

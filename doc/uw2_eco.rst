@@ -14,10 +14,12 @@ RTL change
 ----------
 
 The change is the patch ``eco/uw2.patch``, which make applies to a copy of
-the RTL (``make LEVEL=fde_slice_uw2 patched``). The head RTL, the bench and
-the strip's vectors stay as they are, and ``fde_slice`` rebuilds to release
-1.2's database. The bench needs one line more, the second good tag, in
-``eco/uw2-bench.patch``, which make applies to a copy of the bench.
+the RTL (``make LEVEL=fde_slice_uw2 patched``), and the level's design
+description ``design_uw2.json`` names the copy. The head RTL, the bench and
+the strip's vectors stay as they are, so ``fde_slice`` rebuilds to release
+1.2's database and the four other levels build as before. The bench needs
+one line more, the second good tag, in ``eco/uw2-bench.patch``, which make
+applies to a copy of the bench.
 
 .. list-table:: New registers
    :header-rows: 1
@@ -137,6 +139,20 @@ have release 1.2's sha256.
   paths through the new logic only, with the flow's ECO hold margin of
   5.5 ps. No spare is used: they stay free for metal-only work.
 
+.. image:: uw2_eco_west.png
+   :alt: The second unique word's edit in the decoder and input stage
+
+.. image:: uw2_eco_east.png
+   :alt: The second unique word's edit in the phase estimator
+
+The edit, drawn by ``flow/eco_picture.py`` (``make LEVEL=fde_slice_uw2
+eco-picture``) from the level's final DEF, that of the development build of
+c486788, which the release run of 4947e44 reproduced. The first picture
+shows the decoder and the input stage over 41 um (x 56 to 97 um, north
+rows), the second the phase estimator's banks and the slicer over 51 um
+(x 256 to 307 um). The 80 new cells are orange, the new nets' M2 blue and M3
+red. The two term selects run on M4 and M5, which the pictures leave out.
+
 Checks
 ------
 
@@ -162,3 +178,192 @@ release 1.2's layout:
 - the committed list of removed fill equal to the stage's;
 - the abstract equal to release 1.2's byte for byte, and the ports' timing
   in the Liberty views within 1 ps of release 1.2's.
+
+Results
+-------
+
+The figures are from the release run of commit 4947e44 from a clean
+checkout with an empty build folder: the ECO stage on release 1.2's final
+database, its views, its sign-off run with ``--release`` and its own checks
+(``runs/release-1.6.rst``). The worst paths through the new logic and the
+views' check are from the development build of the same layout (commit
+c486788, same DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - clock at SS, 0.63 V, 100 C, 5% OCV
+     - 909 ps
+     - setup slack +15.0 ps (SS), hold +6.9 ps (FF), both modes, as release 1.2
+     - sign-off slack
+   * - paths through the new logic
+     - met
+     - setup +15.8 ps at SS, hold +15.7 ps at FF (flow's extraction)
+     - ``make LEVEL=fde_slice_uw2 eco-paths``
+   * - sustained rate, latency
+     - one block per 512 cycles, 1,700 cycles
+     - 512, 1,649
+     - bench, all twelve runs on RTL, synthesis and the ECO netlist
+   * - [frozen] against release 1.2's final DEF
+     - ports, placement, pins, pin order, outline
+     - all kept
+     - sign-off frozen
+   * - logic cells added
+     - 300
+     - 80 (71 gates, the start accept's buffer, 8 scan flops), no repair cell
+     - own ECO cell check
+   * - cells of release 1.2
+     - none moved, removed or resized
+     - none
+     - own ECO cell check
+   * - clock tree
+     - cells and places unchanged, new registers the only new sinks, each on a
+       leaf of its gate
+     - 2,053 clock cells unchanged; 8 new sinks, each on a leaf of the gate
+       that the resynthesized netlist gives it
+     - own ECO clock check
+   * - abstract
+     - release 1.2's byte for byte
+     - the same
+     - own ECO check
+   * - port timing in the Liberty views
+     - within 1 ps of release 1.2's
+     - 0.48 ps at SS, 0.38 ps at TT, 0.23 ps at FF
+     - own Liberty comparison
+   * - equivalence
+     - ECO netlist equal to the patched RTL
+     - proved by sign-off (equiv against the resynthesized RTL, rtl against the
+       RTL) and by the equivalence tool against the patched RTL (37 s)
+     - sign-off equiv and rtl, ``make LEVEL=fde_slice_uw2 equiv``
+   * - mean clock insertion at SS
+     - 400 ps
+     - 371.1 ps (249.7 ps at FF)
+     - own figures
+   * - local clock skew, both senses
+     - 30 ps
+     - 23.7 ps
+     - own figures
+   * - clock slew at the registers, TT
+     - 60 ps
+     - 49.9 ps
+     - own figures
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 5.2 ps
+     - own figures
+   * - hold-repair cells
+     - 2,500
+     - 1,994
+     - own figures
+   * - placed cells
+     - 54,500
+     - 53,249, of them 504 spare cells, all free
+     - own figures, own ECO cell check
+   * - SLVT share
+     - 35% of cells
+     - 7.6%
+     - own figures
+   * - idle and half-load power
+     - 15% and 62% of full load
+     - 10.5% and 57.1% (full load 29.43 mW)
+     - own power check
+   * - static IR drop per rail
+     - 3%
+     - 1.96% VDD, 2.22% VSS (estimate), as release 1.2
+     - sign-off ir
+   * - routing layers
+     - M1 to M7
+     - M2 to M7, no violation
+     - sign-off routing
+   * - scan
+     - 16 chains
+     - 16 chains of 862 to 868 flops, all shift
+     - own scan check
+   * - reset
+     - one edge from any power-up state
+     - all 568 registers that the reset clears are clocked on its first edge
+     - own reset clocking check
+   * - DRC and LVS
+     - clean
+     - clean
+     - sign-off drc, lvs
+   * - bench coverage and mutants
+     - 90%, 85% and 70%
+     - 100% lines, 99.7% branches, 97% and 75% of mutants
+     - sign-off coverage and mutants, ``runs/uw2-mutants.rst``
+
+The release run gave SIGNOFF PASS with 31 checks, its record rows and
+committed views among them, and every own check of the level passed. The
+equivalence tool proves the ECO netlist equal to the patched RTL when its
+search runs without the synthesis stages as hints (``tools/README.rst``).
+With them it gave no answer in four runs.
+
+Against release 1.2
+-------------------
+
+Release 1.2's figures are those of its release run (``runs/release-1.5.rst``,
+same DEF). The ECO level's are from the development build of c486788 with
+its sign-off run of e3b812a, which the release run repeated
+(``runs/release-1.6.rst``, The ECO level beside release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fde_slice`` (1.2)
+     - ``fde_slice_uw2``
+   * - setup at SS, hold at FF
+     - +15.0, +6.9 ps
+     - +15.0, +6.9 ps
+   * - mean clock insertion at SS and FF
+     - 371.1, 249.7 ps
+     - 371.1, 249.7 ps
+   * - local skew, worst
+     - 23.7 ps
+     - 23.7 ps
+   * - placed cells, hold-repair cells
+     - 53,169, 1,994
+     - 53,249, 1,994
+   * - full-load power, idle and half-load ratios
+     - 29.41 mW, 10.5%, 57.1%
+     - 29.43 mW, 10.5%, 57.1%
+   * - IR drop, VDD and VSS
+     - 1.96%, 2.22%
+     - 1.96%, 2.22%
+   * - wire length
+     - 289,256 um
+     - 289,823 um
+
+Open items
+----------
+
+- CI does not build the ECO level's layout, because it needs the strip's
+  whole layout first, which would take CI over its time. CI runs the level's
+  lock, design and bench checks on the patched copy, its synthesis with
+  equivalence, the early run on that netlist and the mutant proof. The ECO
+  netlist's function is checked by ``make signoff`` only (equiv, rtl,
+  gatesim).
+- The four named nets of release 1.2 that the edit joins were found by
+  simulating the netlist against their functions. Their names hold only for
+  release 1.2's netlist, which the stage checks by the DEF's sha256.
+- The [frozen] table's placement item does not count filler and decap, so
+  the table keeps the base layers too, and lists the edit's cells and the
+  109 removed filler and decap cells under ``except``. The list is also in
+  ``eco/uw2_removed_fill.txt``, held by the own ECO check.
+- Nine of 51 mutants in the changed logic are equivalent
+  (``runs/uw2-mutants.rst``). Two are proved by the equivalence tool and six
+  by the property checker (``make LEVEL=fde_slice_uw2 uw2-mutant-proof``, in
+  CI), as miters of one unit with its neighbours' facts proved or taken from
+  their RTL. The step from the input stage's terms to its sums is argued in
+  one line. One, ``bank_select_every_word``, stays argued, since it needs the
+  fact that no frame reads a set's bank while a packet writes the set,
+  across the whole slice. The wiring in the phase estimator and the top and
+  the bench patch were not mutated.
+- A change of word in a stream degrades the last block of the old set
+  (plan, Second unique word), and no bench case covers it.
+- Chains 5 and 12 hold 868 and 864 flops, so shift takes 868 cycles, and the
+  level's test patterns are its own.
