@@ -795,7 +795,10 @@ the test or run that covers it.
        end, which the specification did not cover.
      - low
      - The plan states what that block gives and how a link avoids it.
-     - Not covered by a bench case.
+     - ``uw2_word_change`` (A to B and B to A at full load, the last block
+       of each old set ending in the new word), bit-exact against the model
+       on RTL, synthesis and the ECO netlist (sign-off ``bench`` and
+       ``gatesim``).
 
 The reviews found sound the spectrum buffer lifetimes and ports, the inverse
 transform's interleaving, the wrap read order, the pass 2 tap deadline, the

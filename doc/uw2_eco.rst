@@ -179,6 +179,17 @@ release 1.2's layout:
 - the abstract equal to release 1.2's byte for byte, and the ports' timing
   in the Liberty views within 1 ps of release 1.2's.
 
+The level's bench runs the strip's cases and six cases of its own, whose
+names begin with ``uw2_`` (listed in ``tests/cases/README.rst``). Since
+release 1.6.2, ``uw2_word_change`` sends what a link sends where it changes
+word with the set, from A to B and from B to A at full load: the last block
+of each old set ends in the new word, which is the next block's leading
+word. Its outputs match the model bit for bit on the patched RTL, its
+synthesis and the ECO netlist. The model's symbol errors after pass 2 show
+the degradation that the plan describes (Second unique word, A change of
+word in a stream): 73 of 224 in the 16-QAM block that ends in UW B, none in
+the QPSK block that ends in UW A.
+
 Results
 -------
 
@@ -363,7 +374,5 @@ Open items
   fact that no frame reads a set's bank while a packet writes the set,
   across the whole slice. The wiring in the phase estimator and the top and
   the bench patch were not mutated.
-- A change of word in a stream degrades the last block of the old set
-  (plan, Second unique word), and no bench case covers it.
 - Chains 5 and 12 hold 868 and 864 flops, so shift takes 868 cycles, and the
   level's test patterns are its own.

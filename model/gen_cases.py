@@ -100,7 +100,7 @@ def word(i, q, junk=0):
     return junk << 24 | (q & 0xFFF) << 12 | (i & 0xFFF)
 
 
-def transmit(rng, link, junk=False, unique=model.UW):
+def transmit(rng, link, junk=False, unique=model.UW, trailing=None):
     levels = model.LEVELS[link.order]
     scale = UNIT[link.order]
     channel = impulse_response(link)
@@ -112,17 +112,22 @@ def transmit(rng, link, junk=False, unique=model.UW):
 
     indices = [(rng.randrange(levels), rng.randrange(levels)) for _ in range(model.DATA_LEN)]
     data = [scale * complex(model.level(i, link.order), model.level(q, link.order)) for i, q in indices]
+    trailing = trailing or unique
     uw = [uw_amplitude * complex(*u) for u in unique]
+    uw_trailing = [uw_amplitude * complex(*u) for u in trailing]
 
     # The symbols ahead of the block come from the neighbouring block and only reach the leading unique word.
     memory = len(channel) - 1
     ahead = [draw() for _ in range(memory)]
-    symbols = ahead + uw + data + uw
+    symbols = ahead + uw + data + uw_trailing
 
     # The other polarization shares the symbol clock and the channel, and sends the other word.
     if link.leak:
-        other = [uw_amplitude * complex(*u) for u in (model.UW if unique == model.UW_B else model.UW_B)]
-        leaked = [draw() for _ in range(memory)] + other + [draw() for _ in range(model.DATA_LEN)] + other
+        def other_word(w):
+            return [uw_amplitude * complex(*u) for u in (model.UW if w == model.UW_B else model.UW_B)]
+
+        leaked = ([draw() for _ in range(memory)] + other_word(unique) + [draw() for _ in range(model.DATA_LEN)]
+                  + other_word(trailing))
         turn = cmath.exp(1j * rng.uniform(-math.pi, math.pi))
         symbols = [s + link.leak * turn * x for s, x in zip(symbols, leaked)]
 
@@ -714,11 +719,13 @@ class WordRun(Run):
         super().__init__(name, length, uw2=True)
         self.reset(0, RESET_EDGES)
         self.words = {}
+        self.trailing = {}
 
-    def send_block(self, rng, t0, link, unique, length=model.BLOCK_BEATS):
-        beats, indices = transmit(rng, link, unique=unique)
+    def send_block(self, rng, t0, link, unique, length=model.BLOCK_BEATS, trailing=None):
+        beats, indices = transmit(rng, link, unique=unique, trailing=trailing)
         self.block(t0, beats[:length], indices)
         self.words[t0] = unique
+        self.trailing[t0] = trailing or unique
 
     def send_blocks(self, rng, slots, link, unique):
         for k in slots:
@@ -727,9 +734,12 @@ class WordRun(Run):
     # Each block that leaves must show its set's word at the outputs: the other word in the
     # correlator or as segment 7's reference, or the other word's symbol 0 or 1 alone in the
     # correlator, must change them. Each single wrong sign of UW B must show in some block of the
-    # run, in either place. Blocks sent with the other word than their set's are left out.
-    def finish(self, outputs, drops=(), rejects=(), mismatched=()):
+    # run, in either place. Blocks sent with the other word than their set's are left out. A block
+    # that ends a set on a change of word carries the new word at its end, which is listed in changes.
+    def finish(self, outputs, drops=(), rejects=(), mismatched=(), changes=()):
         blocks = super().finish(outputs, drops, rejects)
+        seen = [t0 for t0 in self.words if self.trailing[t0] != self.words[t0]]
+        assert seen == list(changes), f'{self.name}: blocks at {seen} end in the other word'
 
         def shows(block, correlator=None, trailing=None):
             result = model.process_block(block.beats, block.config, correlator_word=correlator,
@@ -870,6 +880,36 @@ def uw2_reset():
     run.finish([slot(0), slot(1)] + starts)
 
 
+# A link that changes word between two sets at full load, A to B and then B to A. On the link a
+# block's trailing word is the next block's leading word, so the last block of the old set ends in
+# the new word. That block still compares both ends with its own set's word, so the model with the
+# link's word as segment 7's reference must give other outputs.
+def uw2_word_change():
+    rng = random.Random(36)
+    run = WordRun('uw2_word_change', end(slot(8)))
+    run.packet(FIRST_PACKET, uw2_packet(UW2_FIRST, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(0, 2), UW2_FIRST, model.UW)
+    run.send_block(rng, slot(2), UW2_FIRST, model.UW, trailing=model.UW_B)
+    run.packet(gap_after(2), uw2_packet(UW2_SECOND))
+    run.send_blocks(rng, range(3, 6), UW2_SECOND, model.UW_B)
+    run.send_block(rng, slot(6), UW2_SECOND, model.UW_B, trailing=model.UW)
+
+    # Block 2 holds the first set until slot(2) + 1935, ahead of the gap after block 6.
+    run.packet(gap_after(6), uw2_packet(UW2_THIRD, tag=model.PACKET_TAG))
+    run.send_blocks(rng, range(7, 9), UW2_THIRD, model.UW)
+    assert gap_after(6) > slot(2) + HOLD_END
+
+    changes = [slot(2), slot(6)]
+    blocks = run.finish([slot(k) for k in range(9)], changes=changes)
+    for block in blocks:
+        if block.t0 in changes:
+            link_word = run.trailing[block.t0]
+            result = model.process_block(block.beats, block.config, trailing_word=link_word)
+            assert result['words'] != block.result['words'], f'uw2_word_change: block {block.t0} hides its ends'
+            errors = sum(d != s for d, s in zip(block.result['decisions2'], run.sent[block.t0]))
+            print(f'{"":16} block {block.t0} ends in the other word: symbol errors {errors}/{model.DATA_LEN}')
+
+
 # Blocks sent with UW B into a set that uses UW A, which release 1.2 takes as well: one without
 # noise, whose correlation with UW A is exactly zero, one through a channel, and one with the other
 # polarization's UW A leaking in, which the correlator follows. The last block is a normal one.
@@ -963,12 +1003,19 @@ takes 0xA8 as a good tag in its packet rules (``eco/uw2-bench.patch``).
      - 3,967
      - blocks sent with UW B into a set that uses UW A, one of them with
        exactly zero correlation; no 0xA8 packet, so release 1.2 passes it
+   * - ``uw2_word_change``
+     - 6,527
+     - the link changes word with the set at full load, A to B and B to A,
+       and the last block of each old set ends in the new word, which is the
+       next block's leading word
 
 The generator checks that every block that leaves shows its set's word at the
 outputs. The other word in the correlator or as segment 7's reference, or the
 other word's symbol 0 or 1 alone in the correlator, changes its outputs, and
 so does each single wrong sign of UW B in some block of each run, in either
-place. Blocks sent with the other word are left out of that check.
+place. Blocks sent with the other word are left out of that check. In
+``uw2_word_change`` the two blocks that end in the new word must also give
+other outputs when the model takes that word as segment 7's reference.
 '''
 
 
@@ -978,6 +1025,7 @@ if __name__ == '__main__':
     (CASES / 'README.rst').write_text(README)
     for case in (workload, half_load, idle, config_change, phase_offset, reset, discards,
                  constellations, corners, side_taps, reset_one_edge, parity_words, parity_other_set,
-                 parity_edges, uw2_traffic, uw2_edges, uw2_discards, uw2_reset, uw2_wrong_word):
+                 parity_edges, uw2_traffic, uw2_edges, uw2_discards, uw2_reset, uw2_wrong_word,
+                 uw2_word_change):
         case()
     print(f'all runs written in {time.time() - started:.1f} s')

@@ -144,7 +144,6 @@ each level's document in its section Open items.
 | `fde_slice_uw2` | The four joined nets' names hold only for release 1.2's netlist | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | [frozen] keeps the base layers and lists the 109 removed fill cells | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | One of nine equivalent mutants, `bank_select_every_word`, stays argued | `doc/uw2_eco.rst` |
-| `fde_slice_uw2` | No bench case covers a change of unique word in a stream | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | Chains 5 and 12 hold 868 and 864 flops, and its test patterns are its own | `doc/uw2_eco.rst` |
 
 ## Using the repository
