@@ -73,10 +73,12 @@ Make targets
        slice's properties, nine jobs in about 10 s
        (``tests/parity_flag_proof.sh``)
    * - ``make LEVEL=fde_slice_uw2 uw2-mutant-proof``
-     - the proof that six of the ECO level's equivalent mutants equal the
+     - the proof that seven of the ECO level's equivalent mutants equal the
        patched RTL: miters of the decoder, the input stage and the slicer,
-       the transform's framing, and a breaking mutant beside each, 14 jobs in
-       about 80 s (``tests/uw2_mutant_proof.sh``)
+       the transform's framing, the scheduler's start accept, the bank
+       select on the whole slice by 4-induction with its lemmas checked on
+       two bench runs, and a breaking copy beside each, 22 jobs in about
+       100 s (``tests/uw2_mutant_proof.sh``)
    * - ``make causes``
      - tables of hold repair, clock insertion, scan order and clock power on
        a build (``CAUSES_BUILD``)

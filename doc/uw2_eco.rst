@@ -366,13 +366,15 @@ Open items
   109 removed filler and decap cells under ``except``. The list is also in
   ``eco/uw2_removed_fill.txt``, held by the own ECO check.
 - Nine of 51 mutants in the changed logic are equivalent
-  (``runs/uw2-mutants.rst``). Two are proved by the equivalence tool and six
-  by the property checker (``make LEVEL=fde_slice_uw2 uw2-mutant-proof``, in
-  CI), as miters of one unit with its neighbours' facts proved or taken from
-  their RTL. The step from the input stage's terms to its sums is argued in
-  one line. One, ``bank_select_every_word``, stays argued, since it needs the
-  fact that no frame reads a set's bank while a packet writes the set,
-  across the whole slice. The wiring in the phase estimator and the top and
-  the bench patch were not mutated.
+  (``runs/uw2-mutants.rst``). Two are proved by the equivalence tool and
+  seven by the property checker (``make LEVEL=fde_slice_uw2
+  uw2-mutant-proof``, in CI): six as miters of one or two units, with the
+  scheduler's start accept proved on its own, and ``bank_select_every_word``
+  by 4-induction with lemmas on the whole slice. Three steps are argued in
+  one line each, not run: from the input stage's terms to its sums, from
+  equal bank selects at every decision to the equivalence of the bank
+  mutant, and that the miters' payloads other than the active select are
+  read only with their valid flags. The wiring in the phase estimator and
+  the top and the bench patch were not mutated.
 - Chains 5 and 12 hold 868 and 864 flops, so shift takes 868 cycles, and the
   level's test patterns are its own.

@@ -39,7 +39,8 @@ description, in its order:
      - ``workload``, ``half_load``, ``idle``, ``config_change``, ``phase_offset``, ``reset``,
        ``discards``, ``constellations``, ``corners``, ``side_taps``, one a run
    * - 11
-     - ``reset_one_edge``, ``uw2_traffic``, ``uw2_edges``
+     - ``reset_one_edge``, ``uw2_traffic``, ``uw2_edges``, and from release 1.6.2
+       ``uw2_word_change``
    * - 12
      - ``reset_one_edge``, ``uw2_discards``, ``uw2_reset``, ``uw2_wrong_word``, from a random
        start (Verilator's random reset, seed 98)
@@ -353,7 +354,7 @@ low for four cycles, ``scan_en`` held at 0, 900 s budget):
 
 Each run without an answer reported that paired registers differed while no port showed it. The
 two constant edits are proved. The four others need the packet and block framing as invariants
-that the check did not find; three of them are proved by the property checker below. We did not
+that the check did not find, and all four are proved by the property checker below. We did not
 give it ``set_select_last_word``, ``block_select_every_edge`` or ``frame_select_late``, which need
 the same kind of invariant. On ``fde_config`` alone, with every input free, the equivalence tool
 also proved ``packet_select_low_bits`` (24 s), gave no answer on ``packet_select_on_accept``
@@ -364,12 +365,14 @@ first sample may then come at any index.
 Proofs of the equivalent mutants
 --------------------------------
 
-Six of the seven argued mutants are now proved by the property checker (Yosys and SymbiYosys, PDR)
-in ``tests/uw2_mutant_proof.sh`` (``make LEVEL=fde_slice_uw2 uw2-mutant-proof``, in CI). Each job
-is a miter: the patched RTL and a mutant copy of one unit, on the same free inputs, with the reset
-low on the first edge and ``scan_en`` at 0. Registers without a reset power up apart in the two
-copies, so every valid flag is compared on every edge and each payload with its flag. Clock gates
-are modelled as enables and the transform's memories are left free, as in the parity flag proof.
+The seven argued mutants are now proved by the property checker (Yosys and SymbiYosys) in
+``tests/uw2_mutant_proof.sh`` (``make LEVEL=fde_slice_uw2 uw2-mutant-proof``, in CI). Six of them
+are proved by PDR on one or two units, and ``bank_select_every_word`` by k-induction on the whole
+slice (next section). Each job is a miter: the patched RTL and a mutant copy of one unit, on the
+same free inputs, with the reset low on the first edge and ``scan_en`` at 0. Registers without a
+reset power up apart in the two copies, so every valid flag is compared on every edge and each
+payload with its flag. Clock gates are modelled as enables and the transform's memories are left
+free, as in the parity flag proof.
 
 .. list-table::
    :header-rows: 1
@@ -381,25 +384,36 @@ are modelled as enables and the transform's memories are left free, as in the pa
    * - decoder
      - ``fde_config``, every input free; the active select compared while the active set is valid,
        since the slice reads it only on an accepted start
-     - ``packet_select_low_bits`` (4 s), ``packet_select_on_accept`` (4 s),
-       ``set_select_last_word`` (2 s)
+     - ``packet_select_low_bits`` (6 s), ``packet_select_on_accept`` (4 s),
+       ``set_select_last_word`` (5 s)
      - ``packet_select_tag_a9``, ``set_select_active_set``: broken
    * - front end
      - ``fde_input`` with the ``fde_config`` that gives it the active select; the start accepted as
-       the scheduler's ``block_start & active_valid`` and a free in-flight term; the term registers
+       ``block_start & active_valid`` and a free term, as the accept job proves; the term registers
        compared in place of the sums
-     - ``block_select_every_edge`` (21 s), ``term_select_active_set`` (16 s)
+     - ``block_select_every_edge`` (43 s), ``term_select_active_set`` (60 s)
      - ``block_select_from_set``, ``term_select_inverted``: broken
    * - slicer
      - ``fde_slicer``, every input free but the framing: a first sample has index 0 and comes ahead
        of every other sample since the reset
-     - ``frame_select_late`` (1 s)
+     - ``frame_select_late`` (2 s)
      - the same mutant without the framing assumption, ``frame_select_other_set``: broken
    * - transform
      - the inverse ``fde_fft`` alone, every input free: the framing holds from the edge after its
        reset
      - the framing (1 s)
      - a copy whose index runs one ahead of its first flag: broken
+   * - accept
+     - ``fde_sched`` alone, every input free: ``start_accept`` implies ``port_valid``,
+       ``port_user[0]`` and ``active_valid``
+     - the accept (under 1 s)
+     - a copy whose ``start_accept`` drops ``block_start & active_valid``: broken
+   * - bank
+     - the whole slice and a mutant copy of ``fde_phase_cfg`` beside it, every input free after the
+       first edge
+     - ``bank_select_every_word`` (3 s, 4-induction)
+     - a decoder that opens a packet on a held set, and a scheduler that lets a set go 256 cycles
+       early: the induction fails
 
 The links between the miters and the slice are these:
 
@@ -413,15 +427,132 @@ The links between the miters and the slice are these:
   been reset on the same edge.
 - The decoder, input stage and scheduler take the same reset stage too, and the front-end miter
   gives them one reset.
+- The front-end miter accepts a start as ``port_valid & port_user[0] & active_valid`` and a free
+  term. The scheduler's ``start_accept`` is ``block_start & active_valid`` and a term of its own
+  state, and the accept job proves that it implies the first three. The free term can therefore
+  take the value of ``start_accept`` on every edge, and the miter covers the slice's accept.
 
-``bank_select_every_word`` stays argued. Its argument needs the fact that no frame reads a set's
-bank while a packet writes that set, which ties the scheduler's hold of a set to every frame in the
-two transforms, and we did not prove it. A scratch run on the patched RTL of e98f187, whose files
-were not kept, put that fact to PDR on the whole slice as a property: at every decision of a pass 1
-sample in segment 7, the last write to the bank of the frame's set was its constellation word. PDR
-gave no answer within 1,500 s. The miters read internal registers of the two copies by
-hierarchical name, which the control mutants show to be live: ``term_select_inverted`` changes
-only the terms, and the miter breaks on it.
+The times in the table are those of the run at e988d89, without the 3 to 5 s that each job takes to
+build its model. The miters read internal registers of the two copies by hierarchical name, which
+the control mutants show to be live: ``term_select_inverted`` changes only the terms, and the miter
+breaks on it.
+
+The bank select mutant
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bank_select_every_word`` needs the fact that no frame reads a set's bank while a packet writes
+that set. The fact ties the scheduler's hold of a set to every frame in the two transforms, so it
+has to be proved on the whole slice. Two attempts gave no answer: the equivalence tool on the whole
+block (798 s, above), and PDR on the whole slice in a scratch run on the patched RTL of e98f187
+(1,500 s, files not kept), with the property that at every decision of a pass 1 sample in segment
+7 the last write to the bank of the frame's set was its constellation word.
+
+The third attempt splits the fact into lemmas, as the parity flag proof did for its
+``single_access`` property, and proves them by 4-induction with Yices in 3 s. The model
+(``tests/uw2_mutants/proof/bank_top.sv``) is the slice with the port reset low on the first edge,
+every input free after it (resets included), ``scan_en`` at 0, the memories free and the clock
+gates as enables. Beside it stands a copy of ``fde_phase_cfg`` with the mutant's edit, fed with the
+slice's ``cfg_valid``, ``cfg_set``, ``cfg_index`` and ``cfg_data`` and the phase estimator's reset.
+The property is checked from the fourth edge on: on every edge where the slicer's ``input_valid``
+is high, the mutant copy's ``uw_b[frame_tag_set]`` equals the slice's own.
+
+A block in table entry e at slot phase p has age 512 e + p, and a block holds its set from age 1
+to 1935. A write is on its way to a bank in one of four positions: the decoder's three word stages
+and the banks' write stage. We call a set settled when the youngest write to it on its way is the
+constellation word (index 15), or, with none on its way, when the two selects of the set are equal.
+The lemmas of ``tests/uw2_mutants/proof/bank_lemmas.sv`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - lemma
+   * - scheduler
+     - entry parity, table enable, flush, command enable, and the pass pipeline's valid flags and
+       tags {pass 2, set, parity}, each tied to the block of its age
+   * - frequency-domain stage
+     - start, read window and address, valid and first chains, and tags, at ages 576 to 845
+   * - inverse transform
+     - first flag, windows, count, control enable, and the input, middle and output tags, at ages
+       591 to 1115
+   * - slicer
+     - ``input_valid`` and the frame tags, at ages 861 to 1116 for pass 1 and 768 more for pass 2
+   * - decoder
+     - ``cfg_enable`` equals ``packet_open`` with a word count of 192 or more; no packet is open on
+       an inactive set that a block holds; the active set, while valid, is settled
+   * - banks
+     - the two copies' write flags are equal, and so are their write stages while a flag is set
+   * - held sets
+     - every block from age 1 to 1935 holds a settled set, and no write to its set is in a position
+       younger than its age
+
+The lemmas of the first four groups are those of the parity flag proof with the set added to every
+tag, without those of the output stage. The constellation word is the last of a packet and enters
+the first stage on the edge the packet completes, when its set becomes active. A block takes the
+active set from the next edge on, so at age 4 the word has been written and the two selects agree. A
+packet opens only on an inactive set that no block holds, and no block takes the inactive set while
+the packet is open. The induction step fails at depths 1 to 3.
+
+The link from the fact to the mutant's equivalence is this. The mutant slice differs from the RTL
+only in the load enable of the two ``bank_uw_b`` registers. Their one reader is the slicer's
+``frame_uw_b``, which enters only the segment 7 reference (``corr_ref_re``, ``corr_ref_im``), loaded
+on the decision edges. Take the two slices on the same inputs, from the same power-up state but for
+the two selects. While every decision finds the two selects of its set equal, every other register
+is the same in both slices, so the words reaching the banks are the same and the copy in the model
+holds exactly the mutant slice's selects. The property covers every decision, so by induction over
+the edges the two slices agree at every port. This step is argued from the RTL, not run.
+
+Two copies must break the induction, and do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - edit
+     - where the step fails
+   * - ``decoder_ignores_hold``
+     - ``fde_config`` without ``& ~set_held[inactive_set]`` in ``packet_accept``
+     - the decoder's lemma that no packet is open on a held set
+   * - ``hold_ends_early``
+     - ``fde_sched`` with the hold ending at age 1679, 256 cycles early
+     - a held set is settled
+
+Both are failures of the induction step, not traces from the reset. They show that the lemmas need
+the hold, not that a decision goes wrong. A trace would need about 1,100 edges (a packet of 209
+beats and a block to its first decision at age 861). ABC's BMC on the unchanged model reached 260
+edges in 300 s, so we did not look for one. By hand, the step also fails at the property when it is
+inverted, and at the held sets' settled lemma when the mutant copy is replaced by
+``bank_select_inverted``.
+
+The lemmas are also checked on every edge of bench runs 11 and 12 in the simulator, with the mutant
+copy beside the slice (``bank_sim.sv``), as the script's last three jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edges checked
+     - decisions
+     - pass 1 in segment 7 (UW B)
+     - edges with the two selects of a bank apart
+   * - 11
+     - 27,127
+     - 19,456
+     - 1,216 (576)
+     - 102
+   * - 12
+     - 24,932
+     - 14,396
+     - 928 (320)
+     - 90
+   * - 11, ``bank_select_inverted`` in place of the mutant
+     - fails the settled lemma of the active set
+     -
+     -
+     -
+
+The mutant's select does differ from the RTL's on the bench, while a packet rewrites a set, but
+never at a decision.
 
 Coverage and the mutants check
 ------------------------------
@@ -473,8 +604,23 @@ What was run
 - ``signoff run signoff/fde_slice_uw2.toml --only lock,design,bench,coverage,mutants -j 4`` with
   an output folder of its own: design 35 s, bench 80 s, coverage 83 s, mutants 533 s.
 - The six equivalence runs above, at 2 threads each.
+- ``THREADS=3 bash tests/uw2_mutants.sh OUT`` at e988d89 with ``uw2_word_change`` added to run 11
+  in the working tree (the content of d79e814): ``uw2_mutants: 51 mutants, 42 caught, 9
+  equivalent, 0 missed or wrongly listed``, exit 0.
 - ``make LEVEL=fde_slice_uw2 uw2-mutant-proof`` at abaf035: 14 jobs, two at a time,
   78 s, 14 PASS lines, exit 0.
+- ``make LEVEL=fde_slice_uw2 uw2-mutant-proof`` at e988d89, with the accept and bank jobs and
+  the new case ``uw2_word_change`` in run 11 in the working tree: 19 property jobs two at a time on one thread each, then the three bench runs one at
+  a time on one thread, 96 s, 22 PASS lines, no FAIL line, exit 0. With the two accept jobs alone
+  it gave 16 PASS lines in 80 s.
+- By hand, in a scratch folder at e988d89, on the bank model, at most four jobs at a time on one
+  thread each: the induction at depths 1, 2 and 3 (the step fails at each), the property inverted
+  (the step fails at the property), ``bank_select_inverted`` in place of the mutant (the step fails
+  at the held sets' settled lemma), each in 7 to 9 s with the model, and ABC's BMC looking for the
+  first pass 1 decision in segment 7, which we stopped at 260 edges after 300 s. Before the script
+  had its bench jobs, the simulator ran the inverted mutant by hand on ``reset_one_edge`` and
+  ``uw2_traffic``, and it failed the active set's settled lemma, as in the script. All of this, with
+  five runs of the make target, took about 13 minutes of wall time and 20 minutes of processor time.
 - The equivalence tool on one unit (``tools/unit_equiv.sh``, reset low for one edge, every other
   input free), at 2 threads each, run by hand and not in a script: ``fde_config`` against
   ``packet_select_low_bits``, ``packet_select_on_accept``, ``set_select_last_word``,
@@ -489,6 +635,11 @@ What was not checked:
   No assertion fired on any mutant.
 - ``tests/uw2_mutants.sh`` is not yet called by the Makefile or by CI.
 - The miters compare a payload only while its valid flag is high. That its readers read it only
-  then is taken from their RTL, not proved; for the active select it is the scheduler's accept.
-- ``bank_select_every_word`` is argued only, and the step from equal terms to equal sums in the
-  front-end miter is argued in one line.
+  then is taken from their RTL, not proved, except for the active select, whose reader is the
+  scheduler's accept (the accept job).
+- The step from equal terms to equal sums in the front-end miter is argued in one line, and so is
+  the step from equal selects at every decision to the equivalence of ``bank_select_every_word``.
+- The bank proof models the clock gates as enables, as the parity flag proof does, and starts its
+  property on the fourth edge, when every unit has been reset. Its breaking copies fail the
+  induction step, which shows that the lemmas need the hold, and no trace of a wrong decision was
+  sought.

@@ -6,7 +6,8 @@ set -uo pipefail
 # tests/uw2_mutants/mutants.txt), on the same free inputs, with the reset low on the first edge and
 # scan_en at 0. Registers without a reset power up apart in the two copies, so the miters compare
 # every valid flag on every edge and a payload only with its flag. The property checker proves each
-# miter by PDR, and a mutant that the bench catches on the same lines must break it.
+# miter, and a mutant that the bench catches on the same lines, or a copy that breaks the fact a
+# proof rests on, must break it.
 #   config     packet_select_low_bits, packet_select_on_accept and set_select_last_word, with every
 #              input of the packet decoder free. The slice reads the active select only on an
 #              accepted block start, which needs the active set valid, so it is compared only then.
@@ -18,9 +19,14 @@ set -uo pipefail
 #              and comes ahead of every other sample. Without that assumption the miter breaks.
 #   transform  the framing, on the inverse transform alone, which takes the same reset stage as the
 #              slicer.
-# bank_select_every_word is not proved here: it needs the fact that no frame holds a set while a
-# packet writes it, across the whole slice. Every job must give its expected verdict; a job with no
-# answer fails the script.
+#   accept     the scheduler alone accepts a start only on a start beat with the active set valid,
+#              which the front-end miter takes as its accept.
+#   bank       bank_select_every_word: the whole slice with the mutant's banks beside its own, fed
+#              with the same words. At every decision the two selects of the frame's set agree. This
+#              is proved by 4-induction with the lemmas of bank_lemmas.sv, and the lemmas are also
+#              checked on every edge of bench runs 11 and 12 in the simulator.
+# The other jobs use PDR. Every job must give its expected verdict; a job with no answer fails the
+# script.
 
 out=${1:-build/fde_slice_uw2/uw2_mutant_proof}
 level=fde_slice_uw2
@@ -60,7 +66,8 @@ make_copy() {
 
 for name in packet_select_low_bits packet_select_on_accept set_select_last_word packet_select_tag_a9 \
     set_select_active_set frame_select_late frame_select_other_set block_select_every_edge \
-    term_select_active_set block_select_from_set term_select_inverted; do
+    term_select_active_set block_select_from_set term_select_inverted bank_select_every_word \
+    bank_select_inverted; do
   read -r _ file edit < <(grep "^$name " "$list") || fail "$name is not in $list"
   make_copy "$name" "${file%.sv}" "$edit"
 done
@@ -70,11 +77,28 @@ sed -e 's/out_index <= position_next\[OUTPUT\];/out_index <= position_next[OUTPU
   "$patched/fde_fft.sv" > "$out/copies/index_ahead.sv"
 cmp -s "$patched/fde_fft.sv" "$out/copies/index_ahead.sv" && fail "the index_ahead edit changes nothing"
 
+# A scheduler that accepts a start on any beat, which the accept property must reject.
+sed -e 's/assign start_accept = block_start & active_valid & /assign start_accept = /' \
+  "$patched/fde_sched.sv" > "$out/copies/accept_any_beat.sv"
+cmp -s "$patched/fde_sched.sv" "$out/copies/accept_any_beat.sv" && fail "the accept_any_beat edit changes nothing"
+
+# A decoder that opens a packet on a held set, and a scheduler that lets a set go one frame (256
+# cycles) early. Both let a packet write a bank that a frame still reads.
+sed -e 's/ \& ~set_held\[inactive_set\];/;/' "$patched/fde_config.sv" > "$out/copies/decoder_ignores_hold.sv"
+cmp -s "$patched/fde_config.sv" "$out/copies/decoder_ignores_hold.sv" && fail "the decoder_ignores_hold edit changes nothing"
+sed -e '/localparam/s#HOLD_END / SLOT_CYCLES#(HOLD_END - FFT_LEN) / SLOT_CYCLES#' \
+  -e '/localparam/s#HOLD_END % SLOT_CYCLES#(HOLD_END - FFT_LEN) % SLOT_CYCLES#' \
+  "$patched/fde_sched.sv" > "$out/copies/hold_ends_early.sv"
+cmp -s "$patched/fde_sched.sv" "$out/copies/hold_ends_early.sv" && fail "the hold_ends_early edit changes nothing"
+
 # ONE JOB
 # Files name units of the patched copy, copy:NAME a mutant copy and proof:NAME a file of this proof.
-# A job line in JOBS gives name, top, expected status (0 proved, 1 broken), files and defines.
+# A job line in JOBS gives name, top, expected status (0 proved, 1 broken), files, defines and the
+# method: PDR when empty, or induction:K for k-induction of depth K with Yices. An induction that
+# fails may name a lemma that is too weak rather than a real fault, so a failure is a proof of
+# nothing, and a job that must break shows only that the lemmas need what its edit removes.
 run_job() {
-  local name=$1 top=$2 files=$3 defines=$4
+  local name=$1 top=$2 files=$3 defines=$4 method=${5:-pdr}
   local work=$out/$name
   mkdir -p "$work"
   local sources=("$boxes")
@@ -107,14 +131,21 @@ YS
   python3 "$ungate" "$top" "$work/model.json" "$work/ungated.json" > "$work/ungate.log" 2>&1 \
     || { echo "$name: ERROR, $(tail -1 "$work/ungate.log")"; return 5; }
 
+  local depth="" engine="abc pdr" label=PDR
+  case $method in
+    pdr) ;;
+    induction:*) depth="depth ${method#induction:}"; engine="smtbmc yices"; label="${method#induction:}-induction";;
+    *) echo "$name: ERROR, unknown method $method"; return 5;;
+  esac
   cat > "$work/prove.sby" <<SBY
 [options]
 mode prove
+$depth
 timeout $budget
 vcd off
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_json ungated.json
@@ -128,8 +159,19 @@ SBY
   local result
   result=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | sed 's/DONE (//')
   local took=$((SECONDS - start))
+  local failed
+  failed=$(grep -o 'failed assertion .* at [^ ]*' "$work/sby.log" | head -1 | sed 's/.* at //; s#^.*/##')
+  case $method:$result in
+    induction:*:FAIL|induction:*:UNKNOWN)
+      if grep -q 'returned FAIL for basecase' "$work/sby.log"; then
+        echo "$name: broken, the base case fails at ${failed:-an assertion it does not name} ($took s)"
+      else
+        echo "$name: not proved, the induction step fails at ${failed:-an assertion it does not name} ($took s)"
+      fi
+      return 1;;
+  esac
   case $result in
-    PASS) echo "$name: proved by PDR in $took s"; return 0;;
+    PASS) echo "$name: proved by $label in $took s"; return 0;;
     FAIL) echo "$name: broken, PDR found a run that fails ($took s)"; return 1;;
     TIMEOUT) echo "$name: no answer within $budget s"; return 2;;
     *) echo "$name: ERROR, SymbiYosys ended with '${result:-nothing}' (see $work/sby.log)"; return 5;;
@@ -140,6 +182,10 @@ SBY
 config="fde_pkg clock_gate fde_config"
 slicer="fde_pkg clock_gate fde_slicer"
 front="fde_pkg clock_gate fde_input fde_config"
+accept="fde_pkg clock_gate"
+slice="fde_pkg clock_gate sram_sp sram_dly reset_tree fde_input fde_config fde_sched fde_fft_regdelay fde_fft_csa"
+slice+=" fde_fft_w16 fde_fft_w256 fde_fft_rank fde_fft fde_store fde_fdstage_cmac fde_fdstage fde_slicer"
+slice+=" fde_phase_corr fde_cordic fde_wiener fde_phase_cfg fde_phase fde_output fde_slice"
 transform="fde_pkg clock_gate sram_dly fde_fft_regdelay fde_fft_csa fde_fft_w16 fde_fft_w256 fde_fft_rank"
 jobs=(
   "packet_select_low_bits|config_miter|0|$config copy:packet_select_low_bits proof:config_miter|"
@@ -156,13 +202,18 @@ jobs=(
   "term_select_inverted|front_miter|1|$front copy:term_select_inverted proof:front_miter|"
   "transform_first_at_zero|transform_top|0|$transform fde_fft proof:transform_top|"
   "transform_index_ahead|transform_top|1|$transform copy:index_ahead proof:transform_top|"
+  "start_accept|accept_top|0|$accept fde_sched proof:accept_top|"
+  "start_accept_any_beat|accept_top|1|$accept copy:accept_any_beat proof:accept_top|"
+  "bank_select_every_word|bank_top|0|$slice copy:bank_select_every_word proof:bank_lemmas proof:bank_top||induction:4"
+  "bank_decoder_ignores_hold|bank_top|1|${slice/fde_config/copy:decoder_ignores_hold} copy:bank_select_every_word proof:bank_lemmas proof:bank_top||induction:4"
+  "bank_hold_ends_early|bank_top|1|${slice/fde_sched/copy:hold_ends_early} copy:bank_select_every_word proof:bank_lemmas proof:bank_top||induction:4"
 )
 
 running=0
 for job in "${jobs[@]}"; do
-  IFS='|' read -r name top wanted files defines <<< "$job"
+  IFS='|' read -r name top wanted files defines method <<< "$job"
   (
-    line=$(run_job "$name" "$top" "$files" "$defines")
+    line=$(run_job "$name" "$top" "$files" "$defines" "$method")
     got=$?
     echo "$line" > "$out/$name.line"
     echo "$got $wanted" > "$out/$name.status"
@@ -176,15 +227,42 @@ done
 wait
 
 status=0
-for job in "${jobs[@]}"; do
-  IFS='|' read -r name _ <<< "$job"
-  cat "$out/$name.line" 2>/dev/null || echo "$name: ERROR, no result"
-  read -r got wanted < "$out/$name.status" 2>/dev/null || { got=none; wanted=0; }
+judge() {
+  local name=$1 got=$2 wanted=$3
   if [ "$got" = "$wanted" ]; then
     echo "PASS uw2_mutant_proof_$name"
   else
     echo "FAIL uw2_mutant_proof_$name: status $got, expected $wanted"
     status=1
   fi
+}
+
+for job in "${jobs[@]}"; do
+  IFS='|' read -r name _ <<< "$job"
+  cat "$out/$name.line" 2>/dev/null || echo "$name: ERROR, no result"
+  read -r got wanted < "$out/$name.status" 2>/dev/null || { got=none; wanted=0; }
+  judge "$name" "$got" "$wanted"
+done
+
+# THE BANK LEMMAS ON BENCH RUNS
+# Runs 11 and 12 of the level with the bank mutant beside the slice, and run 11 with a mutant whose
+# select is inverted, which must fail a lemma. A failing assertion ends the run with a failure.
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+sim_files=(sim/asap7_icg.v sim/fakeram7_256x32.v sim/fakeregfile_128x64.v "${rtl[@]}" "${bench[@]}"
+           "$here/bank_lemmas.sv" "$here/bank_sim.sv")
+for run in 11:bank_select_every_word:0 12:bank_select_every_word:0 11:bank_select_inverted:1; do
+  IFS=: read -r number copy wanted <<< "$run"
+  name=bank_lemmas_run_${number}_$copy
+  got=0
+  SIM_THREADS=1 timeout 600 bash tools/simulate.sh fde_slice_tb,bank_sim "${sim_files[@]}" "$out/copies/$copy.sv" \
+    +define+LEMMA_ROOT=fde_slice_tb.dut ${runs[number - 1]} +period_ns="$period" > "$out/$name.log" 2>&1 || got=1
+  line=$(grep -h '^LEMMAS' "$out/$name.log" | tail -1)
+  [ -n "$line" ] || got=5
+  [ "$got" != 0 ] || grep -q '^BENCH PASS$' "$out/$name.log" || got=5
+  [ "$got" != 1 ] || grep -q 'bank_lemmas.sv:' "$out/$name.log" || got=4
+  echo "$name: ${line:-no LEMMAS line, see $out/$name.log}"
+  judge "$name" "$got" "$wanted"
 done
 exit $status

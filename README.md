@@ -143,7 +143,7 @@ each level's document in its section Open items.
 | `fde_slice_uw2` | CI does not build the ECO level's layout, only `make signoff` does | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | The four joined nets' names hold only for release 1.2's netlist | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | [frozen] keeps the base layers and lists the 109 removed fill cells | `doc/uw2_eco.rst` |
-| `fde_slice_uw2` | One of nine equivalent mutants, `bank_select_every_word`, stays argued | `doc/uw2_eco.rst` |
+| `fde_slice_uw2` | The nine equivalent mutants are proved, with three links argued in one line each | `doc/uw2_eco.rst` |
 | `fde_slice_uw2` | Chains 5 and 12 hold 868 and 864 flops, and its test patterns are its own | `doc/uw2_eco.rst` |
 
 ## Using the repository
