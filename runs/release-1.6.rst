@@ -391,6 +391,43 @@ The ECO level's frozen item read ``7 of 7 items passed`` with ``frozen.except al
 on the base layers. Every own check passed: 16, 23, 24, 28 and 34 PASS lines in the levels' logs,
 none FAIL. All six final DEFs came out with release 1.6's sha256, listed above.
 
+Release 1.6.2
+-------------
+
+Release 1.6.2 is commit d5a9084. It changes no RTL, constraint, flow setting or limit of a
+signed-off level. The ECO level's design description changes in its bench's case lists alone: run
+11 gains ``uw2_word_change`` (d79e814), a block across a change of unique word in each direction
+(``doc/uw2_eco.rst``, Checks). The ECO level's mutant proof gains the start accept and
+``bank_select_every_word`` (d5a9084, ``runs/uw2-mutants.rst``), and the README is now a short
+hand-off page whose per-level tables moved to the levels' documents (f46bd2f). Neither is read by a
+stage or a sign-off run.
+
+A clean checkout of d5a9084 beside the specification's lock, with an empty build folder, ran
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` (66 min 8 s)::
+
+    SIGNOFF PASS fde_slice: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS fde_slice_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_2to1: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fde_slice_uw2: 31 passed; not applicable: antenna, levels, faults
+
+    make signoff exit 0, 3,968 s
+
+The ECO level's checks that read the new case, from its log::
+
+    PASS  bench        15 of 15 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  gatesim      24 of 24 items passed, 437 s
+    PASS  mutants      2 of 2 items passed, 476 s
+
+``uw2_word_change`` gave ``6527 edges, 6523 checked, 0 vector mismatches`` in all nine of its
+runs: the bench on the patched RTL, and the gate simulation's four starts each on the patched
+synthesis and on the ECO netlist. Coverage stayed at 100 % of lines and 99.742 % of branches, the
+mutants at 97 % and 75 %, as in release 1.6. Every own check passed: 16, 23, 24, 28 and 34 PASS
+lines in the levels' logs, none FAIL. All six final DEFs came out with release 1.6's sha256
+(``e6421cfef3ba1ef4``, ``c705cc160698acdf``, ``0a31063eeb41a43e``, ``6c819ee1bcaaa81c``,
+``2b8068cc27950a60``, ``433edd03d4511cac``).
+
 CI
 --
 
@@ -412,6 +449,8 @@ with an empty HOME on this machine:
 - 9 min 54 s at be6b594, exit 0, on the replaced machine with nothing beside it.
 - 9 min 46 s at e98f187, exit 0, with nothing beside it and the ECO level's mutant proof in its
   chain (14 PASS lines).
+- 11 min 15 s at d79e814, exit 0, with the bank proof's scratch runs of at most four threads
+  beside it and ``uw2_word_change`` in the ECO level's bench.
 
 What was not run
 ----------------

@@ -78,12 +78,13 @@ are estimates.
 | `fde_slice_par` | 909 ps | +19.9 ps | +9.8 ps | 11.6%, 57.5% | 1.80% VDD | 53,365 | signed off | record run of 1b0322a (DEF 2b8068cc) |
 | `fde_slice_uw2` | 909 ps | +15.0 ps | +6.9 ps | 10.5%, 57.1% | 2.22% VSS | 53,249 | signed off | release run of 4947e44 |
 
-From a clean checkout of release 1.6 with an empty build folder, `make
-signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2` gave **SIGNOFF PASS** for all
-five levels with their release bars, and every own check passed, so the five
-levels are **signed off** (`runs/release-1.6.rst`). The four older levels
-came out at release 1.5's final DEFs, and release 1.6.1 repeated the run at
-release 1.6's DEFs. Nothing stands in `tb/pending` or `signoff/pending`.
+From a clean checkout of release 1.6.2 (d5a9084) with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2` gave **SIGNOFF PASS**
+for all five levels with their release bars, and every own check passed, so
+the five levels are **signed off** (`runs/release-1.6.rst`, Release 1.6.2).
+All six final DEFs came out with release 1.6's sha256, so the figures above
+stand for release 1.6.2 too. Nothing stands in `tb/pending` or
+`signoff/pending`.
 
 ## Releases
 
@@ -97,6 +98,7 @@ release 1.6's DEFs. Nothing stands in `tb/pending` or `signoff/pending`.
 | 1.5 | 46ff9cc | 2026-12-21 | the parity derivative `fde_slice_par` beside releases 1.2, 1.3 and 1.4: the RTL with the define `FDE_WGT_PARITY`, two parity bits a word in both weight tables (`fakeram7_256x34`), the flag `m_status_parity` and error-injection test packets, laid out afresh in the strip's slot with one more pin, its own views; the three other levels rebuild unchanged |
 | 1.6 | 4947e44 | 2026-12-22 | the ECO level `fde_slice_uw2` beside releases 1.2 to 1.5: a second unique word chosen per configuration set by the tag `0xA8`, as a functional ECO on release 1.2's final database (80 cells on free sites, no cell of release 1.2 moved, the abstract unchanged), its own views; the four other levels rebuild to release 1.5's DEFs |
 | 1.6.1 | d88c421 | 2026-12-22 | the ECO level's [frozen] table keeps the base layers and lists the edit's footprint under `except`, the 109 removed filler and decap cells among it; the proof that release 1.5's surviving flag register mutant equals the RTL (`make LEVEL=fde_slice_par parity-flag-proof`); all five levels rebuild to release 1.6's DEFs (`runs/release-1.6.rst`, Release 1.6.1) |
+| 1.6.2 | d5a9084 | 2026-12-22 | the README as a short hand-off page, with each level's tables, pictures and open items in its document; the ECO level's bench case `uw2_word_change`, a block across a change of unique word both ways; the start accept and `bank_select_every_word` proved, so all nine equivalent mutants of the ECO level are proved; all five levels rebuild to release 1.6's DEFs (`runs/release-1.6.rst`, Release 1.6.2) |
 
 A release is named by its commit. How it is rebuilt from its commit alone
 is in `release/README.rst` (Rebuilding a release).
