@@ -450,7 +450,11 @@ with an empty HOME on this machine:
 - 9 min 46 s at e98f187, exit 0, with nothing beside it and the ECO level's mutant proof in its
   chain (14 PASS lines).
 - 11 min 15 s at d79e814, exit 0, with the bank proof's scratch runs of at most four threads
-  beside it and ``uw2_word_change`` in the ECO level's bench.
+  beside it and ``uw2_word_change`` in the ECO level's bench. This clone did not stand beside the
+  specification's lock, so its lock items read N/A and compared nothing.
+- 10 min 25 s at 7a77295, exit 0, beside the lock (ten lock items passed), with nothing beside
+  it, the new case and the ECO level's mutant proof in its chain (22 PASS lines). The one FAIL
+  line is the reset clocking check on release 1.1's final netlist, which CI requires to fail.
 
 What was not run
 ----------------
