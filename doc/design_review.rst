@@ -130,9 +130,9 @@ the test or run that covers it.
        beats were the old block's, and a packet start inside a block fell
        under no rule.
      - medium
-     - Either TUSER bit before a block's 288th beat discards the open block.
-       The new start is then judged on its own, and one edge gives one
-       status pulse.
+     - Either TUSER bit at any edge from t0 + 1 to t0 + 287 discards the
+       open block (interface description, Block starts). The new start is
+       then judged on its own, and one edge gives one status pulse.
      - ``discards`` run: a block cut by a block start and by a packet start.
    * - S3
      - "In flight" had no end, so a start during output readout could
@@ -828,7 +828,7 @@ from the block's age, a packet completing while a detection returns, the
 new registers' reset and clock gating, and the RTL without the define.
 The reading of the functional ECO found sound the capture of ``0xA8`` and
 its select, written only on the last beat taken, packets cut on their 209th
-beat, discards for a wrong length or a held set, packets on consecutive
+beat (edge h + 208, h being the header's edge), discards for a wrong length or a held set, packets on consecutive
 edges, bit 31 of the constellation word and header bits 23:16 ignored at the
 port, symbols 0 and 1 with a packet ending just before the start both ways,
 an off-grid start that cuts an open block, the trailing word's signs across

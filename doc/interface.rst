@@ -55,12 +55,12 @@ Ports
      - out
      - 1
      - south, eastern third
-     - first symbol of a block
+     - first symbol of a block, low while ``m_axis_tvalid`` is low
    * - ``m_axis_tlast``
      - out
      - 1
      - south, eastern third
-     - last symbol of a block
+     - last symbol of a block, low while ``m_axis_tvalid`` is low
    * - ``m_status_drop``
      - out
      - 1
@@ -194,7 +194,7 @@ packet is cut short as described below. The start is then discarded when
 Otherwise the block is accepted. When no block is in flight, it becomes the
 anchor of the grid.
 
-An open block is discarded when, at an edge before its 288th beat,
+An open block is discarded when, at any edge from t0 + 1 to t0 + 287,
 ``s_axis_tvalid`` is low (a gap) or either ``s_axis_tuser`` bit is high (a new
 start). A discarded block produces no output and leaves flight at once.
 
@@ -208,8 +208,9 @@ length 209, or when the inactive set is held, that is some block in flight
 that took it has t0 + 1935 at or after this edge. A discarded packet writes
 nothing. The beats that follow it, up to the next start, are ignored.
 
-An open packet is discarded when, before its 209th beat, ``s_axis_tvalid`` is
-low or either ``s_axis_tuser`` bit is high. Its set is then invalid until a
+An open packet is discarded when, at any edge from h + 1 to h + 208, h being
+the header's edge, ``s_axis_tvalid`` is low or either ``s_axis_tuser`` bit is
+high. Its set is then invalid until a
 later packet completes.
 
 At full load the inactive set is held until t0 + 1935 of the last block that
@@ -249,9 +250,10 @@ open every clock gate above a register that it clears.
 * A beat sampled at edge x is taken only if ``rst_n`` was high at edge x - 3.
   The first beat taken after a reset is therefore the one sampled three edges
   after the first edge that samples ``rst_n`` high.
-* While the reset acts, and afterwards until a new block completes, no output
-  beat or status pulse is given: the outputs sampled from edge e + 4 on are
-  zero.
+* The outputs sampled from edge e + 4 on are zero, so a status pulse due then
+  for an earlier edge is lost. Output beats come again only from blocks that
+  start after the reset, and discards of beats taken after it give their
+  pulses as usual.
 * Blocks and packets open or in flight are lost, and both configuration sets
   become invalid, with A active. A block that starts on the first edge after
   reset is therefore discarded with ``m_status_drop``, and a packet that

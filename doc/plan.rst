@@ -92,7 +92,10 @@ or memory at a format boundary below is saturated.
    * - transform I and Q
      - 14
      - the port value, sign-extended
-   * - twiddles, W16 constants, taps c0, c(-1), c(+1)
+   * - twiddles, W16 constants
+     - 12, but a component of +-2048 is used exactly (see Transform)
+     - 2048 is 1.0
+   * - taps c0, c(-1), c(+1)
      - 12
      - 2048 is 1.0
    * - MMSE weights
@@ -141,8 +144,9 @@ W256\ :sup:`16e`. The exponents that occur are 0 to 225 for W256 (never 128 or
 784 and 1448. A product of (a, b) with (wr, wi) is
 (sat14(rhe(a wr - b wi, 11)), sat14(rhe(a wi + b wr, 11))), with the sums
 exact. Exponent 0 (the value 2048, 0) passes the sample unchanged, and -j at
-rank 4 (exponent 64, the value 0, -2048)
-is an ordinary product.
+rank 4 (exponent 64, the value 0, -2048) is an ordinary product. A component
+of +-2048 (W256 exponents 0 and 64, W16 exponents 0 and 4, forward and
+inverse) is used exactly, not saturated to 12 bits.
 
 After rank 8, ``a[i]`` is bin bitrev8(i) of the forward transform (time sample
 bitrev8(i) of the inverse). The transform emits a[0], a[1], ..., a[255] on 256
@@ -704,8 +708,8 @@ figure, and the word is turned so that its symbol 0 is UW A's turned by +90
 degrees. Of words that are equal on every rule, the search keeps one whose
 symbol 1 is also a quarter turn from UW A's. The input stage looks up symbols
 0 and 1 apart from the others, and a test sees a wrong word there only where
-the two words differ by a quarter turn, since a half turn leaves the
-correlation's angle unchanged.
+the two words differ by a quarter turn, since on a noise-free channel a half
+turn of one symbol only scales the correlation.
 
 .. list-table::
    :header-rows: 1

@@ -74,8 +74,8 @@ def figures(b_i, b_q):
 
 # Order of merit: lag 0 first, then the near lags, then every lag. The input stage looks up the
 # signs of symbols 0 and 1 apart from the others, and a wrong word shows there only where the two
-# words differ by a quarter turn, since a half turn leaves the correlation's angle as it was. So of
-# equal words, one whose symbol 1 is a quarter turn from UW A's wins.
+# words differ by a quarter turn, since on a noise-free channel a half turn of one symbol only
+# scales the correlation. So of equal words, one whose symbol 1 is a quarter turn from UW A's wins.
 def merit(cross, b_i, b_q):
     turned_i, turned_q = canonical(b_i, b_q)
     hidden = not ((turned_i ^ model.UW_I) ^ (turned_q ^ model.UW_Q)) & 2
